@@ -60,36 +60,25 @@ proc clock_arrival {inst} {
   return [get_property $pin arrival_max_rise]
 }
 
-# The leaf for an SRAM clock pin. Of the leaves whose driver lies within
-# 40 um of the pin (at least the five nearest), the one whose flops are
-# clocked nearest the mean of the branch is taken, so that the SRAM is
-# clocked with its registers rather than at the end of a padded leaf.
-proc leaf_by_latency {root_net x y} {
-  set ranked {}
-  set sum    0.0
-  set count  0
-  foreach leaf [leaf_nets $root_net] {
-    lassign $leaf net location flops
-    set arrivals [lmap flop $flops {clock_arrival $flop}]
-    set sum   [expr {$sum + [tcl::mathop::+ {*}$arrivals]}]
-    incr count [llength $arrivals]
-    set dist [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
-    lappend ranked [list $dist [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] $net]
-  }
-  if {!$count} {
-    return [list $root_net 0.0 0.0]
-  }
-  set mean  [expr {$sum / $count}]
-  set reach [expr {40 * [[ord::get_db_block] getDbUnitsPerMicron]}]
-
-  set nearby {}
-  foreach entry [lsort -integer -index 0 $ranked] {
-    if {[llength $nearby] < 5 || [lindex $entry 0] <= $reach} {
-      lappend nearby $entry
+# The tree net for an SRAM clock pin: the clock net of the nearest of the
+# given instances, measured from the pin to the instance. Run C7 hung the
+# SRAMs on register leaves, but only 171 leaves drive registers straight
+# (the rest sit behind gates), none within 40 um of the top SRAMs, and the
+# 130 um wires to them read 200 ps of slew at TT.
+proc nearest_clock_net {insts pin x y} {
+  set best ""
+  set best_dist 0
+  foreach inst $insts {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    lassign [$iterm getAvgXY] found ix iy
+    set dist [expr {abs($ix - $x) + abs($iy - $y)}]
+    if {$best eq "" || $dist < $best_dist} {
+      set best      [$iterm getNet]
+      set best_dist $dist
     }
   }
-  set best [lindex [lsort -real -index 0 [lmap entry $nearby {list [expr {abs([lindex $entry 1] - $mean)}] {*}$entry}]] 0]
-  return [list [lindex $best 3] [lindex $best 2] $mean]
+  return [list $best [expr {double($best_dist) / [[ord::get_db_block] getDbUnitsPerMicron]}]]
 }
 
 # ==========================================================================
@@ -217,13 +206,20 @@ proc balance_branches {tolerance} {
 # test enable, one for each group of nearby registers, so that every copy
 # sits at the leaf level like the other gates.
 proc split_by_location {iterms size} {
-  if {[llength $iterms] <= $size} {
+  if {[llength $iterms] <= 1} {
     return [list $iterms]
   }
   set xs [lmap iterm $iterms {lindex [$iterm getAvgXY] 1}]
   set ys [lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]
   set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  # In R3 every gate net that broke the 60 ps clock slew limit at TT held 16
+  # registers over more than 40 um (half perimeter), while no net of 15 or
+  # fewer did. Groups of more than 8 are split down to 30 um.
+  set spread [expr {double($width + $height) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+  if {[llength $iterms] <= $size && ([llength $iterms] <= 8 || $spread <= 30.0)} {
+    return [list $iterms]
+  }
   set axis   [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -integer -index 0 [lmap iterm $iterms {list [lindex [$iterm getAvgXY] $axis] $iterm}]]
   set half   [expr {[llength $sorted] / 2}]
@@ -241,11 +237,10 @@ proc clone_gate {gate size} {
       lappend sinks $iterm
     }
   }
-  if {[llength $sinks] <= $size} {
+  set groups [split_by_location $sinks $size]
+  if {[llength $groups] == 1} {
     return 0
   }
-
-  set groups [split_by_location $sinks $size]
   set count  0
   foreach group [lrange $groups 1 end] {
     incr count
@@ -368,8 +363,16 @@ if {![info exists sram_clock_pins]} {
 
   set scale [expr {[sta::unit_scale time] / 1e-12}]
   # An SRAM behind a gate gets a copy of that gate of its own, placed at its
-  # clock pin, because the gate's registers may lie far from the SRAM.
-  set clk_net [[[ord::get_db_block] findBTerm clk] getNet]
+  # clock pin and clocked from the same tree net as the nearest copy of the
+  # gate, so that it is clocked with the gate's registers. An SRAM on the
+  # free clock joins the tree net of the nearest clock gate, which reaches it
+  # one gate delay ahead of the registers.
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    }
+  }
   foreach entry $sram_clock_pins {
     lassign $entry iterm root_net
     lassign [$iterm getAvgXY] found x y
@@ -379,9 +382,18 @@ if {![info exists sram_clock_pins]} {
         set gate [$other getInst]
       }
     }
-    lassign [leaf_by_latency $clk_net $x $y] leaf arrival mean
     if {$gate ne ""} {
-      set name  [regsub -all {[^A-Za-z0-9_]} [$gate getName]_[[$iterm getInst] getName]_[[$iterm getMTerm] getName] _]
+      set copies [list $gate]
+      foreach inst $gates {
+        if {[string first "[$gate getName]_clone_" [$inst getName]] == 0} {
+          lappend copies $inst
+        }
+      }
+      lassign [nearest_clock_net $copies CLK $x $y] leaf dist
+      # Named as a clone of the gate, which the RTL comparison matches to
+      # the gate of the RTL; the split copies count from 1, these from 1001.
+      incr ::sram_gate_copies
+      set name  [$gate getName]_clone_[expr {1000 + $::sram_gate_copies}]
       set clone [odb::dbInst_create [ord::get_db_block] [$gate getMaster] $name]
       foreach pin {ENA SE} {
         [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
@@ -394,12 +406,12 @@ if {![info exists sram_clock_pins]} {
       $clone setLocation $x $y
       $clone setPlacementStatus PLACED
     } else {
+      lassign [nearest_clock_net $gates CLK $x $y] leaf dist
       $iterm connect $leaf
     }
-    puts [format "cts.tcl: %s/%s on %s%s, leaf %.0f ps, register mean %.0f ps" \
+    puts [format "cts.tcl: %s/%s on %s%s, %.1f um from the nearest sink" \
       [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$leaf getName] \
-      [expr {$gate ne "" ? " through a copy of [$gate getName]" : ""}] \
-      [expr {$arrival * $scale}] [expr {$mean * $scale}]]
+      [expr {$gate ne "" ? " through a copy of [$gate getName]" : ""}] $dist]
   }
   estimate_parasitics -placement
 

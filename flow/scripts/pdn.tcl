@@ -17,14 +17,19 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4  -offset 0.300
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.600 -pitch 10.8 -offset 4.0
+# R3 read a static drop of 3.15% at the bump sites against 1.5%, worst at
+# the tree stores and in the logic beside them. On R3's placement, a trial
+# grid with the tree store grid below, M7 at twice the density, M8 and M9 at
+# 2.0 um and M5 and M6 one width step up read 1.36% on VSS and 1.34% on VDD
+# (a scratch analysis with the same sources and cell powers, not committed).
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4  -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.416 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4  -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 2.000 -spacing 1.600 -pitch 10.8 -offset 4.0
 
 # Every bump column of the card's grid (35.856 um apart) falls between the
 # two straps of one M9 pair, so a pad lands on both rails.
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.600 -pitch 8.964 -offset 6.284
+add_pdn_stripe -grid core -layer M9 -width 2.000 -spacing 1.600 -pitch 8.964 -offset 5.884
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -39,9 +44,19 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # ------------------------------------------------------------ SRAM grids --
 
 # Every SRAM has its supply on M4 stripes, which the core's M5 straps cross.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram7_256x256 fakeram_256x128 fakeregfile_64x64} \
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram7_256x256 fakeram_256x128} \
   -orient {R0 MY} -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid sram -layers {M4 M5}
+
+# The tree store draws 6 mW in 8.4 by 28 um, and the core's M5 straps cross
+# it only once or twice, so its current ran along its own M4 stripes: R3
+# read 22.1 mV at its supply pins against 12.8 mV at the worst cell. M5
+# straps every 1.08 um take its M4 stripes up at every crossing.
+define_pdn_grid -name regfile -voltage_domains CORE -macro -cells {fakeregfile_64x64} \
+  -orient {R0 MY} -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid regfile -layer M5 -width 0.120 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid regfile -layers {M4 M5}
+add_pdn_connect -grid regfile -layers {M5 M6}
 
 # ------------------------------------------------------- Layer resistance --
 

@@ -32,7 +32,9 @@ export GDS_ALLOW_EMPTY = fake.*
 # ============================================================== Synthesis ==
 
 export CORNER        = WC
-export ASAP7_USE_VT  = RVT LVT
+# LVT first, as in tern_sa: the first threshold names the tap cell, and the
+# instances' taps are then of a master that the top places too.
+export ASAP7_USE_VT  = LVT RVT
 
 # ================================================================ Corners ==
 
