@@ -115,66 +115,66 @@ sources.VDD = [
   ["M9", 198.808, 178.281],
 ]
 sources.VSS = [
-  ["M9", 16.328, 66.406],
-  ["M9", 16.328, 69.906],
-  ["M9", 16.328, 73.406],
-  ["M9", 16.328, 76.906],
-  ["M9", 16.328, 80.406],
-  ["M9", 16.328, 164.281],
-  ["M9", 16.328, 167.781],
-  ["M9", 16.328, 171.281],
-  ["M9", 16.328, 174.781],
-  ["M9", 16.328, 178.281],
-  ["M9", 52.184, 17.469],
-  ["M9", 52.184, 20.969],
-  ["M9", 52.184, 24.469],
-  ["M9", 52.184, 27.969],
-  ["M9", 52.184, 31.469],
-  ["M9", 52.184, 115.344],
-  ["M9", 52.184, 118.844],
-  ["M9", 52.184, 122.344],
-  ["M9", 52.184, 125.844],
-  ["M9", 52.184, 129.344],
-  ["M9", 88.040, 66.406],
-  ["M9", 88.040, 69.906],
-  ["M9", 88.040, 73.406],
-  ["M9", 88.040, 76.906],
-  ["M9", 88.040, 80.406],
-  ["M9", 88.040, 164.281],
-  ["M9", 88.040, 167.781],
-  ["M9", 88.040, 171.281],
-  ["M9", 88.040, 174.781],
-  ["M9", 88.040, 178.281],
-  ["M9", 123.896, 17.469],
-  ["M9", 123.896, 20.969],
-  ["M9", 123.896, 24.469],
-  ["M9", 123.896, 27.969],
-  ["M9", 123.896, 31.469],
-  ["M9", 123.896, 115.344],
-  ["M9", 123.896, 118.844],
-  ["M9", 123.896, 122.344],
-  ["M9", 123.896, 125.844],
-  ["M9", 123.896, 129.344],
-  ["M9", 159.752, 66.406],
-  ["M9", 159.752, 69.906],
-  ["M9", 159.752, 73.406],
-  ["M9", 159.752, 76.906],
-  ["M9", 159.752, 80.406],
-  ["M9", 159.752, 164.281],
-  ["M9", 159.752, 167.781],
-  ["M9", 159.752, 171.281],
-  ["M9", 159.752, 174.781],
-  ["M9", 159.752, 178.281],
-  ["M9", 195.608, 17.469],
-  ["M9", 195.608, 20.969],
-  ["M9", 195.608, 24.469],
-  ["M9", 195.608, 27.969],
-  ["M9", 195.608, 31.469],
-  ["M9", 195.608, 115.344],
-  ["M9", 195.608, 118.844],
-  ["M9", 195.608, 122.344],
-  ["M9", 195.608, 125.844],
-  ["M9", 195.608, 129.344],
+  ["M9", 15.928, 66.406],
+  ["M9", 15.928, 69.906],
+  ["M9", 15.928, 73.406],
+  ["M9", 15.928, 76.906],
+  ["M9", 15.928, 80.406],
+  ["M9", 15.928, 164.281],
+  ["M9", 15.928, 167.781],
+  ["M9", 15.928, 171.281],
+  ["M9", 15.928, 174.781],
+  ["M9", 15.928, 178.281],
+  ["M9", 51.784, 17.469],
+  ["M9", 51.784, 20.969],
+  ["M9", 51.784, 24.469],
+  ["M9", 51.784, 27.969],
+  ["M9", 51.784, 31.469],
+  ["M9", 51.784, 115.344],
+  ["M9", 51.784, 118.844],
+  ["M9", 51.784, 122.344],
+  ["M9", 51.784, 125.844],
+  ["M9", 51.784, 129.344],
+  ["M9", 87.640, 66.406],
+  ["M9", 87.640, 69.906],
+  ["M9", 87.640, 73.406],
+  ["M9", 87.640, 76.906],
+  ["M9", 87.640, 80.406],
+  ["M9", 87.640, 164.281],
+  ["M9", 87.640, 167.781],
+  ["M9", 87.640, 171.281],
+  ["M9", 87.640, 174.781],
+  ["M9", 87.640, 178.281],
+  ["M9", 123.496, 17.469],
+  ["M9", 123.496, 20.969],
+  ["M9", 123.496, 24.469],
+  ["M9", 123.496, 27.969],
+  ["M9", 123.496, 31.469],
+  ["M9", 123.496, 115.344],
+  ["M9", 123.496, 118.844],
+  ["M9", 123.496, 122.344],
+  ["M9", 123.496, 125.844],
+  ["M9", 123.496, 129.344],
+  ["M9", 159.352, 66.406],
+  ["M9", 159.352, 69.906],
+  ["M9", 159.352, 73.406],
+  ["M9", 159.352, 76.906],
+  ["M9", 159.352, 80.406],
+  ["M9", 159.352, 164.281],
+  ["M9", 159.352, 167.781],
+  ["M9", 159.352, 171.281],
+  ["M9", 159.352, 174.781],
+  ["M9", 159.352, 178.281],
+  ["M9", 195.208, 17.469],
+  ["M9", 195.208, 20.969],
+  ["M9", 195.208, 24.469],
+  ["M9", 195.208, 27.969],
+  ["M9", 195.208, 31.469],
+  ["M9", 195.208, 115.344],
+  ["M9", 195.208, 118.844],
+  ["M9", 195.208, 122.344],
+  ["M9", 195.208, 125.844],
+  ["M9", 195.208, 129.344],
 ]
 
 # ============================================================== Structure ==
