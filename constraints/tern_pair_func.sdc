@@ -17,7 +17,9 @@ set ahb_patterns        {ahb0_* ahb1_*}
 set typical_only_cells  {}
 
 set core_reset_ports   {rst0_n rst1_n}
-set crossings_inside   0
+# Flat timing of both levels (scripts/flat_timing.tcl) sets ::flat_netlist:
+# the instances' crossings then lie in the netlist that it times.
+set crossings_inside   [expr {[info exists ::flat_netlist] && $::flat_netlist}]
 set fabric_reset_ports {hresetn0 hresetn1}
 
 source constraints/tern_common.sdc

@@ -262,6 +262,9 @@ if {$stage eq "ports"} {
 } else {
   unset -nocomplain ::clock_tree_built
 }
+# The flat sessions hold the instances' clock domain crossings, which the
+# tern_pair SDC then bounds as tern_sa's own SDC does.
+set ::flat_netlist [expr {$stage ne "views"}]
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
@@ -281,7 +284,7 @@ if {$stage ne "views"} {
 # ==========================================================================
 
 if {$stage eq "ports"} {
-  set inputs [lsearch -all -inline -not -exact [get_full_name [all_inputs]] clk]
+  set inputs [lsearch -all -inline -not -exact [lmap port [all_inputs] {get_full_name $port}] clk]
   set inputs [lsearch -all -inline -not -exact $inputs hclk]
   foreach side {max min} name {setup hold} {
     foreach direction {-from -to} ports [list [get_ports $inputs] [all_outputs]] label {inputs outputs} {
@@ -435,9 +438,15 @@ puts [format "Worst slack of the flat design at %s: setup %s ps, hold %s ps" \
 # Paths between registers leave out the port budgets of the top, which
 # would otherwise hide a hold miss inside an instance.
 set registers [all_registers -edge_triggered]
+set register_setup [worst_slack_ps max -from $registers -to $registers]
+set register_hold  [worst_slack_ps min -from $registers -to $registers]
 puts [format "Worst register-to-register slack at %s: setup %s ps, hold %s ps" $corner \
-  [show [worst_slack_ps max -from $registers -to $registers]] \
-  [show [worst_slack_ps min -from $registers -to $registers]]]
+  [show $register_setup] [show $register_hold]]
+foreach side {max min} worst [list $register_setup $register_hold] {
+  if {$worst ne "INF" && $worst < 0} {
+    report_checks -path_delay $side -from $registers -to $registers -format full_clock -digits 1
+  }
+}
 
 foreach side {max min} worst [list $setup_worst $hold_worst] name {setup hold} {
   if {$worst eq "INF"} {
