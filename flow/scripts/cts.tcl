@@ -82,6 +82,42 @@ proc nearest_clock_net {insts pin x y} {
 }
 
 # ==========================================================================
+# Tree buffer placement after the tree
+# ==========================================================================
+
+proc recentre_tree_buffers {limit} {
+  set dbu   [[ord::get_db_block] getDbUnitsPerMicron]
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set x 0
+    set y 0
+    set loads 0
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found load_x load_y
+        incr x $load_x
+        incr y $load_y
+        incr loads
+      }
+    }
+    if {!$loads} continue
+    set x [expr {$x / $loads}]
+    set y [expr {$y / $loads}]
+    lassign [$inst getLocation] buffer_x buffer_y
+    set distance [expr {double(abs($x - $buffer_x) + abs($y - $buffer_y)) / $dbu}]
+    if {$distance > $limit} {
+      $inst setLocation $x $y
+      incr moved
+      puts [format "cts.tcl: %s moved %.1f um to the centre of its %d loads" [$inst getName] $distance $loads]
+    }
+  }
+  return $moved
+}
+
+# ==========================================================================
 # Branch balance after the tree
 # ==========================================================================
 
@@ -350,6 +386,12 @@ if {![info exists sram_clock_pins]} {
   }
   $root_buffer setLocation [$clk_box xCenter] [expr {[$clk_box yMax] + 1620}]
   $root_buffer setPlacementStatus PLACED
+
+  # In R4 the tree builder left clkbuf_4_7__f 69 um from the centre of its
+  # 25 leaf buffers, on the far side of the west coupling store, and those
+  # leaves came 90 ps after the others (161 ps of skew at the registers).
+  # A tree buffer more than 30 um from the centre of its loads moves there.
+  recentre_tree_buffers 30.0
   detailed_placement
 
   # Port budgets count from the built tree's mean arrival, and branches and
@@ -406,8 +448,20 @@ if {![info exists sram_clock_pins]} {
       $clone setLocation $x $y
       $clone setPlacementStatus PLACED
     } else {
+      # The SRAM's clock pin loads 25 fF, as much as 40 flops, which slowed
+      # the gates on that net by 40 ps in R4. A buffer at the pin drives it
+      # instead, and takes the place of the gate delay that the registers see.
       lassign [nearest_clock_net $gates CLK $x $y] leaf dist
-      $iterm connect $leaf
+      incr ::sram_buffers
+      set name   sram_clock_buffer_$::sram_buffers
+      set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL] $name]
+      [$buffer findITerm A] connect $leaf
+      set net [odb::dbNet_create [ord::get_db_block] ${name}_clk]
+      $net setSigType CLOCK
+      [$buffer findITerm Y] connect $net
+      $iterm connect $net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
     }
     puts [format "cts.tcl: %s/%s on %s%s, %.1f um from the nearest sink" \
       [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$leaf getName] \
