@@ -121,7 +121,9 @@ a whole.
 Each instance takes ``clk`` (900 MHz) and ``hclk`` (300 MHz), which are
 asynchronous to each other. The Liberty models give the core clock insertion
 delay of the instance, at most 350 ps, so that the chip-level tree can balance
-to it.
+to it. The Liberty models are written for a transition of 50 ps at the
+``clk`` and ``hclk`` pins, at every corner; the chip-level tree must deliver
+no slower an edge there. tern_pair's tree delivered 43 to 54 ps (run T2).
 
 The resets and their minimum lengths are specified in the Tern-SA interface
 specification, section 7, and the following table repeats them for the chip

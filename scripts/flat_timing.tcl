@@ -211,11 +211,76 @@ if {[llength $failures]} {
 # Parasitics
 # ==========================================================================
 
+# The nets between the abutted instances have no wire, because their pins
+# touch, so the top SPEF has no entry for them. A block SPEF read with -path
+# then has no top network to add its inner part to, and such a net carried
+# only pin loads: in R3 and T2 the flat session gave instance0's
+# load_out_data[0] 1.4 fF, while the views counted 17.2 fF of instance1's
+# own input wire. Each such net therefore gets an entry of its own, a
+# 1 mOhm link between the two pins, in a copy of the top SPEF.
+proc spef_net_names {path} {
+  set names {}
+  set map   {}
+  set file  [open $path]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\*(\d+) (\S+)$} $line -> index name]} {
+      dict set map "*$index" $name
+    } elseif {[regexp {^\*D_NET (\S+)} $line -> name]} {
+      if {[dict exists $map $name]} {
+        set name [dict get $map $name]
+      }
+      dict set names [string map {\\ {}} $name] 1
+    }
+  }
+  close $file
+  return $names
+}
+
+proc abutted_spef {path copy} {
+  set annotated [spef_net_names $path]
+  set entries   {}
+  foreach net [get_nets *] {
+    set name [get_full_name $net]
+    if {[dict exists $annotated $name]} continue
+    if {[llength [get_ports -quiet $name]]} continue
+    set driver ""
+    set loads  {}
+    foreach pin [get_pins -quiet -of_objects $net] {
+      set pin_name [get_full_name $pin]
+      if {![regexp {^(instance[01])/([^/]+)$} $pin_name -> instance port]} {
+        set driver ""
+        set loads  {}
+        break
+      }
+      if {[get_property $pin direction] eq "output"} {
+        set driver "$instance:$port"
+      } else {
+        lappend loads "$instance:$port"
+      }
+    }
+    if {$driver eq "" || [llength $loads] != 1} continue
+    lappend entries [list $name $driver [lindex $loads 0]]
+  }
+  file copy -force $path $copy
+  set file [open $copy a]
+  foreach entry $entries {
+    lassign $entry name driver load
+    puts $file "\n*D_NET $name 0\n*CONN\n*I $driver O\n*I $load I\n*RES\n1 $driver $load 0.001\n*END"
+  }
+  close $file
+  return [llength $entries]
+}
+
 # The top SPEF is read first. A block SPEF read with -path adds the inner
 # part of each port net to the top net's network, whereas a top SPEF read
 # later would replace those networks and leave the port nets unannotated.
 if {$pair_spef} {
-  read_spef $::env(FLAT_PAIR_SPEF)
+  set pair_spef_file $::env(FLAT_PAIR_SPEF)
+  if {$stage ne "views"} {
+    set pair_spef_file $out_dir/tern_pair_abutted_$stage.spef
+    puts "Abutted nets given a link in $pair_spef_file: [abutted_spef $::env(FLAT_PAIR_SPEF) $pair_spef_file]"
+  }
+  read_spef $pair_spef_file
 }
 if {$stage ne "views" && $sa_spef} {
   foreach instance $instances {

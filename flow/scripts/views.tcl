@@ -52,6 +52,14 @@ set ::clock_tree_built 1
 set ::port_drivers [expr {$view ne "lib"}]
 
 read_sdc $::env(VIEW_SDC)
+
+# The clock-to-output arcs carry the tree's latency at one clock transition
+# at the pin. With none set, the views assumed an ideal edge, while T2's top
+# delivered 48 to 54 ps at SS and 43 to 48 ps at FF at the instances' clock
+# pins, and flat timing then read clock-to-output 8 to 12 ps later than the
+# views (runs/2026-12-23-r4.rst). The views are written for 50 ps, which the
+# top must not exceed (Tern-SA integration notes, section 4).
+set_input_transition 50 [get_ports {clk hclk}]
 read_spef $::env(VIEW_SPEF)
 
 # ---------------------------------------------------------------- Views --
