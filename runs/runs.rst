@@ -193,9 +193,50 @@ not produce.
      - 0
      - ``-``
      - 2026-12-23-clock-tree
+   * - R4
+     - routed, finished, full sign-off
+     - 5c4f055, views 55be110 (RTL 18e5f62)
+     - +43.3
+     - 0
+     - -0.71
+     - 0
+     - 0
+     - 23,695
+     - 2026-12-23-r4
+   * - C8
+     - scratch CTS stage on R4's placement
+     - 8bbe524
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 2026-12-23-r4
+   * - T3t
+     - tern_pair on R3's views, lvs, parasitics and timing checks only
+     - 07db582
+     - -375.1 (port)
+     - ``-``
+     - -260.7 (port)
+     - 0
+     - ``-``
+     - ``-``
+     - 2026-12-23-r4
+   * - T3
+     - tern_pair on R4's views, full sign-off
+     - 55be110
+     - see record
+     - ``-``
+     - see record
+     - 0
+     - see record
+     - ``-``
+     - 2026-12-23-r4
 
-Area is the design area that the flow reports (standard cells and SRAMs).
-R2's and R3's slacks are sign-off's, with extracted parasitics and 5% OCV, in the
+Area is the design area that the flow reports (standard cells and SRAMs);
+R4's is sign-off's cell and macro area.
+R2's, R3's and R4's slacks are sign-off's, with extracted parasitics and 5% OCV, in the
 functional mode (setup at SS, hold at FF). C4 to C7 were read for clock
 arrivals only (the record gives them).
 P1 ran on the outline of the estimate (183 x 167 um core), P2 and C1 on the

@@ -81,6 +81,16 @@ proc nearest_clock_net {insts pin x y} {
   return [list $best [expr {double($best_dist) / [[ord::get_db_block] getDbUnitsPerMicron]}]]
 }
 
+# A new clock driver placed at an SRAM clock pin, on a clock net of its own.
+proc drive_at_pin {inst output iterm net_name x y} {
+  set net [odb::dbNet_create [ord::get_db_block] $net_name]
+  $net setSigType CLOCK
+  [$inst findITerm $output] connect $net
+  $iterm connect $net
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
 # ==========================================================================
 # Tree buffer placement after the tree
 # ==========================================================================
@@ -441,12 +451,7 @@ if {![info exists sram_clock_pins]} {
         [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
       }
       [$clone findITerm CLK] connect $leaf
-      set net [odb::dbNet_create [ord::get_db_block] ${name}_gclk]
-      $net setSigType CLOCK
-      [$clone findITerm GCLK] connect $net
-      $iterm connect $net
-      $clone setLocation $x $y
-      $clone setPlacementStatus PLACED
+      drive_at_pin $clone GCLK $iterm ${name}_gclk $x $y
     } else {
       # The SRAM's clock pin loads 25 fF, as much as 40 flops, which slowed
       # the gates on that net by 40 ps in R4. A buffer at the pin drives it
@@ -456,12 +461,7 @@ if {![info exists sram_clock_pins]} {
       set name   sram_clock_buffer_$::sram_buffers
       set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL] $name]
       [$buffer findITerm A] connect $leaf
-      set net [odb::dbNet_create [ord::get_db_block] ${name}_clk]
-      $net setSigType CLOCK
-      [$buffer findITerm Y] connect $net
-      $iterm connect $net
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
+      drive_at_pin $buffer Y $iterm ${name}_clk $x $y
     }
     puts [format "cts.tcl: %s/%s on %s%s, %.1f um from the nearest sink" \
       [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$leaf getName] \

@@ -10,46 +10,49 @@ form one parallel-tempering ladder and exchange temperatures over abutted
 west and east links. A host programs and reads each instance over AHB-Lite.
 `tern_pair` is the test top of two abutted instances.
 
-![tern_sa routed and finished, run R3](runs/images/tern_sa_final.png)
+![tern_sa routed and finished, run R4](runs/images/tern_sa_final.png)
 
-The picture shows run R3 routed and finished, with the M7 to M9 supply
+The picture shows run R4 routed and finished, with the M7 to M9 supply
 straps left out: the two coupling-store SRAMs at the north centre, each
 chain's variable and tree stores in the north-west and north-east corners,
 and the logic in the south half. `runs/images/tern_pair_final.png` shows the
 test top, two instances abutted west to east in an 8.64 um ring.
 
 **Status: not signed off.** Both levels are laid out to GDS from the frozen
-RTL (commit 18e5f62) and have had a full `signoff run`. `tern_sa` (run R3)
-passes 21 checks and fails seven, and `tern_pair` (run T2) passes 23 and fails five, its gatesim only on the stale pending row since removed. Each miss is listed in `signoff/pending`
-with its figure.
+RTL (commit 18e5f62). `tern_sa` run R4 (flow 5c4f055) had a full `signoff run`:
+22 checks pass; slack (hold -0.71 ps at FF on one scan path) and rtl (the
+SRAM gate copies) stay open, and four checks fail only because their pending
+rows (clock slew, IR drop, electrical, routing) are now met and were removed.
+`tern_pair` run T3 on R4's views is listed in `runs/runs.rst`. Each miss is in
+`signoff/pending` with its figure.
 
 ## Targets and measured results
 
-The figures come from run R3 (`tern_sa`, RTL 18e5f62, flow 929352a) and its
+The figures come from run R4 (`tern_sa`, RTL 18e5f62, flow 5c4f055) and its
 sign-off, with extracted parasitics and 5% OCV, unless the last column says
 otherwise. Every figure that rests on the SRAMs' abstract, typical-only views
 is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, func, core clock 900 MHz | >= 0 | +20.2 ps SS, +134.6 ps TT, +201.3 ps FF | R3 sign-off |
-| Hold, func | >= 0 | +30.4 ps SS, +12.3 ps TT, -0.15 ps FF (1 endpoint) | R3 sign-off |
-| Setup and hold, shift and capture | >= 0 | setup +4.52 ns; hold as func | R3 sign-off |
-| Core clock insertion delay | <= 350 ps | 269.5 ps SS, 208.6 ps TT, 175.5 ps FF (sign-off mean arrival); 304.2 ps at the tree (own script, estimated wires) | R3 |
-| Core clock skew | <= 80 ps | 74.6 ps (sign-off); 77.6 ps at the tree (own script) | R3 |
-| Clock slew at the registers | <= 60 ps at TT | 139 ps, 462 of 14,016 pins over | R3 sign-off |
-| Port register skew | 5% or 30 ps of the mean | 34.2 ps, passed | R3 sign-off |
-| Starting utilization | 52% | 52.0% at floorplan, 57.6% finished | R3 |
-| SLVT share of cells | <= 25% | 19.9% finished | R3, own script |
-| Static IR drop | <= 1.5% per rail (tern_sa) | 3.15% VSS, 2.95% VDD at the plan's 24 bump sites (R2: 17.9% at one assumed site); tern_pair passed | R3, T2 sign-off |
-| Power | none stated | 53.2 mW at TT on the workload (32.2 mW SRAM, estimate) | R3 sign-off |
-| Standard cells | about 50,000 | 101,137 synthesized, 108,764 finished | R3 |
+| Setup, func, core clock 900 MHz | >= 0 | +43.3 ps SS, +164.2 ps TT, +217.4 ps FF | R4 sign-off |
+| Hold, func | >= 0 | +30.7 ps SS, +12.5 ps TT, -0.71 ps FF (4 endpoints, one scan path) | R4 sign-off |
+| Setup and hold, shift and capture | >= 0 | setup +4.54 ns; hold as func | R4 sign-off |
+| Core clock insertion delay | <= 350 ps | 272.2 ps SS, 211.0 ps TT, 177.8 ps FF (sign-off mean arrival); 306.2 ps at the tree (own script, estimated wires) | R4 |
+| Core clock skew | <= 80 ps | 152.1 ps (sign-off figure); 161.1 ps at the tree (own script, fails); 81.5 ps at the tree in the scratch run C8 of flow 8bbe524 | R4, C8 |
+| Clock slew at the registers | <= 60 ps at TT | 42.8 ps, passed (R3: 139 ps) | R4 sign-off |
+| Port register skew | 5% or 30 ps of the mean | 36.3 ps, passed | R4 sign-off |
+| Starting utilization | 52% | 52.0% at floorplan, 57.8% finished | R4 |
+| SLVT share of cells | <= 25% | 20.1% finished | R4, own script |
+| Static IR drop | <= 1.5% per rail (tern_sa) | 1.36% VSS, 1.33% VDD at the plan's 24 bump sites, passed (R3: 3.15%); tern_pair passed in T2 | R4 sign-off |
+| Power | none stated | 54.8 mW at TT on the workload (32.2 mW SRAM, estimate) | R4 sign-off |
+| Standard cells | about 50,000 | 101,137 synthesized, 108,425 finished | R4 |
 | Step length | <= 32 cycles | 29 cycles (a lower bound read from outside) | bench `workload` |
 | Flips per chain | >= 28 million per second | 33.0 million per second | bench `workload` |
-| RTL coverage | 90% of lines and branches | 99.1% of lines, 98.1% of branches | R3 sign-off |
-| Mutants caught | 85% of 30, and 70% of 20 in control logic | 96.7% and 100% (the survivor proved equivalent) | R3 sign-off |
+| RTL coverage | 90% of lines and branches | 99.1% of lines, 98.1% of branches | R4 sign-off |
+| Mutants caught | 85% of 30, and 70% of 20 in control logic | 96.7% and 100% (the survivor proved equivalent) | R4 sign-off |
 | Scan | 16 chains, no clock mixed | 16 chains, all shift on the finished netlist | R3, own script |
-| DRC and LVS | clean | deck 0, LVS 7 of 7; one router rule marker (M3 corner spacing) | R3 sign-off |
+| DRC and LVS | clean | deck 0, LVS 7 of 7, routing rules clean | R4 sign-off |
 
 ## What is closed and what is open
 
@@ -59,22 +62,21 @@ testbenches of both levels, which now pass from random and all-ones starts
 at gate level, constraints for the func, shift and capture modes, the flow
 to GDS at both levels, the hand-off views and the own check scripts.
 
-Open (each row of `signoff/pending`):
-- Hold -0.15 ps at FF on one scan path, 22 slew pins and one net 0.01 fF
-  over its limit, all in R3. The scripted ECO stage (`make eco`) was not
-  run on R3.
-- Clock slew of 139 ps at TT against 60 ps: the gates now drive their
-  registers with no buffer, and some groups are spread too wide.
-- IR drop of 3.15% against 1.5% at the bump sites of the plan, worst beside
-  the north-east tree SRAM.
-- The RTL comparison now finds 3,335 registers and 6 SRAM clock inputs
-  different, most likely through the split clock gates; not diagnosed.
-- One M3 corner-spacing marker in sign-off's routing rules.
-- `tern_pair` (run T2): top ports miss by up to 375 ps, because its budgets
-  count from the clock port while the instances' registers sit about 270 ps
-  down their trees; the abutted nets carry no parasitics (a `tool:` row);
-  1,362 n-wells in a column at x = 107.6 um of each instance reach no tap.
-- Flat timing (`make flat_timing`) was not run on R3 and T2.
+Open (each row of `signoff/pending`, and the own checks):
+- Hold -0.71 ps at FF on one scan path (4 endpoints), R4. The scripted ECO
+  stage (`make eco`) was not run on R4.
+- The RTL comparison finds 3,335 registers and the 6 gated SRAM clock inputs
+  different, all through the SRAM gate copies that `cts.tcl` adds, which
+  find no partner in the RTL; not yet mended.
+- Core clock skew: 161.1 ps at R4's tree (own check, fails) and 152.1 ps in
+  sign-off's figure. Commit 8bbe524 moves the stray tree buffers to their
+  loads; its scratch tree C8 read 81.5 ps, not yet routed.
+- `tern_pair`: its port budgets count from the clock port, since sign-off
+  leaves hardened instances out of the mean register arrival (a `tool:`
+  row); the stand-in, `make flat_timing`'s port-budget stage, read
+  -13.3 ps output setup at SS on R3 and T2. The abutted nets carry no
+  parasitics (a `tool:` row). The views differ from flat timing by more
+  than 10 ps at input pins (10 to 16 ps).
 - 21 node registers a chain (the fourth child at levels 2 to 4) reach no
   output; they stay in the frozen RTL.
 - The bench's reset-length cases also pass with shorter resets, because
