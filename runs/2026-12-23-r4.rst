@@ -189,8 +189,25 @@ under the clone name either, while the split copies, which clock
 registers, do. The next tree is to clock each gated SRAM from an existing
 copy of its gate through a buffer; not yet run.
 
-6. T3t and T3, tern_pair
+6. T3 and T3t, tern_pair
 ------------------------
+
+T3 ran the tern_pair flow of commit 55be110 on R4's views and layout,
+then a full ``signoff run``. Until the end of its drc check (the record's
+last section gives the verdict): lvs failed on 2 shorts, parasitics stayed
+at the 258 abutted nets (the ``tool:`` row), slack failed at the ports
+only (output setup -246.4 ps at SS at ``xw_out_live``, input hold -274.4 ps
+at SS at ``load_in_valid``, T2: -375 and -261 ps), and every other check
+that had ended passed, ir, routing, gatesim, bench, rtl and equiv among
+them.
+
+The shorts lie at one supply via stack of the top grid, at (223.8, 1.3)
+and (223.6, 1.05) um, on the abutment line in the south ring: VDD to
+``clknet_1_0_0_hclk``, ``load_in_data[107]`` and ``xw_out_beta[4]``, and
+VSS to three ``load_in_data`` nets. The check reports M4 in the GDS there
+that the database lacks; the GDS's via cells of the stack carry M4 out to
+223.735 to 223.855 by 1.302 to 1.398 um, and T3's M4 routes pass beside
+it. T2 and T3t routed no M4 wire there. Not diagnosed further.
 
 T3t ran the tern_pair flow of commit 07db582 on R3's views and layout in a
 scratch folder, and sign-off's lvs, parasitics, slack, clocks and
@@ -248,3 +265,38 @@ all at inputs (``load_in_data``, ``xw_in_*``, ``scan_in``), where the views
 read setup 10 to 16 ps better and hold 8 to 13 ps worse than flat timing.
 Not diagnosed; the inputs' setup and hold values in the views are single
 figures, which leave out the transition at the pin.
+
+8. Flat timing of R4 and T3
+---------------------------
+
+``make flat_timing`` (commit 55be110) on R4's and T3's sign-off netlists
+and parasitics, 258 abutted nets linked in each flat session:
+
+.. code-block:: text
+
+   Worst slack through the views: setup -246.4 ps, hold -274.4 ps
+   Worst slack of the flat design at SS: setup -246.3 ps, hold -271.1 ps
+   Worst register-to-register slack at SS: setup 43.3 ps, hold 30.7 ps
+   FLAT_TIMING FAIL SS (588 failures)
+   Worst setup slack of the top's inputs at SS: 25.0 ps
+   Worst setup slack of the top's outputs at SS: 128.3 ps
+   Worst hold slack of the top's inputs at SS: 53.4 ps
+   Worst hold slack of the top's outputs at SS: 95.6 ps
+   FLAT_TIMING PASS SS
+   Worst slack of the flat design at FF: setup 3.0 ps, hold -191.5 ps
+   Worst register-to-register slack at FF: setup 440.3 ps, hold -0.7 ps
+   FLAT_TIMING FAIL FF (75 failures)
+   Worst setup slack of the top's inputs at FF: 195.1 ps
+   Worst setup slack of the top's outputs at FF: 247.6 ps
+   Worst hold slack of the top's inputs at FF: 20.4 ps
+   Worst hold slack of the top's outputs at FF: 40.9 ps
+   FLAT_TIMING PASS FF
+
+Counted from the instances' registers, the top's ports meet their budgets
+at both corners: the stand-in for the ``tool:`` row tern_pair:slack passes.
+The flat register paths equal the instances' own (setup +43.3 ps at SS,
+hold -0.7 ps at FF on R4's scan path). The views still differ from flat
+timing by more than 10 ps at 588 pin checks at SS and 75 at FF: at SS
+mostly the load links (``instance0/load_out_data[0]``: setup -13.6 ps,
+hold +9.1 ps) and the scan links between the instances (up to -53.8 ps
+setup at ``scan_out[5]``). The 10 ps comparison fails.

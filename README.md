@@ -23,7 +23,9 @@ RTL (commit 18e5f62). `tern_sa` run R4 (flow 5c4f055) had a full `signoff run`:
 22 checks pass; slack (hold -0.71 ps at FF on one scan path) and rtl (the
 SRAM gate copies) stay open, and four checks fail only because their pending
 rows (clock slew, IR drop, electrical, routing) are now met and were removed.
-`tern_pair` run T3 on R4's views is listed in `runs/runs.rst`. Each miss is in
+`tern_pair` run T3 on R4's views had a full `signoff run` as well: its port
+slack, the abutted nets' parasitics (a `tool:` row), two shorts at one via
+stack of its grid and the levels check stay open. Each miss is in
 `signoff/pending` with its figure.
 
 ## Targets and measured results
@@ -44,7 +46,7 @@ is an estimate.
 | Port register skew | 5% or 30 ps of the mean | 36.3 ps, passed | R4 sign-off |
 | Starting utilization | 52% | 52.0% at floorplan, 57.8% finished | R4 |
 | SLVT share of cells | <= 25% | 20.1% finished | R4, own script |
-| Static IR drop | <= 1.5% per rail (tern_sa) | 1.36% VSS, 1.33% VDD at the plan's 24 bump sites, passed (R3: 3.15%); tern_pair passed in T2 | R4 sign-off |
+| Static IR drop | <= 1.5% per rail (tern_sa) | 1.36% VSS, 1.33% VDD at the plan's 24 bump sites, passed (R3: 3.15%); tern_pair passed in T3 | R4, T3 sign-off |
 | Power | none stated | 54.8 mW at TT on the workload (32.2 mW SRAM, estimate) | R4 sign-off |
 | Standard cells | about 50,000 | 101,137 synthesized, 108,425 finished | R4 |
 | Step length | <= 32 cycles | 29 cycles (a lower bound read from outside) | bench `workload` |
@@ -71,12 +73,15 @@ Open (each row of `signoff/pending`, and the own checks):
 - Core clock skew: 161.1 ps at R4's tree (own check, fails) and 152.1 ps in
   sign-off's figure. Commit 8bbe524 moves the stray tree buffers to their
   loads; its scratch tree C8 read 81.5 ps, not yet routed.
-- `tern_pair`: its port budgets count from the clock port, since sign-off
-  leaves hardened instances out of the mean register arrival (a `tool:`
-  row); the stand-in, `make flat_timing`'s port-budget stage, read
-  -13.3 ps output setup at SS on R3 and T2. The abutted nets carry no
-  parasitics (a `tool:` row). The views differ from flat timing by more
-  than 10 ps at input pins (10 to 16 ps).
+- `tern_pair` (run T3): its port budgets count from the clock port, since
+  sign-off leaves hardened instances out of the mean register arrival (a
+  `tool:` row; output setup -246 ps and input hold -274 ps at SS); the
+  stand-in, `make flat_timing`'s port-budget stage, counts from the
+  instances' registers and passes at SS and FF. The abutted nets carry no
+  parasitics (a `tool:` row). lvs finds 2 shorts at one supply via stack on
+  the abutment line in the south ring. The views differ from flat timing
+  by more than 10 ps at 588 pin checks at SS (load and scan links, up to
+  54 ps), so the own 10 ps comparison fails.
 - 21 node registers a chain (the fourth child at levels 2 to 4) reach no
   output; they stay in the frozen RTL.
 - The bench's reset-length cases also pass with shorter resets, because
