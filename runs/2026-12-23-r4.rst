@@ -193,21 +193,32 @@ copy of its gate through a buffer; not yet run.
 ------------------------
 
 T3 ran the tern_pair flow of commit 55be110 on R4's views and layout,
-then a full ``signoff run``. Until the end of its drc check (the record's
-last section gives the verdict): lvs failed on 2 shorts, parasitics stayed
+then a full ``signoff run`` (6 cores, 61 minutes): 23 checks passed, drc
+failed and lvs, parasitics, slack and levels stayed open. drc found 6,916
+M4 markers (M4.W.3 6,734, M4.S.1 154, M4.AUX.3 28), all in the west ring at
+x = 2.0 to 2.3 um, y = 40 to 66 um, where the load and exchange pins meet
+the top's M4 wires; T2 had none, and the via-cell merge below is the likely
+cause, not yet checked. Mutants: 86.7% overall and 75% in control logic
+(bars 85% and 70%), 9 survivors named in the run's notes. lvs failed on 2 shorts, parasitics stayed
 at the 258 abutted nets (the ``tool:`` row), slack failed at the ports
 only (output setup -246.4 ps at SS at ``xw_out_live``, input hold -274.4 ps
-at SS at ``load_in_valid``, T2: -375 and -261 ps), and every other check
-that had ended passed, ir, routing, gatesim, bench, rtl and equiv among
-them.
+at SS at ``load_in_valid``, T2: -375 and -261 ps), and levels found no
+passing run of tern_sa on this GDS. ir, routing, gatesim, bench, rtl and
+equiv passed.
 
 The shorts lie at one supply via stack of the top grid, at (223.8, 1.3)
 and (223.6, 1.05) um, on the abutment line in the south ring: VDD to
 ``clknet_1_0_0_hclk``, ``load_in_data[107]`` and ``xw_out_beta[4]``, and
 VSS to three ``load_in_data`` nets. The check reports M4 in the GDS there
-that the database lacks; the GDS's via cells of the stack carry M4 out to
-223.735 to 223.855 by 1.302 to 1.398 um, and T3's M4 routes pass beside
-it. T2 and T3t routed no M4 wire there. Not diagnosed further.
+that the database lacks. In the database the via VIA45_1_2_58_58 has one
+M4 rectangle of 0.104 by 0.024 um; the merged GDS's cell
+``VIA_VIA45_1_2_58_58`` has that one, a second of 0.12 by 0.096 um, and its
+M5 rectangle twice, so two vias of the same name were joined into one
+cell. R4's tern_sa GDS holds a cell of that name with exactly the second
+rectangle (0.12 by 0.096 um of M4), brought by its new tree store grid
+(M4 to M5); T2 and T3t, on R3's layout,
+had none, and passed. The next step is unique via cell names in the
+instance GDS before the top's merge; not yet made.
 
 T3t ran the tern_pair flow of commit 07db582 on R3's views and layout in a
 scratch folder, and sign-off's lvs, parasitics, slack, clocks and

@@ -23,9 +23,12 @@ RTL (commit 18e5f62). `tern_sa` run R4 (flow 5c4f055) had a full `signoff run`:
 22 checks pass; slack (hold -0.71 ps at FF on one scan path) and rtl (the
 SRAM gate copies) stay open, and four checks fail only because their pending
 rows (clock slew, IR drop, electrical, routing) are now met and were removed.
-`tern_pair` run T3 on R4's views had a full `signoff run` as well: its port
-slack, the abutted nets' parasitics (a `tool:` row), two shorts at one via
-stack of its grid and the levels check stay open. Each miss is in
+`tern_pair` run T3 on R4's views had a full `signoff run` as well: 23 checks
+pass; drc (6,916 M4 markers in its west ring) fails, and its port slack, the
+abutted nets' parasitics (a `tool:` row), two shorts at one via stack of its
+grid and the levels check stay open. The drc and lvs misses are new in T3
+and trace to a via cell of the same name in both GDS files, joined at the
+merge. Each miss is in
 `signoff/pending` with its figure.
 
 ## Targets and measured results
@@ -82,6 +85,9 @@ Open (each row of `signoff/pending`, and the own checks):
   the abutment line in the south ring. The views differ from flat timing
   by more than 10 ps at 588 pin checks at SS (load and scan links, up to
   54 ps), so the own 10 ps comparison fails.
+- `tern_pair`'s bench leaves 4 of 30 mutants alive overall and 5 of 20 in
+  control logic (86.7% and 75%, over the bars of 85% and 70%); each
+  survivor is owed a better test (listed in the T3 sign-off notes).
 - 21 node registers a chain (the fourth child at levels 2 to 4) reach no
   output; they stay in the frozen RTL.
 - The bench's reset-length cases also pass with shorter resets, because
