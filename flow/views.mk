@@ -18,7 +18,8 @@ ECO_INPUTS  := flow/scripts/eco.tcl
 
 # The stages below follow the hashes of flow.mk, so that each is redone only
 # when its own inputs or an earlier stage change.
-$(eval $(call stage_hash,finish,$(SETTINGS),$(STAMPS)/route.hash))
+FINISH_INPUTS := $(SETTINGS) flow/scripts/unique_cells.py
+$(eval $(call stage_hash,finish,$(FINISH_INPUTS),$(STAMPS)/route.hash))
 $(eval $(call stage_hash,spef,$(SPEF_INPUTS),$(STAMPS)/finish.hash))
 $(eval $(call stage_hash,views,$(VIEW_INPUTS),$(STAMPS)/spef.hash))
 $(eval $(call stage_hash,eco,$(ECO_INPUTS),$(STAMPS)/spef.hash))
@@ -27,9 +28,16 @@ $(eval $(call stage_hash,eco,$(ECO_INPUTS),$(STAMPS)/spef.hash))
 
 finish: $(STAMPS)/finish.done
 
+# The stream-out names via cells after the via, and the top's merge joins a
+# block cell with a top cell of the same name (run T3), so the block's own
+# cells get the prefix tern_sa_ in its GDS.
+PYTHON_EXE ?= python3
+UNIQUE_CELLS = $(PYTHON_EXE) flow/scripts/unique_cells.py
+
 $(STAMPS)/finish.done: $(STAMPS)/finish.hash $(STAMPS)/route.done
 	$(ORFS) do-finish
 	$(ORFS) do-gds
+	$(UNIQUE_CELLS) $(RESULTS)/6_final.gds tern_sa_
 	cp $< $@
 
 $(RESULTS)/6_final.gds $(FINAL): $(STAMPS)/finish.done
@@ -89,4 +97,5 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(VIEWS)/tern_sa_ss.spef $(VIEWS)/tern_sa
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_ODB=$(FINAL) ECO_SLOW_SPEF=$(VIEWS)/tern_sa_ss.spef ECO_FAST_SPEF=$(VIEWS)/tern_sa_ff.spef
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	$(UNIQUE_CELLS) $(ECO)/6_final.gds tern_sa_
 	cp $< $@

@@ -414,17 +414,22 @@ if {![info exists sram_clock_pins]} {
   balance_branches 15
 
   set scale [expr {[sta::unit_scale time] / 1e-12}]
-  # An SRAM behind a gate gets a copy of that gate of its own, placed at its
-  # clock pin and clocked from the same tree net as the nearest copy of the
-  # gate, so that it is clocked with the gate's registers. An SRAM on the
-  # free clock joins the tree net of the nearest clock gate, which reaches it
-  # one gate delay ahead of the registers.
+  # Every SRAM clock pin gets a BUFx4 of its own at the pin. The SRAM's clock
+  # pin loads 25 fF, as much as 40 flops, which slowed the gates on its net
+  # by 40 ps in R4. An SRAM behind a gate is fed from the gated clock of the
+  # nearest copy of that gate, so that it is clocked with the gate's
+  # registers one buffer later. In R4 each gated SRAM had a gate copy of its
+  # own, which the RTL comparison matched to no register of the RTL and so
+  # failed the SRAM's clock input. An SRAM on the free clock joins the tree
+  # net of the nearest clock gate, which reaches it one gate delay ahead of
+  # the registers, and the buffer takes the place of that gate delay.
   set gates {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[regexp {^ICG} [[$inst getMaster] getName]]} {
       lappend gates $inst
     }
   }
+  set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
   foreach entry $sram_clock_pins {
     lassign $entry iterm root_net
     lassign [$iterm getAvgXY] found x y
@@ -441,31 +446,18 @@ if {![info exists sram_clock_pins]} {
           lappend copies $inst
         }
       }
-      lassign [nearest_clock_net $copies CLK $x $y] leaf dist
-      # Named as a clone of the gate, which the RTL comparison matches to
-      # the gate of the RTL; the split copies count from 1, these from 1001.
-      incr ::sram_gate_copies
-      set name  [$gate getName]_clone_[expr {1000 + $::sram_gate_copies}]
-      set clone [odb::dbInst_create [ord::get_db_block] [$gate getMaster] $name]
-      foreach pin {ENA SE} {
-        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
-      }
-      [$clone findITerm CLK] connect $leaf
-      drive_at_pin $clone GCLK $iterm ${name}_gclk $x $y
+      lassign [nearest_clock_net $copies GCLK $x $y] leaf dist
     } else {
-      # The SRAM's clock pin loads 25 fF, as much as 40 flops, which slowed
-      # the gates on that net by 40 ps in R4. A buffer at the pin drives it
-      # instead, and takes the place of the gate delay that the registers see.
       lassign [nearest_clock_net $gates CLK $x $y] leaf dist
-      incr ::sram_buffers
-      set name   sram_clock_buffer_$::sram_buffers
-      set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL] $name]
-      [$buffer findITerm A] connect $leaf
-      drive_at_pin $buffer Y $iterm ${name}_clk $x $y
     }
-    puts [format "cts.tcl: %s/%s on %s%s, %.1f um from the nearest sink" \
+    incr ::sram_buffers
+    set name   sram_clock_buffer_$::sram_buffers
+    set buffer [odb::dbInst_create [ord::get_db_block] $buffer_master $name]
+    [$buffer findITerm A] connect $leaf
+    drive_at_pin $buffer Y $iterm ${name}_clk $x $y
+    puts [format "cts.tcl: %s/%s on %s%s, %.1f um from its driver" \
       [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$leaf getName] \
-      [expr {$gate ne "" ? " through a copy of [$gate getName]" : ""}] $dist]
+      [expr {$gate ne "" ? ", the gated clock of [$gate getName]" : ""}] $dist]
   }
   estimate_parasitics -placement
 

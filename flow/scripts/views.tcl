@@ -36,10 +36,21 @@ foreach library [dict get $libraries $corner] {
 }
 read_db $::env(VIEW_ODB)
 
+# A trial on an unrouted database (VIEW_SPEF empty) estimates the wires
+# from placement; hand-off views always read the extracted SPEF.
+proc read_parasitics {} {
+  if {$::env(VIEW_SPEF) eq ""} {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+  } else {
+    read_spef $::env(VIEW_SPEF)
+  }
+}
+
 # The SPEF is read before the constraints, so that the reference pins of
 # the port budgets are chosen from extracted clock arrivals, and again after
 # them, because a load set later is timed wrongly until it is read again.
-read_spef $::env(VIEW_SPEF)
+read_parasitics
 
 # ---------------------------------------------------------- Constraints --
 
@@ -60,7 +71,7 @@ read_sdc $::env(VIEW_SDC)
 # views (runs/2026-12-23-r4.rst). The views are written for 50 ps, which the
 # top must not exceed (Tern-SA integration notes, section 4).
 set_input_transition 50 [get_ports {clk hclk}]
-read_spef $::env(VIEW_SPEF)
+read_parasitics
 
 # ---------------------------------------------------------------- Views --
 
@@ -106,11 +117,35 @@ proc input_margins {port} {
   return $margins
 }
 
+# Each margin is found at several transitions at the input, and the arc
+# becomes a table over the input's transition. With one value found at an
+# ideal edge, flat timing of T3 read the load and scan inputs 13 to 54 ps
+# off the views, where the top delivers slow edges (runs/2026-12-23-r4.rst).
+set input_slews {10 40 80 160}
 set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
-set margins {}
+set data_inputs {}
 foreach port [all_inputs] {
   if {[get_full_name $port] ni $clock_ports} {
-    dict set margins [get_full_name $port] [input_margins $port]
+    lappend data_inputs $port
+  }
+}
+set margins {}
+foreach slew $input_slews {
+  set_input_transition $slew $data_inputs
+  foreach port $data_inputs {
+    set name [get_full_name $port]
+    dict for {key margin} [input_margins $port] {
+      set row [expr {[dict exists $margins $name $key] ? [dict get $margins $name $key] : {}}]
+      dict set margins $name $key [concat $row $margin]
+    }
+  }
+}
+set_input_transition 0 $data_inputs
+dict for {name checks} $margins {
+  dict for {key row} $checks {
+    if {[llength $row] != [llength $input_slews]} {
+      error "views: $name $key is timed at [llength $row] of [llength $input_slews] input transitions"
+    }
   }
 }
 
@@ -155,7 +190,7 @@ foreach port [all_outputs] {
 # The arc's setup or hold values are replaced, or a clocked output arc is
 # followed by its early copy.
 proc edit_arc {pin arc} {
-  global margins spreads replaced added
+  global margins spreads replaced added input_slews
   regexp {related_pin\s*:\s*"([^"]+)"} $arc -> related
   regexp {timing_type\s*:\s*(\w+)} $arc -> type
 
@@ -163,13 +198,18 @@ proc edit_arc {pin arc} {
     set edited {}
     set rf     ""
     foreach line [split $arc "\n"] {
-      regexp {(rise|fall)_constraint} $line -> rf
-      if {[regexp {^(\s*values\(")[-0-9.]+("\);)} $line -> head tail]} {
+      if {[regexp {(rise|fall)_constraint} $line -> rf]
+          && [dict exists $margins $pin [list $related $check $edge $rf]]} {
+        regsub {_constraint\s*\(\s*\w+\s*\)} $line {_constraint(tern_input_slew)} line
+      }
+      if {[regexp {^(\s*)(values\(")[-0-9.]+("\);)} $line -> indent head tail]} {
         set key [list $related $check $edge $rf]
         if {![dict exists $margins $pin $key]} {
           puts "views: $pin keeps the $check value of write_timing_model ($related, $rf), as no path from it is timed"
         } else {
-          set line [format "%s%.5f%s" $head [dict get $margins $pin $key] $tail]
+          lappend edited "${indent}index_1(\"[join $input_slews {, }]\");"
+          set values [lmap margin [dict get $margins $pin $key] {format %.5f $margin}]
+          set line "$indent$head[join $values {, }]$tail"
           incr replaced
         }
       }
@@ -211,7 +251,15 @@ set replaced 0
 set added    0
 set edited   {}
 set arc      {}
+set template 0
 foreach line $lines {
+  if {!$template && [regexp {^(\s*)cell\s*\(} $line -> indent]} {
+    lappend edited "${indent}lu_table_template(tern_input_slew) \{" \
+                   "${indent}  variable_1 : constrained_pin_transition;" \
+                   "${indent}  index_1(\"[join $input_slews {, }]\");" \
+                   "${indent}\}"
+    set template 1
+  }
   regexp {^\s*pin\("(.+)"\)} $line -> pin
   if {[llength $arc] || [regexp {^\s*timing\(\)} $line]} {
     lappend arc $line
@@ -224,7 +272,10 @@ foreach line $lines {
   }
   lappend edited $line
 }
-puts "views: $replaced setup and hold values derated, $added early clock-to-output arcs added"
+if {!$template} {
+  error "no cell in $out"
+}
+puts "views: $replaced setup and hold tables derated over [llength $input_slews] input transitions, $added early clock-to-output arcs added"
 
 # ----------------------------------------------------------------- Area --
 
