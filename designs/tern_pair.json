@@ -84,7 +84,9 @@
       "+test=live +seed=5",
       "+test=steps +seed=6",
       "+test=initreset +seed=7",
-      "+test=restart +seed=8"
+      "+test=restart +seed=8",
+      "+test=waits +seed=14",
+      "+test=regs +seed=10"
     ]
   },
   "spec": "doc/plan.rst",

@@ -166,8 +166,8 @@ pair. A card with another grid needs the analysis to be repeated.
 6 Views
 =======
 
-The views delivered for each instance are listed in the following table. None
-has been built yet, so the table states what each will contain.
+The views delivered for each instance are listed in the following table.
+They are built by ``make views`` from the routed instance.
 
 .. list-table::
    :header-rows: 1
@@ -196,6 +196,11 @@ has been built yet, so the table states what each will contain.
    * - SDC
      - one file for each mode (func, shift and capture)
      - clocks and port budgets of the instance
+
+The setup and hold values of each input are tables over the transition at
+the input pin, from 10 to 160 ps. They are derated as at sign-off, because a
+chip-level derate reaches only the delay arcs of a model. A slower edge than
+160 ps at an input is read by extrapolation and must be avoided.
 
 The SRAM timing comes from the platform's abstract views, which have a
 typical corner only. It carries a 10% derate at all corners, so any timing

@@ -316,6 +316,8 @@ module tern_pair_tb;
   bit                 ladder_fixed  = 1'b1;
   bit                 east_end_live = 1'b0;
   tern_bench_partner  east_partner;
+  bit                 west_end_live = 1'b0;
+  tern_bench_partner  west_partner;
   int                 chains;
   tern_problem        problem [2];
   tern_instance_model model   [2];
@@ -526,12 +528,13 @@ module tern_pair_tb;
 
   // Odd boundary of both instances with the link between them: instance 0's
   // last chain offers to instance 1's chain 0. The responder skips when its
-  // initiator is not live, and the east end answers only when a test plays
-  // it as a live neighbour.
+  // initiator is not live, and the row ends take part only when a test plays
+  // them as live neighbours.
   function automatic void link_boundary(tern_instance_model units [2]);
     tern_link_t offer;
     tern_link_t answer;
     tern_link_t end_answer;
+    tern_link_t end_request;
     string      before_text;
 
     before_text = ladder(units);
@@ -541,9 +544,12 @@ module tern_pair_tb;
     answer = units[1].west_answer();
     offer.valid = offer.valid && answer.valid;
     end_answer  = '0;
+    end_request = '0;
     if (east_end_live && units[1].east_offer().valid)
       end_answer = east_partner.east_answer(units[1].epoch(), units[1].east_offer());
-    units[0].exchange('0, answer);
+    if (west_end_live && units[0].west_answer().valid)
+      end_request = west_partner.west_request(units[0].epoch(), units[0].west_answer());
+    units[0].exchange(end_request, answer);
     units[1].exchange(offer, end_answer);
     units[0].finish_boundary();
     units[1].finish_boundary();
@@ -1578,6 +1584,226 @@ module tern_pair_tb;
   endtask
 
   // ==========================================================================
+  // Test: partners waited for across a pause
+  // ==========================================================================
+
+  // Instance 0 reaches boundary 1 well ahead of instance 1, and its west
+  // initiator, played by the testbench, is live but holds its request back.
+  // The row is paused from west to east while instance 0 waits for both
+  // partners, and the west request is released during the pause. Instance
+  // 0 must keep xw_out_live up while it waits, and its offer must stay open
+  // because the paused instance 1 holds live for the request it has seen.
+
+  // Seeds of instance 0 whose internal exchange at boundary 0 turns on the
+  // boundary draw of chain 0: the draw after it gives the other outcome.
+  function automatic bit choose_draw_seeds();
+    tern_instance_model probe;
+    logic [63:0]        later;
+    bit                 taken;
+
+    for (int attempt = 0; attempt < 48; attempt++) begin
+      for (int c = 0; c < chains; c++)
+        settings[0].seed[c] = mix64(64'(seed) * 64'd53 + 64'(attempt * 4 + c));
+      probe = new(chains);
+      for (int c = 0; c < chains; c++)
+        probe.configure(c, settings[0].start_beta[c], settings[0].seed[c]);
+      probe.start(problem[0], 3'(enable_mask()), settings[0].exchange_enable, 16'd256, settings[0].beta_step,
+                  settings[0].schedule_period, settings[0].schedule_steps);
+      for (int c = 0; c < chains; c++)
+        while (!probe.chain[c].at_boundary())
+          void'(probe.chain[c].step());
+      probe.prepare_boundary();
+
+      later = xorshift_next(probe.chain[0].rng);
+      taken = exchange_accept(probe.chain[0].beta, probe.chain[1].beta, probe.chain[0].energy,
+                              probe.chain[1].energy, probe.chain[0].exchange_rand);
+      if (taken != exchange_accept(probe.chain[0].beta, probe.chain[1].beta, probe.chain[0].energy,
+                                   probe.chain[1].energy, later[63:52])) begin
+        note($sformatf("waits: seeds of attempt %0d, internal exchange at boundary 0 %s with rand %h", attempt,
+                       taken ? "accepted" : "rejected", probe.chain[0].exchange_rand));
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic test_waits();
+    logic [31:0] data;
+    logic [47:0] wide;
+    logic [31:0] betas  [2][3];
+    logic [31:0] epochs [2][3];
+    logic [47:0] flips  [2][];
+    logic [31:0] counts [2][];
+    string       message;
+    int          cycles;
+    bit          reached;
+
+    // Chains of instance 0 close in beta, so that rand decides between them
+    prepare_ladder();
+    settings[0].exchange_enable = 3'b111;
+    settings[0].start_beta[1]   = settings[0].start_beta[0] + 16'h0004;
+    if (!choose_draw_seeds()) begin
+      fail("waits: no seeds found whose internal exchange at boundary 0 turns on the draw");
+      return;
+    end
+
+    ladder_fixed     = 1'b0;
+    west_end_live    = 1'b1;
+    west_partner     = new(mix64(64'(seed) + 64'd151), 1'b0);
+    ends.partner     = west_partner;
+    ends.restart();
+    ends.west_manual = 1'b1;
+    ends.west_go     = 1'b0;
+    ends.west_enable = 1'b1;
+
+    configure(0);
+    configure(1);
+    control(0, 1'b1, 1'b1);
+    repeat (3000) @(posedge clk);
+    control(1, 1'b1, 1'b1);
+
+    // Instance 0 at boundary 1 with its offer up, then paused west to east
+    for (int c = 0; c < chains; c++)
+      wait_flips(0, c, 512);
+    repeat (100) @(posedge clk);
+    control(0, 1'b0, 1'b0);
+    control(1, 1'b0, 1'b0);
+    repeat (300) @(posedge clk);
+    check_value("waits: xw_out_live of instance 0 waiting at boundary 1 after RUN = 0", 1'b1, xw_out_live);
+    for (int c = 0; c < chains; c++) begin
+      read_wide(1, chain_register(c, CHAIN_FLIPS_LO), wide);
+      check_true($sformatf("waits: instance 1 chain %0d at flip %0d, expected short of boundary 1", c, wide),
+                 wide < 48'd512);
+    end
+
+    // The west request of boundary 1, predicted by the model of the row
+    model_restart(0);
+    model_restart(1);
+    for (int unit = 0; unit < 2; unit++) begin
+      flips[unit]  = new[chains];
+      counts[unit] = new[chains];
+      for (int c = 0; c < chains; c++) begin
+        flips[unit][c]  = 48'd512;
+        counts[unit][c] = 32'd2;
+      end
+    end
+    message = pair_run_to(flips, counts);
+    if (message != "")
+      fail($sformatf("waits: model cannot pass boundary 1: %s", message));
+
+    ends.west_manual_epoch = 1;
+    ends.west_go           = 1'b1;
+    cycles = 0;
+    while (ends.west_busy() && cycles < 2000) begin
+      @(posedge clk);
+      cycles++;
+    end
+    check_true("waits: west handshake of boundary 1 not completed during the pause",
+               !ends.west_busy() && ends.west_acked);
+    ends.west_go = 1'b0;
+
+    // The offer to the paused instance 1 stays open
+    repeat (300) @(posedge clk);
+    for (int c = 0; c < chains; c++) begin
+      read_reg(0, chain_register(c, CHAIN_EPOCHS), data);
+      check_value($sformatf("waits: instance 0 chain %0d EPOCHS while its offer waits for paused instance 1", c),
+                  32'd1, data);
+    end
+
+    // Resumed east to west, both instances past boundary 1
+    resume_pair();
+    reach_epochs(1, 2, 40.0, reached);
+    check_true("waits: instance 1 did not pass boundary 1 after the resume", reached);
+    reach_epochs(0, 2, 40.0, reached);
+    check_true("waits: instance 0 did not pass boundary 1 after the resume", reached);
+    pause_pair();
+    compare_pair("waits, after boundary 1", 1'b0, betas, epochs);
+
+    ends.west_enable = 1'b0;
+    ends.west_manual = 1'b0;
+    west_end_live    = 1'b0;
+    ladder_fixed     = 1'b1;
+  endtask
+
+  // ==========================================================================
+  // Test: configuration writes
+  // ==========================================================================
+
+  // Reset values, the stored value of EPOCH_LENGTH, and the writes refused
+  // while RUN is 1, on each instance
+  task automatic test_regs();
+    logic [31:0] lengths [] = '{32'h0000_0300, 32'h0001_0123, 32'h0000_00FF, 32'hFFFF_0000, 32'h0000_FFFF};
+    logic [31:0] stored  [] = '{32'h0000_0300, 32'h0000_0123, 32'h0000_0100, 32'h0000_0100, 32'h0000_FFFF};
+    logic [11:0] targets [$];
+    logic [31:0] kept    [$];
+    logic [31:0] data;
+    logic [31:0] unused;
+    ahb_result_t result;
+
+    for (int unit = 0; unit < 2; unit++) begin
+      // Reset values
+      read_reg(unit, REG_CONTROL, data);
+      check_value($sformatf("instance %0d CONTROL after reset", unit), enable_mask() << 8, data);
+      read_reg(unit, REG_PROBLEM_SIZE, data);
+      check_value($sformatf("instance %0d PROBLEM_SIZE after reset", unit), 32'd1024, data);
+      read_reg(unit, REG_EPOCH_LENGTH, data);
+      check_value($sformatf("instance %0d EPOCH_LENGTH after reset", unit), 32'd256, data);
+      read_reg(unit, REG_EXCHANGE_ENABLE, data);
+      check_value($sformatf("instance %0d EXCHANGE_ENABLE after reset", unit), 32'd0, data);
+      for (int c = 0; c < chains; c++) begin
+        read_reg(unit, chain_register(c, CHAIN_START_BETA), data);
+        check_value($sformatf("instance %0d chain %0d START_BETA after reset", unit, c), 32'h1000, data);
+      end
+
+      // EPOCH_LENGTH keeps bits [15:0] and at least 256
+      foreach (lengths[index]) begin
+        write_reg(unit, REG_EPOCH_LENGTH, lengths[index]);
+        read_reg(unit, REG_EPOCH_LENGTH, data);
+        check_value($sformatf("instance %0d EPOCH_LENGTH after writing %h", unit, lengths[index]), stored[index],
+                    data);
+      end
+
+      // With RUN = 1 every configuration write and START are refused
+      targets = '{REG_PROBLEM_SIZE, REG_LOAD_COUNT, REG_EPOCH_LENGTH, REG_EXCHANGE_ENABLE, REG_SCHEDULE_STEPS,
+                  REG_BETA_STEP, REG_SCHEDULE_PERIOD};
+      for (int c = 0; c < chains; c++) begin
+        targets.push_back(chain_register(c, CHAIN_SEED_LO));
+        targets.push_back(chain_register(c, CHAIN_SEED_HI));
+        targets.push_back(chain_register(c, CHAIN_START_BETA));
+      end
+      kept.delete();
+      foreach (targets[index]) begin
+        read_reg(unit, targets[index], data);
+        kept.push_back(data);
+      end
+
+      control(unit, 1'b1, 1'b0);
+      foreach (targets[index]) begin
+        transfer(unit, word_request(targets[index], 1'b1, 32'h0000_0155), unused, result);
+        check_value($sformatf("instance %0d write to %h with RUN = 1: response", unit, targets[index]), AHB_ERROR,
+                    result);
+      end
+      transfer(unit, word_request(REG_CONTROL, 1'b1, (enable_mask() << 8) | CONTROL_START | CONTROL_RUN), unused,
+               result);
+      check_value($sformatf("instance %0d START with RUN = 1: response", unit), AHB_ERROR, result);
+
+      foreach (targets[index]) begin
+        read_reg(unit, targets[index], data);
+        check_value($sformatf("instance %0d %h after a refused write", unit, targets[index]), kept[index], data);
+      end
+      read_reg(unit, REG_CONTROL, data);
+      check_value($sformatf("instance %0d CONTROL after the refused writes", unit),
+                  (enable_mask() << 8) | CONTROL_RUN, data);
+      read_reg(unit, REG_STATUS, data);
+      check_value($sformatf("instance %0d STATUS after a refused START", unit), 32'd0, data);
+
+      control(unit, 1'b0, 1'b0);
+      read_reg(unit, REG_CONTROL, data);
+      check_value($sformatf("instance %0d CONTROL after RUN = 0", unit), enable_mask() << 8, data);
+    end
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -1638,6 +1864,8 @@ module tern_pair_tb;
       "steps":  test_steps();
       "initreset": test_initreset();
       "restart": test_restart();
+      "waits":  test_waits();
+      "regs":   test_regs();
       default:  fail($sformatf("unknown test %s", test_name));
     endcase
 
