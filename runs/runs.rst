@@ -233,10 +233,30 @@ not produce.
      - see record
      - ``-``
      - 2026-12-23-r4
+   * - R5
+     - routed, finished, full sign-off
+     - bd267ce (RTL 18e5f62)
+     - +50.9
+     - 0
+     - -3.6
+     - 0
+     - 0
+     - 23,580
+     - 2026-12-24-r5
+   * - T4
+     - tern_pair on R5's views, full sign-off
+     - bd267ce
+     - -301.9 (port)
+     - ``-``
+     - -276.3 (port)
+     - 0
+     - see record
+     - ``-``
+     - 2026-12-24-r5
 
 Area is the design area that the flow reports (standard cells and SRAMs);
-R4's is sign-off's cell and macro area.
-R2's, R3's and R4's slacks are sign-off's, with extracted parasitics and 5% OCV, in the
+R4's and R5's are sign-off's cell and macro area.
+R2's to R5's slacks are sign-off's, with extracted parasitics and 5% OCV, in the
 functional mode (setup at SS, hold at FF). C4 to C7 were read for clock
 arrivals only (the record gives them).
 P1 ran on the outline of the estimate (183 x 167 um core), P2 and C1 on the

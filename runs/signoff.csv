@@ -15,17 +15,17 @@ tern_pair,wire_length_um,10350.4
 tern_sa,bench_step_cycles,29
 tern_sa,bench_workload_cycles,58627
 tern_sa,bench_workload_flips,2152
-tern_sa,cell_area_um2,14832.1
+tern_sa,cell_area_um2,14716.8
 tern_sa,chain_flip_rate_mhz,33.0393
 tern_sa,core_area_um2,41230
 tern_sa,die_area_um2,42112.9
-tern_sa,excepted_endpoints,11170
+tern_sa,excepted_endpoints,11146
 tern_sa,exceptions,12
-tern_sa,hold_slack_ns,-0.000714
+tern_sa,hold_slack_ns,-0.003615
 tern_sa,max_delays_ns,18.333
 tern_sa,period_ns,1.111
-tern_sa,power_mw,54.7678
-tern_sa,setup_slack_ns,0.043291
+tern_sa,power_mw,54.8973
+tern_sa,setup_slack_ns,0.050868
 tern_sa,synth_cells,101137
-tern_sa,timed_endpoints,91717
-tern_sa,wire_length_um,667599
+tern_sa,timed_endpoints,91699
+tern_sa,wire_length_um,665422

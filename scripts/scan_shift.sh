@@ -60,11 +60,14 @@ iverilog -g2012 -s scan_shift_tb -o "$OUT/scan_shift.vvp" \
   "$MODELS"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_TT_201020.v >"$OUT/compile.log" 2>&1 \
   || { grep -v 'sorry: ifnone' "$OUT/compile.log" | head -20 || true; fail "compile error"; }
 
-timeout 600 vvp -n "$OUT/scan_shift.vvp" +chains="$OUT/chains.txt" >"$OUT/sim.log" 2>&1 || true
+# On R5's netlist one run ended at once with an empty log, and the next
+# passed, so the simulator's exit status is kept for the message.
+status=0
+timeout 600 vvp -n "$OUT/scan_shift.vvp" +chains="$OUT/chains.txt" >"$OUT/sim.log" 2>&1 || status=$?
 grep -vE '^(VCD|.*\$finish)' "$OUT/sim.log" | grep -v '^SCAN_SHIFT' || true
 
 verdict=$(grep -E '^SCAN_SHIFT (PASS|FAIL)' "$OUT/sim.log" || true)
-[ -n "$verdict" ] || fail "simulation ended without a verdict (see $OUT/sim.log)"
+[ -n "$verdict" ] || fail "simulation ended without a verdict, vvp exit status $status (see $OUT/sim.log)"
 grep -q '^scan_chains: 0 of 16 chains broken' "$OUT/chains.log" || fail "chain trace found a broken chain"
 echo "$verdict"
 [[ $verdict == "SCAN_SHIFT PASS"* ]] || exit 1

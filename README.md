@@ -10,54 +10,51 @@ form one parallel-tempering ladder and exchange temperatures over abutted
 west and east links. A host programs and reads each instance over AHB-Lite.
 `tern_pair` is the test top of two abutted instances.
 
-![tern_sa routed and finished, run R4](runs/images/tern_sa_final.png)
+![tern_sa routed and finished, run R5](runs/images/tern_sa_final.png)
 
-The picture shows run R4 routed and finished, with the M7 to M9 supply
+The picture shows run R5 routed and finished, with the M7 to M9 supply
 straps left out: the two coupling-store SRAMs at the north centre, each
 chain's variable and tree stores in the north-west and north-east corners,
 and the logic in the south half. `runs/images/tern_pair_final.png` shows the
 test top, two instances abutted west to east in an 8.64 um ring.
 
 **Status: not signed off.** Both levels are laid out to GDS from the frozen
-RTL (commit 18e5f62). `tern_sa` run R4 (flow 5c4f055) had a full `signoff run`:
-22 checks pass; slack (hold -0.71 ps at FF on one scan path) and rtl (the
-SRAM gate copies) stay open, and four checks fail only because their pending
-rows (clock slew, IR drop, electrical, routing) are now met and were removed.
-`tern_pair` run T3 on R4's views had a full `signoff run` as well: 23 checks
-pass; drc (6,916 M4 markers in its west ring) fails, and its port slack, the
-abutted nets' parasitics (a `tool:` row), two shorts at one via stack of its
-grid and the levels check stay open. The drc and lvs misses are new in T3
-and trace to a via cell of the same name in both GDS files, joined at the
-merge. Each miss is in
-`signoff/pending` with its figure.
+RTL (commit 18e5f62). `tern_sa` run R5 (flow bd267ce) had a full `signoff run`:
+25 checks pass; electrical fails (slew 321.7 ps against 320 at 14 pins of one
+net), and slack (hold -3.6 ps at FF on 4 scan endpoints) and rtl (the gate
+copies that feed the SRAM clocks) stay open. `tern_pair` run T4 on R5's
+views had a full `signoff run` as well: lvs now passes, since the instance's
+via cells carry names of their own; its port slack and the abutted nets'
+parasitics (both `tool:` rows) and the levels check stay open. Each miss is
+in `signoff/pending` with its figure.
 
 ## Targets and measured results
 
-The figures come from run R4 (`tern_sa`, RTL 18e5f62, flow 5c4f055) and its
+The figures come from run R5 (`tern_sa`, RTL 18e5f62, flow bd267ce) and its
 sign-off, with extracted parasitics and 5% OCV, unless the last column says
 otherwise. Every figure that rests on the SRAMs' abstract, typical-only views
 is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, func, core clock 900 MHz | >= 0 | +43.3 ps SS, +164.2 ps TT, +217.4 ps FF | R4 sign-off |
-| Hold, func | >= 0 | +30.7 ps SS, +12.5 ps TT, -0.71 ps FF (4 endpoints, one scan path) | R4 sign-off |
-| Setup and hold, shift and capture | >= 0 | setup +4.54 ns; hold as func | R4 sign-off |
-| Core clock insertion delay | <= 350 ps | 272.2 ps SS, 211.0 ps TT, 177.8 ps FF (sign-off mean arrival); 306.2 ps at the tree (own script, estimated wires) | R4 |
-| Core clock skew | <= 80 ps | 152.1 ps (sign-off figure); 161.1 ps at the tree (own script, fails); 81.5 ps at the tree in the scratch run C8 of flow 8bbe524 | R4, C8 |
-| Clock slew at the registers | <= 60 ps at TT | 42.8 ps, passed (R3: 139 ps) | R4 sign-off |
-| Port register skew | 5% or 30 ps of the mean | 36.3 ps, passed | R4 sign-off |
-| Starting utilization | 52% | 52.0% at floorplan, 57.8% finished | R4 |
-| SLVT share of cells | <= 25% | 20.1% finished | R4, own script |
-| Static IR drop | <= 1.5% per rail (tern_sa) | 1.36% VSS, 1.33% VDD at the plan's 24 bump sites, passed (R3: 3.15%); tern_pair passed in T3 | R4, T3 sign-off |
-| Power | none stated | 54.8 mW at TT on the workload (32.2 mW SRAM, estimate) | R4 sign-off |
-| Standard cells | about 50,000 | 101,137 synthesized, 108,425 finished | R4 |
+| Setup, func, core clock 900 MHz | >= 0 | +50.9 ps SS, +164.0 ps TT, +217.3 ps FF | R5 sign-off |
+| Hold, func | >= 0 | +27.6 ps SS, +9.2 ps TT, -3.6 ps FF (4 endpoints, scan paths) | R5 sign-off |
+| Setup and hold, shift and capture | >= 0 | setup +4.53 ns; hold as func | R5 sign-off |
+| Core clock insertion delay | <= 350 ps | 274.2 ps SS, 211.5 ps TT, 177.4 ps FF (sign-off mean arrival); 309.6 ps at the tree (own script, estimated wires) | R5 |
+| Core clock skew | <= 80 ps | 66.9 ps (sign-off figure, R4: 152.1); 81.5 ps at the tree (own script, fails by 1.5 ps) | R5 |
+| Clock slew at the registers | <= 60 ps at TT | 41.7 ps, passed | R5 sign-off |
+| Port register skew | 5% or 30 ps of the mean | 40.5 ps, passed | R5 sign-off |
+| Starting utilization | 52% | 52.0% at floorplan, 57.6% finished | R5 |
+| SLVT share of cells | <= 25% | 20.4% finished | R5, own script |
+| Static IR drop | <= 1.5% per rail (tern_sa) | 1.36% at the plan's 24 bump sites, passed; tern_pair passed in T4 | R5, T4 sign-off |
+| Power | none stated | 54.9 mW at TT on the workload (32.2 mW SRAM, estimate) | R5 sign-off |
+| Standard cells | about 50,000 | 101,137 synthesized, 106,828 finished | R5 |
 | Step length | <= 32 cycles | 29 cycles (a lower bound read from outside) | bench `workload` |
 | Flips per chain | >= 28 million per second | 33.0 million per second | bench `workload` |
-| RTL coverage | 90% of lines and branches | 99.1% of lines, 98.1% of branches | R4 sign-off |
-| Mutants caught | 85% of 30, and 70% of 20 in control logic | 96.7% and 100% (the survivor proved equivalent) | R4 sign-off |
-| Scan | 16 chains, no clock mixed | 16 chains, all shift on the finished netlist | R3, own script |
-| DRC and LVS | clean | deck 0, LVS 7 of 7, routing rules clean | R4 sign-off |
+| RTL coverage | 90% of lines and branches | 99.1% of lines, 98.1% of branches | R5 sign-off |
+| Mutants caught | 85% of 30, and 70% of 20 in control logic | tern_sa 96.7% and 100%; tern_pair 93.3% and 90% | R5 sign-off, tern_pair mutants run |
+| Scan | 16 chains, no clock mixed | 16 chains, all shift on the finished netlist | R5, own script |
+| DRC and LVS | clean | deck 0, LVS 7 of 7, routing rules clean; tern_pair LVS passed | R5, T4 sign-off |
 
 ## What is closed and what is open
 
@@ -68,26 +65,29 @@ at gate level, constraints for the func, shift and capture modes, the flow
 to GDS at both levels, the hand-off views and the own check scripts.
 
 Open (each row of `signoff/pending`, and the own checks):
-- Hold -0.71 ps at FF on one scan path (4 endpoints), R4. The scripted ECO
-  stage (`make eco`) was not run on R4.
-- The RTL comparison finds 3,335 registers and the 6 gated SRAM clock inputs
-  different, all through the SRAM gate copies that `cts.tcl` adds, which
-  find no partner in the RTL; not yet mended.
-- Core clock skew: 161.1 ps at R4's tree (own check, fails) and 152.1 ps in
-  sign-off's figure. Commit 8bbe524 moves the stray tree buffers to their
-  loads; its scratch tree C8 read 81.5 ps, not yet routed.
-- `tern_pair` (run T3): its port budgets count from the clock port, since
+- Hold -3.6 ps at FF on 4 scan endpoints, R5, where a leaf of the tree sits
+  behind a long routed clock wire. The ECO stage (`make eco`) was first run
+  on R5; see the run record.
+- Slew 321.7 ps at SS (limit 320) at 14 loads of one net in
+  `chains[0].chain/tree`, R5.
+- The RTL comparison finds 3,334 registers and the 6 gated SRAM clock inputs
+  different, all through the four gate copies that feed the SRAM clock
+  buffers, which find no partner in the RTL. `cts.tcl` now feeds the SRAMs
+  from the gate instance that keeps the RTL's name; not yet routed.
+- Core clock skew at the tree is 81.5 ps against 80 (own check).
+- `tern_pair` (run T4): its port budgets count from the clock port, since
   sign-off leaves hardened instances out of the mean register arrival (a
-  `tool:` row; output setup -246 ps and input hold -274 ps at SS); the
+  `tool:` row; output setup -302 ps and input hold -276 ps at SS); the
   stand-in, `make flat_timing`'s port-budget stage, counts from the
-  instances' registers and passes at SS and FF. The abutted nets carry no
-  parasitics (a `tool:` row). lvs finds 2 shorts at one supply via stack on
-  the abutment line in the south ring. The views differ from flat timing
-  by more than 10 ps at 588 pin checks at SS (load and scan links, up to
-  54 ps), so the own 10 ps comparison fails.
-- `tern_pair`'s bench leaves 4 of 30 mutants alive overall and 5 of 20 in
-  control logic (86.7% and 75%, over the bars of 85% and 70%); each
-  survivor is owed a better test (listed in the T3 sign-off notes).
+  instances' registers and passes at SS. The abutted nets carry no
+  parasitics (a `tool:` row). The views differ from flat timing by more than
+  10 ps at 102 pin checks at SS (T3: 588), at the reset pins, the scan links
+  and 21 load inputs, so the own 10 ps comparison fails.
+- `tern_pair`'s bench leaves 2 of 30 mutants alive overall and 2 of 20 in
+  control logic. Survivors 9, 23 and 91 change no output that the
+  specification constrains, and 107 is equivalent (reasons in
+  `runs/2026-12-24-r5.rst`). Its runs take 45 s together under load, over
+  the 40 s that the bench check advises.
 - 21 node registers a chain (the fourth child at levels 2 to 4) reach no
   output; they stay in the frozen RTL.
 - The bench's reset-length cases also pass with shorter resets, because
