@@ -417,47 +417,84 @@ if {![info exists sram_clock_pins]} {
   # Every SRAM clock pin gets a BUFx4 of its own at the pin. The SRAM's clock
   # pin loads 25 fF, as much as 40 flops, which slowed the gates on its net
   # by 40 ps in R4. An SRAM behind a gate is fed from the gated clock of the
-  # nearest copy of that gate, so that it is clocked with the gate's
-  # registers one buffer later. In R4 each gated SRAM had a gate copy of its
-  # own, which the RTL comparison matched to no register of the RTL and so
-  # failed the SRAM's clock input. An SRAM on the free clock joins the tree
-  # net of the nearest clock gate, which reaches it one gate delay ahead of
-  # the registers, and the buffer takes the place of that gate delay.
+  # gate instance that keeps the RTL's name, so that it is clocked with the
+  # gate's registers one buffer later. The RTL comparison proves the other
+  # copies as enables of their registers, but a copy that reaches an SRAM
+  # clock pin must match a gate of the RTL by name, and in R4 and R5 the
+  # copies that fed the SRAMs found none. An SRAM on the free clock joins the
+  # tree net of the nearest clock gate, which reaches it one gate delay ahead
+  # of the registers, and the buffer takes the place of that gate delay.
+  set block [ord::get_db_block]
   set gates {}
-  foreach inst [[ord::get_db_block] getInsts] {
+  foreach inst [$block getInsts] {
     if {[regexp {^ICG} [[$inst getMaster] getName]]} {
       lappend gates $inst
     }
   }
+  set sram_gates {}
+  foreach entry $sram_clock_pins {
+    lassign $entry iterm root_net
+    foreach other [$root_net getITerms] {
+      if {[$other isOutputSignal] && [regexp {^ICG} [[[$other getInst] getMaster] getName]]} {
+        dict lappend sram_gates [[$other getInst] getName] $iterm
+      }
+    }
+  }
+
+  # The copy nearest to a gate's SRAM pins swaps names with the gate.
+  dict for {gate_name iterms} $sram_gates {
+    set gate   [$block findInst $gate_name]
+    set copies [list $gate]
+    foreach inst $gates {
+      if {[string first "${gate_name}_clone_" [$inst getName]] == 0} {
+        lappend copies $inst
+      }
+    }
+    set best ""
+    foreach copy $copies {
+      lassign [[$copy findITerm GCLK] getAvgXY] found gate_x gate_y
+      set total 0
+      foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        incr total [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+      }
+      if {$best eq "" || $total < $best_total} {
+        set best       $copy
+        set best_total $total
+      }
+    }
+    if {$best ne $gate} {
+      set copy_name [$best getName]
+      $gate rename ${gate_name}_swap
+      $best rename $gate_name
+      $gate rename $copy_name
+      puts "cts.tcl: $copy_name takes the name $gate_name, nearest to its [llength $iterms] SRAM clock pins"
+    }
+  }
+
   set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
   foreach entry $sram_clock_pins {
     lassign $entry iterm root_net
     lassign [$iterm getAvgXY] found x y
-    set gate ""
-    foreach other [$root_net getITerms] {
-      if {[$other isOutputSignal] && [regexp {^ICG} [[[$other getInst] getMaster] getName]]} {
-        set gate [$other getInst]
+    set gate_name ""
+    dict for {name iterms} $sram_gates {
+      if {$iterm in $iterms} {
+        set gate_name $name
       }
     }
-    if {$gate ne ""} {
-      set copies [list $gate]
-      foreach inst $gates {
-        if {[string first "[$gate getName]_clone_" [$inst getName]] == 0} {
-          lappend copies $inst
-        }
-      }
-      lassign [nearest_clock_net $copies GCLK $x $y] leaf dist
+    if {$gate_name ne ""} {
+      lassign [nearest_clock_net [list [$block findInst $gate_name]] GCLK $x $y] leaf dist
     } else {
       lassign [nearest_clock_net $gates CLK $x $y] leaf dist
     }
     incr ::sram_buffers
     set name   sram_clock_buffer_$::sram_buffers
-    set buffer [odb::dbInst_create [ord::get_db_block] $buffer_master $name]
+    set buffer [odb::dbInst_create $block $buffer_master $name]
     [$buffer findITerm A] connect $leaf
     drive_at_pin $buffer Y $iterm ${name}_clk $x $y
     puts [format "cts.tcl: %s/%s on %s%s, %.1f um from its driver" \
       [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$leaf getName] \
-      [expr {$gate ne "" ? ", the gated clock of [$gate getName]" : ""}] $dist]
+      [expr {$gate_name ne "" ? ", the gated clock of $gate_name" : ""}] $dist]
   }
   estimate_parasitics -placement
 
