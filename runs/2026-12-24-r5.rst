@@ -91,13 +91,17 @@ exactly the four gate copies that feed the SRAM buffers
 ``chains[1].chain.chain_gate.gate_clone_130`` and ``_131``), besides the
 re-encoded state machines of the ``[[retimed]]`` entry. Copies that clock
 only registers are proved as enables, while a copy that reaches an SRAM
-clock pin must be matched by name and finds none. The next tree is to feed
-each gated SRAM from the gate instance that keeps the RTL's name, placed
-near its SRAMs; not yet made.
+clock pin must be matched by name and finds none. Commit 0f4dab4 feeds each gated SRAM from the gate instance that keeps the
+RTL's name, placed near its SRAMs (C9 below); not yet routed.
 
-The ECO stage (``make eco``) was started on R5 after sign-off, with the
-views' SPEF. Its timing before repair agreed with sign-off (hold -3.6 ps);
-its outcome is given in the run table.
+The ECO stage (``make eco``, run E1) was started on R5 after sign-off, with
+the views' SPEF. Its timing before repair agreed with sign-off (setup
++50.9 ps, hold -3.6 ps). ``repair_design`` added 1 buffer and the hold
+repair, aiming at the flow's 15 ps margin, 419 hold buffers, after which it
+read hold +15.0 ps. Detailed routing of the 836 changed nets then held
+38.9 GB at 30% of its first pass, with the tern_pair sign-off beside it, and
+E1 was stopped with 1 GB of memory left. The ECO must run alone on this
+machine; it was not finished, and R5 stays as signed off.
 
 Own checks on R5: ``scan_shift`` passed (16 chains, 988 cycles) on its
 second run; the first ended at once with an empty simulation log and no
@@ -109,11 +113,28 @@ exit status shown, and the script now prints the simulator's exit status.
 
 T4 ran the tern_pair flow of commit bd267ce on R5's views and GDS. Its
 detailed route ended clean and the merge found no orphan cell.
-``signoff run`` (6 cores): lvs now passes, so the two shorts of T3 came
-from the via cell merge, and the row is removed. The port slack stays a
+``signoff run`` (6 cores, 58 minutes) ended FAIL with 23 checks passed:
+lvs passed its 7 layout items and failed only because its pending row was
+still listed, so the two shorts of T3 came from the via cell merge, and the
+row is removed. The port slack stays a
 ``tool:`` row (output setup -301.9 ps at ``xw_out_live``, input hold
 -276.3 ps at ``load_in_valid``, at SS), as do the 258 abutted nets without
-parasitics. The drc result is in the run table.
+parasitics. drc found 3,408 M4.W.3 markers (an M4 shape whose vertical
+width is an even multiple of the minimum) in the 198 of 990 windows that
+it ran on, worst at (188.2, 180.1) um, inside instance0 over the chain 1
+tree store; T3's west ring markers are gone. A listing of R5's GDS shows
+two via cells of tern_sa's supply grid with M4 0.096 um tall, four times
+the 0.024 um minimum:
+
+.. code-block:: text
+
+   tern_sa_VIA_VIA45_1_2_58_58             M4 0.12 x 0.096 um
+   tern_sa_VIA_via4_5_216_96_2_1_250_58    M4 0.216 x 0.096 um
+
+These are the likely source, from the M4 to M5 connections of the SRAM and
+tree store grids. R5's own drc passed, but it ran on 88 of 440 windows, so
+the same shapes inside tern_sa were not judged there. The grid's via rows
+are not yet changed.
 
 4. Flat timing of R5 and T4
 ---------------------------
@@ -172,3 +193,24 @@ Survivor  Mutant                                           Reason no test catche
 
 The runs took 45 s together under load, over the 40 s that the bench check
 advises.
+
+6. C9, SRAMs on the named gate (scratch)
+----------------------------------------
+
+C9 reran the CTS stage of the next ``cts.tcl`` on R5's placed database in a
+scratch work folder at 4 threads. For each chain, the copy of
+``chain_gate/gate`` nearest to the chain's three SRAM clock pins takes the
+gate's name (``gate_clone_114`` in chain 0, ``gate_clone_130`` in chain 1),
+and the three SRAM buffers hang on its gated clock, 22.7 to 28.1 um from
+it (R5: 18.2 to 28.1 um from the nearest copies). The tree is otherwise
+R5's: insertion 309.6 ps, skew 81.5 ps, and 8,226 hold buffers (R5: 8,093).
+Sign-off's rtl check on C9's tree database (``--only rtl``, 586 s) now
+passes the SRAM inputs (macros) and finds a partner for every gate copy.
+3,335 registers still differ. The RTL registers without a partner are those
+that synthesis merged or removed (``weight_lane.sum_2`` and ``field_1``,
+``walker.product_sum``, ``update.energy_1``, ``residence_unit.divisor3``,
+``initialize``, 99 in all), and the differing registers lie behind them and
+behind the two re-encoded state machines. The SRAM gate copies were
+therefore not the cause of the register differences. The next step is to
+keep register names through synthesis, or to list what synthesis merged
+under ``[[retimed]]`` with its reason.

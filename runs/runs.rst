@@ -243,6 +243,26 @@ not produce.
      - 0
      - 23,580
      - 2026-12-24-r5
+   * - E1
+     - ECO on R5, stopped in detailed routing (memory)
+     - bd267ce
+     - +50.9 (est.)
+     - 0
+     - +15.0 (est.)
+     - ``-``
+     - ``-``
+     - ``-``
+     - 2026-12-24-r5
+   * - C9
+     - scratch CTS stage on R5's placement
+     - 0f4dab4
+     - +20.9 (est.)
+     - ``-``
+     - +15.0 (est.)
+     - ``-``
+     - ``-``
+     - ``-``
+     - 2026-12-24-r5
    * - T4
      - tern_pair on R5's views, full sign-off
      - bd267ce

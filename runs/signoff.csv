@@ -4,11 +4,11 @@ tern_pair,core_area_um2,93919.8
 tern_pair,die_area_um2,95342
 tern_pair,excepted_endpoints,1496
 tern_pair,exceptions,8
-tern_pair,hold_slack_ns,-0.274401
+tern_pair,hold_slack_ns,-0.276256
 tern_pair,max_delays_ns,18.333
 tern_pair,period_ns,1.111
-tern_pair,power_mw,0.241142
-tern_pair,setup_slack_ns,-0.246358
+tern_pair,power_mw,0.239447
+tern_pair,setup_slack_ns,-0.301856
 tern_pair,synth_cells,0
 tern_pair,timed_endpoints,2992
 tern_pair,wire_length_um,10350.4

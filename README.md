@@ -24,8 +24,9 @@ RTL (commit 18e5f62). `tern_sa` run R5 (flow bd267ce) had a full `signoff run`:
 net), and slack (hold -3.6 ps at FF on 4 scan endpoints) and rtl (the gate
 copies that feed the SRAM clocks) stay open. `tern_pair` run T4 on R5's
 views had a full `signoff run` as well: lvs now passes, since the instance's
-via cells carry names of their own; its port slack and the abutted nets'
-parasitics (both `tool:` rows) and the levels check stay open. Each miss is
+via cells carry names of their own; drc finds 3,408 M4 markers inside an
+instance, and its port slack and the abutted nets' parasitics (both `tool:`
+rows) and the levels check stay open. Each miss is
 in `signoff/pending` with its figure.
 
 ## Targets and measured results
@@ -66,14 +67,21 @@ to GDS at both levels, the hand-off views and the own check scripts.
 
 Open (each row of `signoff/pending`, and the own checks):
 - Hold -3.6 ps at FF on 4 scan endpoints, R5, where a leaf of the tree sits
-  behind a long routed clock wire. The ECO stage (`make eco`) was first run
-  on R5; see the run record.
+  behind a long routed clock wire. The ECO stage (`make eco`) placed 419
+  hold buffers on R5 and was stopped in detailed routing, which needed
+  nearly all of the machine's memory beside another run; not finished.
 - Slew 321.7 ps at SS (limit 320) at 14 loads of one net in
   `chains[0].chain/tree`, R5.
 - The RTL comparison finds 3,334 registers and the 6 gated SRAM clock inputs
-  different, all through the four gate copies that feed the SRAM clock
-  buffers, which find no partner in the RTL. `cts.tcl` now feeds the SRAMs
-  from the gate instance that keeps the RTL's name; not yet routed.
+  different in R5. Commit 0f4dab4 hangs the SRAMs on the gate copy that
+  keeps the RTL's name; on its scratch tree C9 the SRAM inputs match, but
+  3,335 registers still differ, behind 99 registers that synthesis merged
+  or removed and the two re-encoded state machines. Not yet mended.
+- `tern_pair`'s drc finds 3,408 M4.W.3 markers inside instance0 (T4). Two
+  via cells of tern_sa's supply grid carry M4 0.096 um tall, an even
+  multiple of the minimum width, which is the likely source. `tern_sa`'s
+  own drc passed in R5 but ran on 88 of 440 windows, so the same shapes are
+  expected inside it too.
 - Core clock skew at the tree is 81.5 ps against 80 (own check).
 - `tern_pair` (run T4): its port budgets count from the clock port, since
   sign-off leaves hardened instances out of the mean register arrival (a
