@@ -131,8 +131,9 @@ the 0.024 um minimum:
    tern_sa_VIA_VIA45_1_2_58_58             M4 0.12 x 0.096 um
    tern_sa_VIA_via4_5_216_96_2_1_250_58    M4 0.216 x 0.096 um
 
-These are the likely source, from the M4 to M5 connections of the SRAM and
-tree store grids. R5's own drc passed, but it ran on 88 of 440 windows, so
+R5's GDS places the first 4,052 times and the second 592 times, all in
+the north half (y = 110.7 to 194.4 um), where the SRAM and tree store grids
+connect M4 to M5. They are the likely source. R5's own drc passed, but it ran on 88 of 440 windows, so
 the same shapes inside tern_sa were not judged there. The grid's via rows
 are not yet changed.
 
