@@ -7,9 +7,14 @@
 
 OPENROAD_CHECK = TMPDIR=/tmp openroad -no_init -no_splash -threads 2 -exit
 
-VT_SHARE_ODB    ?= $(WORK)/placed.odb
-CLOCK_TREE_ODB  ?= $(RESULTS)/4_cts.odb
-CLOCK_TREE_SPEF ?=
+# The checks judge the delivered layout, the ECO stage's database. The
+# clock tree is read with its extracted parasitics at SS; read on the tree
+# stage's database with wires estimated from placement, R7's skew was
+# 82.6 ps, and on E2's routed database 76.7 ps (runs/2026-12-24-t6.rst).
+SCAN_SHIFT_ODB  ?= $(SIGNED)
+VT_SHARE_ODB    ?= $(SIGNED)
+CLOCK_TREE_ODB  ?= $(SIGNED)
+CLOCK_TREE_SPEF ?= $(VIEWS)/tern_sa_ss.spef
 
 .PHONY: checks xcheck scan_shift vt_share clock_tree images
 
@@ -20,17 +25,17 @@ checks: xcheck scan_shift vt_share clock_tree
 xcheck:
 	scripts/xcheck.sh rtl
 
-# ============================================================== Placement ==
+# ================================================================= Layout ==
 
-scan_shift: $(STAMPS)/place.done
-	scripts/scan_shift.sh $(WORK)/placed.odb
+scan_shift: $(SCAN_SHIFT_ODB)
+	scripts/scan_shift.sh $(SCAN_SHIFT_ODB)
 
-vt_share: $(STAMPS)/place.done
+vt_share: $(VT_SHARE_ODB)
 	ODB=$(VT_SHARE_ODB) $(OPENROAD_CHECK) scripts/vt_share.tcl
 
 # ============================================================= Clock tree ==
 
-clock_tree: $(STAMPS)/cts.done
+clock_tree: $(CLOCK_TREE_ODB) $(CLOCK_TREE_SPEF)
 	ODB=$(CLOCK_TREE_ODB) $(if $(CLOCK_TREE_SPEF),SPEF=$(CLOCK_TREE_SPEF)) \
 	  $(OPENROAD_CHECK) scripts/clock_tree.tcl
 

@@ -50,11 +50,16 @@ define flat_corner
     FLAT_STAGE=ports $(FLAT_STA) 2>&1 | tee $(FLAT_OUT)/$(1)/ports.log && [ $$flat -eq 0 ]; } )
 endef
 
-# Both corners run, and the target fails if either does.
+# Both corners run side by side, each into a log of its own that is shown
+# when both have ended, and the target fails if either does.
 flat_timing:
-	@status=0; \
-	$(call flat_corner,SS) || status=1; \
-	$(call flat_corner,FF) || status=1; \
+	@mkdir -p $(FLAT_OUT); \
+	( $(call flat_corner,SS) ) > $(FLAT_OUT)/SS.out 2>&1 & ss=$$!; \
+	( $(call flat_corner,FF) ) > $(FLAT_OUT)/FF.out 2>&1 & ff=$$!; \
+	status=0; \
+	wait $$ss || status=1; \
+	wait $$ff || status=1; \
+	cat $(FLAT_OUT)/SS.out $(FLAT_OUT)/FF.out; \
 	exit $$status
 
 flat_timing_SS flat_timing_FF: flat_timing_%:

@@ -49,10 +49,9 @@ proc require {what path {spef 0}} {
   return 0
 }
 
-# Leaf pins that carry the paths through an instance pin. Paths through a
-# hierarchical input end at the loads inside the instance, and paths through
-# an output at the loads outside it, so the worst slack over those loads is
-# the worst slack through the pin.
+# Leaf pins that carry the paths through an instance pin: for a
+# hierarchical input the loads inside the instance, and for an output the
+# loads outside it. They tell clock, tied and unloaded pins apart.
 proc far_loads {pin} {
   if {![$pin is_hierarchical]} {
     return [list $pin]
@@ -90,10 +89,14 @@ proc pin_kind {loads} {
   return signal
 }
 
-proc through_slack {loads side} {
+# The worst slack of the paths through a pin, over every path group. The
+# vertex slack of a pin is no bound for it: at the load of instance0's
+# load_out_ready it read 353.7 ps of hold at SS in run T6, where the worst
+# path through the pin has 314.0 ps, so every pin is timed by its paths.
+proc through_slack {pin side} {
   set worst INF
-  foreach load $loads {
-    set slack [get_property $load slack_$side]
+  foreach end [find_timing_paths -through $pin -path_delay $side -group_path_count 1] {
+    set slack [get_property $end slack]
     if {$slack ne "INF" && ($worst eq "INF" || $slack < $worst)} {
       set worst $slack
     }
@@ -370,10 +373,10 @@ if {$stage eq "ports"} {
 # Slack through every instance pin
 # ==========================================================================
 
-# Vertex slacks come from one search of the whole design. A report with
-# -through for each pin gives the same figures but searches again each time.
+# Each pin is searched on its own, which takes most of a flat session.
 set results     [dict create]
 set unconnected {}
+set search_start [clock seconds]
 foreach instance $instances {
   set pins [get_pins -quiet $instance/*]
   if {![llength $pins]} {
@@ -387,9 +390,10 @@ foreach instance $instances {
       continue
     }
     set loads [far_loads $pin]
-    dict set results $name [list [pin_kind $loads] [through_slack $loads max] [through_slack $loads min]]
+    dict set results $name [list [pin_kind $loads] [through_slack $pin max] [through_slack $pin min]]
   }
 }
+puts "Paths through [dict size $results] pins searched in [expr {[clock seconds] - $search_start}] s"
 if {[llength $unconnected]} {
   puts "Not connected in tern_pair, not compared: [join $unconnected { }]"
 }

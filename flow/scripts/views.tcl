@@ -89,6 +89,8 @@ write_timing_model -library_name tern_sa_$corner -cell_name tern_sa $out
 # and hold values. Those are replaced by the derated margin of the worst
 # path from each input, found as write_timing_model finds it.
 proc input_margins {port} {
+  global latency_free_inputs
+  set name    [get_full_name $port]
   set margins {}
   foreach rf {rise fall} {
     foreach min_max {max min} {
@@ -98,6 +100,12 @@ proc input_margins {port} {
         set start   [lindex [get_property $end points] 0]
         set delay   [expr {[$end data_arrival_time] - [sta::time_ui_sta [get_property $start arrival]]}]
         set latency [$end target_clk_delay]
+        if {$name in $latency_free_inputs} {
+          if {![$end is_path_delay]} {
+            error "views: $name reaches [get_full_name [$end pin]] by a path that is not bounded by set_max_delay"
+          }
+          set latency 0.0
+        }
         if {$min_max eq "max"} {
           set check  setup
           set margin [expr {$delay - $latency + [$end margin]}]
@@ -116,6 +124,18 @@ proc input_margins {port} {
   }
   return $margins
 }
+
+# The reset inputs are bounded by set_max_delay -ignore_clock_latency,
+# which counts no clock latency at either end, at the top as inside, so
+# their setup values leave out the latency to the capturing register. With
+# it taken off, the views gave rst_n 224.5 ps and hresetn 58.9 ps more setup
+# slack than flat timing at SS (run T5). The SDC names these ports.
+foreach list {core_reset_ports fabric_reset_ports} {
+  if {![info exists ::$list] || ![llength [set ::$list]]} {
+    error "views: the SDC sets no $list"
+  }
+}
+set latency_free_inputs [concat $::core_reset_ports $::fabric_reset_ports]
 
 # Each margin is found at several transitions at the input, and the arc
 # becomes a table over the input's transition. With one value found at an

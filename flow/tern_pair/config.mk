@@ -72,6 +72,13 @@ export PDN_TCL             = $(PAIR_SCRIPTS)/pdn.tcl
 # ============================================================== Placement ==
 
 export PLACE_DENSITY     = 0.60
+# Port buffers. Budgets at the top equal tern_sa's own, so the top's buffer
+# comes out of the 29 to 30 ps by which tern_sa meets them at its pins. With
+# the default BUFx2_ASAP7_75t_R, the stand-in for the top's port budgets
+# missed by 6.2 ps at the inputs and 7.2 ps at the outputs at SS (run T5);
+# the same layout with BUFx6f_ASAP7_75t_L in its netlist met them by 3.2 and
+# 9.2 ps, and with BUFx4f_ASAP7_75t_L by 2.4 and 7.3 ps (runs/2026-12-24-t6.rst).
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx6f_ASAP7_75t_L
 # scan_en runs 215 um to both macros. Placement estimates put its slew just
 # under the 320 ps limit and the extracted wire just over, so repair aims
 # 20% below the limit.

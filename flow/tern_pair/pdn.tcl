@@ -46,6 +46,14 @@ add_pdn_stripe -grid ring -layer M6 -width 0.288 -spacing 0.096 -offset $edge_of
   -pitch [even_pitch $core_height $edge_offset 0.672 5.4]
 add_pdn_stripe -grid ring -layer M7 -width 0.544 -spacing 0.544 -offset $edge_offset \
   -pitch [even_pitch $core_width  $edge_offset 1.632 10.8]
+# The side strips carry the exchange ports' buffers, about 130 on each
+# edge of a 50 um band, fed only along M7 from the M8 straps at south and
+# north. With one M7 pair there, the BUFx6f port buffers of run T6 dropped
+# VDD by 0.525% at input224 against the 0.5% share, so each side strip
+# gets a second pair, 3.6 um inside the core's edge.
+set side_offset 3.6
+add_pdn_stripe -grid ring -layer M7 -width 0.544 -spacing 0.544 -offset $side_offset \
+  -pitch [expr {floor(($core_width - 2 * $side_offset - 1.632) * 1000) / 1000.0}] -number_of_straps 2
 add_pdn_stripe -grid ring -layer M8 -width 1.600 -spacing 1.600 -offset $edge_offset \
   -pitch [even_pitch $core_height $edge_offset 4.800 $core_height]
 
