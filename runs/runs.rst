@@ -333,7 +333,26 @@ not produce.
      - 0
      - ``-``
      - 2026-12-24-r7
-
+   * - T6
+     - tern_pair with BUFx6f port buffers on E2's views, full sign-off
+     - fb7aea8 (buffers only)
+     - -368.1 (port)
+     - ``-``
+     - -279.2 (port)
+     - 0
+     - 0
+     - ``-``
+     - 2026-12-24-t6
+   * - T7
+     - tern_pair with side-strip M7 pairs and reset views, full sign-off
+     - fb7aea8
+     - -368.1 (port)
+     - ``-``
+     - -279.2 (port)
+     - 0
+     - 0
+     - ``-``
+     - 2026-12-24-t6
 Area is the design area that the flow reports (standard cells and SRAMs);
 R4's, R5's and R7's are sign-off's cell and macro area.
 R2's to R5's, R7's and E2's slacks are sign-off's, with extracted parasitics and 5% OCV, in the

@@ -1,17 +1,17 @@
 name,figure,value
-tern_pair,cell_area_um2,55.8414
+tern_pair,cell_area_um2,108.592
 tern_pair,core_area_um2,93919.8
 tern_pair,die_area_um2,95342
 tern_pair,excepted_endpoints,1496
 tern_pair,exceptions,8
-tern_pair,hold_slack_ns,-0.267283
+tern_pair,hold_slack_ns,-0.279244
 tern_pair,max_delays_ns,18.333
 tern_pair,period_ns,1.111
-tern_pair,power_mw,0.221923
-tern_pair,setup_slack_ns,-0.38295
+tern_pair,power_mw,109.223
+tern_pair,setup_slack_ns,-0.368147
 tern_pair,synth_cells,0
 tern_pair,timed_endpoints,2992
-tern_pair,wire_length_um,10416.1
+tern_pair,wire_length_um,10368.7
 tern_sa,bench_step_cycles,29
 tern_sa,bench_workload_cycles,58627
 tern_sa,bench_workload_flips,2152

@@ -16,7 +16,7 @@ The picture shows run E2 (the ECO on run R7) routed and finished, with the
 M7 to M9 supply straps left out: the two coupling-store SRAMs at the north
 centre, each chain's variable and tree stores in the north-west and
 north-east corners, and the logic in the south half.
-`runs/images/tern_pair_final.png` shows the test top of run T5, two
+`runs/images/tern_pair_final.png` shows the test top of run T7, two
 instances abutted west to east in an 8.64 um ring.
 
 **Status: `tern_sa` signed off; `tern_pair` not.** Both levels are laid out
@@ -24,12 +24,14 @@ to GDS from the frozen RTL (commit 18e5f62). `tern_sa` run R7 (flow
 7f90889) routed with no violation and missed setup by 42.3 ps at three
 exchange-port endpoints; the scripted ECO stage on it (run E2, flow
 5a27225) mended them, and the full `signoff run` on E2's database ends in
-**SIGNOFF PASS** (28 checks passed, 6 not applicable). `tern_pair` run T5
-on E2's views had a full `signoff run`: drc now finds no M4.W.3 marker,
-lvs and electrical pass, and only its port slack and the abutted nets'
-parasitics (both `tool:` rows) stay open, besides a levels check that ran
-before tern_sa's run had ended and passed when run again. Each miss is in
-`signoff/pending` with its figure.
+**SIGNOFF PASS** (28 checks passed, 6 not applicable). `tern_pair` run T7
+(flow fb7aea8: BUFx6f port buffers, a second M7 pair in each side strip,
+reset setup values without latency in the views) on E2's views ends in
+**SIGNOFF OPEN**: 26 checks pass, drc, lvs, ir (0.38%) and levels among
+them, and only its port slack and the abutted nets' parasitics stay open,
+both `tool:` rows in `signoff/pending` with their figures. The stand-in
+for the port slack, `make flat_timing`'s port-budget stage, passes at SS
+and FF.
 
 ## Targets and measured results
 
@@ -43,13 +45,13 @@ abstract, typical-only views is an estimate.
 | Setup, func, core clock 900 MHz | >= 0 | +29.0 ps SS, +131.3 ps TT, +190.9 ps FF | E2 sign-off |
 | Hold, func | >= 0 | +41.7 ps SS, +28.6 ps TT, +12.6 ps FF | E2 sign-off |
 | Setup and hold, shift and capture | >= 0 | setup +4.60 ns SS; hold +43.5 ps SS, +28.6 ps TT, +13.0 ps FF | E2 sign-off |
-| Core clock insertion delay | <= 350 ps | 270.4 ps SS, 209.1 ps TT, 175.6 ps FF (sign-off mean arrival); 298.9 ps at the tree (own script, estimated wires) | E2; R7 tree |
-| Core clock skew | <= 80 ps | 70.3 ps (sign-off figure); 82.6 ps at the tree (own script, estimated wires, fails) | E2; R7 tree |
+| Core clock insertion delay | <= 350 ps | 270.4 ps SS, 209.1 ps TT, 175.6 ps FF (sign-off mean arrival); 290.5 ps mean arrival at SS on the routed database (own script, extracted) | E2 |
+| Core clock skew | <= 80 ps | 70.3 ps (sign-off figure); 76.7 ps on the routed database at SS (own script, extracted, passes); 82.6 ps on R7's tree database with estimated wires | E2; R7 tree |
 | Clock slew at the registers | <= 60 ps at TT | 43.4 ps, passed | E2 sign-off |
 | Port register skew | 5% or 30 ps of the mean | 43.2 ps against 55.6 ps, passed | E2 sign-off |
 | Starting utilization | 52% | 52.8% at floorplan, 59.1% finished | R7, E2 |
 | SLVT share of cells | <= 25% | 18.6% finished | E2, own script |
-| Static IR drop | <= 1.5% per rail (tern_sa) | 1.36% VSS, 1.32% VDD at the plan's 24 bump sites, passed | E2 sign-off |
+| Static IR drop | <= 1.5% per rail (tern_sa), 0.5% (tern_pair) | tern_sa 1.36% VSS, 1.32% VDD at the plan's 24 bump sites; tern_pair 0.383% VSS, 0.381% VDD; both passed | E2, T7 sign-off |
 | Power | none stated | 54.5 mW at TT on the workload (32.2 mW SRAM, estimate) | E2 sign-off |
 | Standard cells | about 50,000 | 102,148 synthesized, 94,723 logic cells and 115,344 placed cells finished | E2 sign-off |
 | Step length | <= 32 cycles | 29 cycles (a lower bound read from outside) | bench `workload` |
@@ -70,24 +72,27 @@ check scripts, and `tern_sa`'s sign-off (run E2, SIGNOFF PASS; the RTL
 comparison, hold and slew misses of R5 are gone).
 
 Open (each row of `signoff/pending`, and the own checks):
-- `tern_pair` (run T5): its port budgets count from the clock port, since
+- `tern_pair` (run T7): its port budgets count from the clock port, since
   sign-off leaves hardened instances out of the mean register arrival (a
-  `tool:` row; output setup -383.0 ps and input hold -267.3 ps at SS). The
+  `tool:` row; output setup -368.1 ps and input hold -279.2 ps at SS). The
   stand-in, `make flat_timing`'s port-budget stage, counts from the
-  instances' registers and now fails at SS too: setup -6.2 ps from the
-  top's inputs and -7.2 ps to the top's outputs (`scan_out[0]`), where the
-  top's port buffers and wires come on top of budgets that tern_sa meets by
-  29 to 30 ps; hold passes. The abutted nets carry no parasitics (a `tool:`
-  row).
-- The views differ from flat timing by more than 10 ps at 28 pin checks at
-  SS and 26 at FF (T4: 102 at SS): the reset pins bounded only by
-  `set_max_delay`, the load handshake ready pins (30.2 ps), three scan link
-  pins (up to 15.5 ps) and instance1's scan outputs to the top's outputs
-  (up to 291.9 ps, views pessimistic), so the own 10 ps comparison fails.
-- Core clock skew at the tree reads 82.6 ps against 80 in the own check on
-  R7's tree database, with wires estimated from placement (R6: 68.8 ps);
-  sign-off reads 70.3 ps on the routed database. The tree builder put the
-  load interface's output registers earliest (240.0 ps); why was not read.
+  instances' registers and passes: setup +3.3 ps from the top's inputs and
+  +7.4 ps to its outputs at SS, a thin margin. The abutted nets carry no
+  parasitics (a `tool:` row).
+- The views differ from flat timing by more than 10 ps at 20 pin checks at
+  SS and 18 at FF (T5: 28 and 26), so the own comparison fails: instance1's
+  scan outputs to the top's outputs, bounded by `set_max_delay
+  -ignore_clock_latency`, where the views' clock-to-output carries the
+  inner clock latency (up to 291.8 ps, views pessimistic), and the scan
+  links `scan_out[5]` and `scan_out[8]` between the instances (hold up to
+  22.2 ps, views optimistic). The views' early clock-to-output at the scan
+  outputs is about 14 ps late against flat timing, and the scan inputs
+  keep write_timing_model's underated hold values (`runs/2026-12-24-t6.rst`,
+  section 5).
+- The own clock-tree check passes on the routed database (76.7 ps of
+  skew); on the tree stage's database, with wires estimated from
+  placement, it read 82.6 ps for R7. The tree builder put the load
+  interface's output registers earliest (242.6 ps); why was not read.
 - `tern_pair`'s bench leaves 2 of 30 mutants alive overall and 2 of 20 in
   control logic. Survivors 9, 23 and 91 change no output that the
   specification constrains, and 107 is equivalent (reasons in
@@ -119,8 +124,8 @@ protocol models.
 | `make eco` | the ECO stage on the routed database, as the flow variant `eco`; its database is the delivered layout that the views, sign-off and `tern_pair` read |
 | `make tern_pair pair_final` | synthesis of the test top, and its layout to GDS through the tern_sa views |
 | `make model` | the Murphi models of the host crossing and the exchange link (outside CI) |
-| `make xcheck scan_shift vt_share clock_tree check_floorplan check_supply` | the own checks: four-state reset run, scan shift through every chain, SLVT share, clock insertion and skew, floorplan and utilization, supply connections |
-| `make flat_timing` | flat timing of tern_pair from both levels' netlists and SPEF, against the timing through the views |
+| `make xcheck scan_shift vt_share clock_tree check_floorplan check_supply` | the own checks: four-state reset run; scan shift through every chain, SLVT share, and clock insertion and skew at SS with the extracted SPEF, all three on the ECO stage's database; floorplan and utilization, and supply connections, on the placed database |
+| `make flat_timing` | flat timing of tern_pair from both levels' netlists and SPEF, against the timing through the views (each instance pin by its worst path), and the top's port budgets from the instances' registers, at SS and FF side by side |
 | `make images` | the layout pictures under `runs/images` |
 | `make -k signoff` | every level to GDS, the full `signoff run` at both levels and the own checks |
 
