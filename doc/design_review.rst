@@ -163,7 +163,8 @@ commit acb3662). Counterexample CE-X1 has no testbench case yet.
      - minor
      - Both stages stay off the chains, and test mode bypasses them.
      - ``make scan_shift``: all 16 chains shift on the placed database of
-       run P2, with both synchronizer stages off the chains
+       run P2, with both synchronizer stages off the chains, and on the
+       ECO stage's database of runs E2 and E3
 
 2 Second review
 ===============

@@ -227,8 +227,62 @@ The tree stage's database of R7 read 82.6 ps with wires estimated from
 placement (``runs/2026-12-24-r7.rst``, section 2); sign-off reads 70.3 ps
 as its skew figure on E2.
 
-7. Rebuild from a clean checkout
---------------------------------
+7. Rebuild from a clean checkout (runs R8, E3, T8)
+--------------------------------------------------
 
-``make signoff`` runs from a clean checkout, in a build folder of its own;
-its record follows here once it has ended.
+``make signoff`` ran from a fresh clone of commit ea45f34 into an empty
+build folder of its own, at 8 threads for tern_sa and 4 for tern_pair,
+beside the runs above. The clone was advanced to fb7aea8 while tern_sa's
+detailed routing ran, and to 02b91b2 (records only, among them
+``runs/signoff.csv``) while tern_sa's sign-off ran; neither commit
+changes a file that a tern_sa stage before the views reads. The running
+make kept ea45f34's makefiles, so its own checks ran as ea45f34 defines
+them; ``make -k own_checks`` was run again afterwards in the same checkout
+at 02b91b2.
+
+Stage times (the machine also ran T6, T7 and their checks): synthesis
+3 min, global placement 6 min, tree 7 min, global routing 30 min (16 in
+R7), detailed routing 59 min (38.7 GB peak) with no violation left, the
+ECO stage with its parasitics, report and GDS 38 min, views 21 min, and
+about 30 min for each sign-off run; about 3 h 57 min from the start of
+synthesis to the end of tern_pair's sign-off, read from the logs' times.
+
+The rebuild repeats the earlier runs exactly: its hand-off netlist, LEF
+and SS Liberty view equal E2's byte for byte, and tern_pair's netlist
+equals T7's. The GDS files of both levels differ from E2's and T7's in
+1,392 and more bytes; which records differ was not read.
+
+.. code-block:: text
+
+   SIGNOFF PASS tern_sa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   figures: ... power_mw=54.45 period_ns=1.111 setup_slack_ns=0.028959 hold_slack_ns=0.01255 ...
+   SIGNOFF OPEN tern_pair (not signed off): 27 passed; open: parasitics, slack; not applicable: frozen, antenna, rebuilt, goals, faults
+
+tern_sa's record check passed against E2's figures, and tern_pair's
+against T7's. The own checks, as ea45f34 defines them, on the placed and
+tree databases:
+
+.. code-block:: text
+
+   XCHECK PASS: 472 core-clock samples, 2 reads, every control output known
+   SCAN_SHIFT PASS: 16 chains shifted over 989 cycles
+   VT_SHARE PASS: SLVT 21.45% of 97250 cells, limit 25.0%
+   CLOCK_TREE FAIL: skew 82.6 ps
+
+and, with ``make -k own_checks`` at 02b91b2, on the ECO stage's database:
+
+.. code-block:: text
+
+   XCHECK PASS: 472 core-clock samples, 2 reads, every control output known
+   SCAN_SHIFT PASS: 16 chains shifted over 989 cycles
+   VT_SHARE PASS: SLVT 18.58% of 115344 cells, limit 25.0%
+   CLOCK_TREE PASS: insertion 290.5 ps, skew 76.7 ps over 13877 registers
+   check_floorplan: all checks passed on build/tern_sa/placed.odb   (utilization 55.0%)
+   check_supply: all checks passed on build/tern_sa/placed.odb
+   FLAT_TIMING FAIL SS (22 failures)     port budgets: FLAT_TIMING PASS SS
+   FLAT_TIMING FAIL FF (20 failures)     port budgets: FLAT_TIMING PASS FF
+
+The flat timing figures equal T7's (section 5). So both levels have GDS
+from ``make signoff``, tern_sa signs off, and tern_pair's full run fails
+only on the two ``tool:`` rows of ``signoff/pending``; the own
+comparison of views and flat timing fails as section 5 describes.

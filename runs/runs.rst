@@ -353,9 +353,30 @@ not produce.
      - 0
      - ``-``
      - 2026-12-24-t6
+   * - R8, E3
+     - tern_sa from a clean checkout by make signoff, ECO, full sign-off
+     - ea45f34 to 02b91b2
+     - +29.0
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 24,205
+     - 2026-12-24-t6
+   * - T8
+     - tern_pair from the same checkout, full sign-off
+     - 02b91b2
+     - -368.1 (port)
+     - ``-``
+     - -279.2 (port)
+     - 0
+     - 0
+     - ``-``
+     - 2026-12-24-t6
+
 Area is the design area that the flow reports (standard cells and SRAMs);
 R4's, R5's and R7's are sign-off's cell and macro area.
-R2's to R5's, R7's and E2's slacks are sign-off's, with extracted parasitics and 5% OCV, in the
+R2's to R5's, R7's, E2's and E3's slacks are sign-off's, with extracted parasitics and 5% OCV, in the
 functional mode (setup at SS, hold at FF). C4 to C7 were read for clock
 arrivals only (the record gives them).
 P1 ran on the outline of the estimate (183 x 167 um core), P2 and C1 on the

@@ -31,7 +31,10 @@ reset setup values without latency in the views) on E2's views ends in
 them, and only its port slack and the abutted nets' parasitics stay open,
 both `tool:` rows in `signoff/pending` with their figures. The stand-in
 for the port slack, `make flat_timing`'s port-budget stage, passes at SS
-and FF.
+and FF. `make signoff` from a clean checkout (runs R8, E3 and T8,
+`runs/2026-12-24-t6.rst`, section 7) rebuilt both levels to GDS and
+repeated these results: tern_sa SIGNOFF PASS, tern_pair SIGNOFF OPEN on
+the two `tool:` rows.
 
 ## Targets and measured results
 
