@@ -21,7 +21,7 @@ PAIR_FLOORPLAN_INPUTS := flow/tern_pair/floorplan.tcl flow/tern_pair/pdn.tcl
 PAIR_PLACE_INPUTS     :=
 PAIR_CTS_INPUTS       := flow/tern_pair/cts.tcl
 PAIR_ROUTE_INPUTS     :=
-PAIR_FINAL_INPUTS     := $(TERN_GDS)
+PAIR_FINAL_INPUTS     := $(TERN_GDS) flow/scripts/gds_dates.py
 
 .PHONY: pair_synth pair_floorplan pair_place pair_cts pair_route pair_final clean_pair
 
@@ -83,6 +83,7 @@ $(PAIR_STAMPS)/route.done: $(PAIR_STAMPS)/route.hash $(PAIR_STAMPS)/cts.done
 $(PAIR_STAMPS)/final.done: $(PAIR_STAMPS)/final.hash $(PAIR_STAMPS)/route.done
 	$(PAIR_ORFS) do-finish
 	$(PAIR_ORFS) do-gds
+	$(PYTHON_EXE) flow/scripts/gds_dates.py $(PAIR)/results/asap7/tern_pair/base/6_final.gds
 	cp $< $@
 
 clean_pair:

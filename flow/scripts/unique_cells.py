@@ -8,7 +8,9 @@ of one name and different shapes. The top's merge then joins them into one
 cell, and the block's shapes reach the top's vias (run T3: two supply
 shorts in lvs). Every cell below the top cell that is neither a kit cell
 nor an SRAM stand-in gets PREFIX ahead of its name. The file is rewritten
-in place, through a temporary file in the same folder.
+in place, through a temporary file in the same folder, with zero dates in
+BGNLIB and BGNSTR, so that a rebuild of the same layout repeats the GDS
+byte for byte.
 
 Exit status 1 if the file holds more than one top cell or a name that
 would clash after the renaming.
@@ -47,6 +49,9 @@ def main(path, prefix):
     temporary = path + ".unique"
     options = db.SaveLayoutOptions()
     options.format = "GDS2"
+    # Write zero dates. The writer otherwise stamps the time of writing into
+    # BGNLIB and every BGNSTR, and two rebuilds of the same layout differ.
+    options.gds2_write_timestamps = False
     layout.write(temporary, options)
     os.replace(temporary, path)
     print(f"unique_cells: {renamed} cells of {top.name} renamed with prefix {prefix}")
