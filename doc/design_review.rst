@@ -9,11 +9,15 @@ The plan was reviewed against the statement of work before design work began,
 by working concrete cases through it and recomputing its budgets. Each
 finding was fixed in the plan, and the Tern-SA macro specification and the
 Tern-SA interface specification carry the fixes. The findings are listed in
-the following table. The two protocol models of the Tern-SA interface
-specification, sections 3.3 and 6.5, have been run with the commands of
-``make model`` and found no error. The testbench runs named below pass in
-the sign-off bench check (8 runs of ``tern_sa_tb`` and 4 of ``tern_pair_tb``,
-commit acb3662). Counterexample CE-X1 has no testbench case yet.
+the following table.
+
+The cover column names the model, testbench run or check that covers each
+finding in the design with one chain per instance. Its results are entered
+from the runs that make them and are recorded in ``runs/``. The results of
+the earlier two-chain design stand in the run records of that configuration.
+The host crossing model (``model/host_crossing.m``) is unchanged by the
+change to one chain, and the link model (``model/exchange_link.m``) is
+rebuilt for it (DR-22).
 
 .. list-table::
    :header-rows: 1
@@ -43,22 +47,24 @@ commit acb3662). Counterexample CE-X1 has no testbench case yet.
      - serious
      - Pairs alternate by epoch, even pairs in even epochs and odd pairs in
        odd epochs, so a chain is in at most one exchange per epoch.
-     - ``exchange_link.m`` (run): every beta held by exactly one chain, link
-       exchanges only in odd epochs, at most one exchange per chain per
-       epoch. ``tern_pair_tb +test=ladder``: the set of betas on the ladder
-       is unchanged by every exchange round. The numbers of this case are
-       not reproduced, because energies cannot be set from the ports.
+     - ``exchange_link.m``: every beta held by exactly one chain, link
+       exchanges only at the parity of the initiator's position, at most one
+       exchange per chain per epoch. ``tern_pair_tb +test=ladder``: the betas
+       of the two-rung ladder are unchanged as a set by every exchange round.
+       The numbers of this case are not reproduced, because energies cannot
+       be set from the ports.
    * - DR-3
      - The responder answered at its next step boundary, which moves with
        arbitration waits and start skew, so one problem and seed set could
        give different results.
      - serious
      - Exchanges happen only at epoch boundaries, at fixed step counts.
-     - ``exchange_link.m`` (run): both sides decide on identical values taken
-       at their current boundary. The model does not compare epoch indices.
-       ``tern_pair_tb +test=ladder``: one problem and seed set run with start
-       skews of 0 and -4,000 cycles, both against the model.
-       ``tern_pair_tb +test=shift``: the pairing shift of case CE-X6.
+     - ``exchange_link.m``: both sides decide on identical values taken at
+       the same epoch count, modulo 4. ``tern_pair_tb +test=ladder``: one
+       problem and seed set run with start skews of 0 and -4,000 cycles, both
+       against the model. ``tern_pair_tb +test=shift``: the pairing shift of
+       the pause example in the Tern-SA interface specification, section
+       6.1.
    * - DR-4
      - With ``hsel`` and ``htrans`` registered, a NONSEQ read completed at
        once with stale data and no ERROR could be given. A registered
@@ -77,7 +83,7 @@ commit acb3662). Counterexample CE-X1 has no testbench case yet.
      - A side that sees its peer in reset holds its toggle equal to the
        peer's, so a pending access is dropped with ERROR and the crossing
        restarts clean.
-     - ``host_crossing.m`` (run): up to six resets of either domain, no
+     - ``host_crossing.m``: up to six resets of either domain, no
        access performed twice or invented, every access answered once.
        ``tern_sa_tb +test=resets``: each reset alone at every hclk step of a
        read and a write, checking the response and the registers, with cases
@@ -88,7 +94,7 @@ commit acb3662). Counterexample CE-X1 has no testbench case yet.
        answered OKAY.
      - serious
      - ``hresetn`` is used directly as the synchronous fabric reset.
-     - ``host_crossing.m`` (run): a transfer taken in the first cycle after
+     - ``host_crossing.m``: a transfer taken in the first cycle after
        ``hresetn`` rises is performed once. ``tern_sa_tb +test=resets``: a
        read and a write in the first cycle after each reset ends, with cases
        CE-H3 and CE-H4.
@@ -100,13 +106,13 @@ commit acb3662). Counterexample CE-X1 has no testbench case yet.
      - A responder keeps ``live`` until it has answered a pending request and
        answers only requests that rose while it was live. An initiator that
        sees ``live`` fall first withdraws and skips.
-     - ``exchange_link.m`` (run): beta ownership through a reset, a
-       ``RUN`` clear, an enable change and a ``START``, and the initiator can
-       always leave its offer. ``tern_pair_tb +test=linkreset`` and
-       ``tern_sa_tb +test=linkreset``: one side reset in each phase of the
-       handshake, the other checked against the model with the exchange
-       applied or skipped as its partner committed, with cases CE-X2 to
-       CE-X5. CE-X1 has no case yet.
+     - ``exchange_link.m``: beta ownership through a reset, a ``RUN``
+       clear, an enable change and a ``START``, and the initiator can always
+       leave its offer. ``tern_pair_tb +test=linkreset`` and ``tern_sa_tb
+       +test=linkreset``: one side reset in each phase of the handshake, in
+       both roles, the other checked against the model with the exchange
+       applied or skipped as its partner committed. ``tern_pair_tb
+       +test=restart``: a ``START`` while a link exchange is open.
    * - DR-8
      - The platform's fakeram models OR each write into the old word, so a
        spin going to 0 or a field going from 7 to 3 was stored wrongly.
@@ -131,16 +137,16 @@ commit acb3662). Counterexample CE-X1 has no testbench case yet.
      - The outline is sized from about 7,000 um2 of cells (core near 183 x
        167 um) and derived again from the first synthesis. The trial
        synthesis gave about 11,400 um2 and a core of 207 x 188 um.
-     - floorplan check script: 54.2% at placement on a 213 x 194 um core
-       (run P2)
+     - floorplan check script: utilization at the first placement of the
+       one-chain outline
    * - DR-11
      - With three chains, the third variable store at the south centre left
        2 um or less below the north row at aspect 1.1 and cut the load band.
      - moderate
      - A third chain's stores join the north row, and the outline is derived
        again.
-     - none needed while two chains are built (Tern-SA macro
-       specification, section 5.1)
+     - does not apply, because one chain is built (Tern-SA macro
+       specification, section 3.1)
    * - DR-12
      - With acceptance on ``rand < weight``, a 12-bit ``rand`` of 4095
        rejected a swap of weight 4095.
@@ -155,24 +161,22 @@ commit acb3662). Counterexample CE-X1 has no testbench case yet.
      - minor
      - The flipped variable's word is written in cycles 9 to 10 and the
        twelve neighbor accesses fill cycles 11 to 22.
-     - ``tern_sa_tb +test=workload``, the ``step_cycles`` figure (29, a
-       lower bound read from outside)
+     - ``tern_sa_tb +test=workload``, the ``step_cycles`` figure, a lower
+       bound read from outside
    * - DR-14
      - The reset synchronizer's asynchronous second stage has no scan twin in
        ASAP7, so it cannot sit on a chain.
      - minor
      - Both stages stay off the chains, and test mode bypasses them.
-     - ``make scan_shift``: all 16 chains shift on the placed database of
-       run P2, with both synchronizer stages off the chains, and on the
-       ECO stage's database of runs E2 and E3
+     - ``make scan_shift``: all 16 scan chains shift on the placed and the
+       delivered database, with both synchronizer stages off the chains
 
 2 Second review
 ===============
 
-A second review of the plan worked five more cases through it. Each case that
-held for the plan is listed in the following table with its fix and the test
-or run that covers it. The testbench runs named here pass in the sign-off
-bench check (10 runs of ``tern_sa_tb`` and 8 of ``tern_pair_tb``).
+A second review of the plan worked five more cases through it. Each fault
+that it showed is listed in the following table with its fix and the test or
+run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -193,11 +197,10 @@ bench check (10 runs of ``tern_sa_tb`` and 8 of ``tern_pair_tb``).
        enabled, held through pauses and an open handshake), and the
        responder waits only while it sees ``xw_in_live``. Row ends tie the
        link inputs to 0 and skip.
-     - ``exchange_link.m`` (run): the responder always leaves its wait, a
-       row end never waits, and the previous responder hangs.
-       ``tern_pair_tb +test=live``: instance 0 never started, the west end
-       with its link enabled, and instance 0 paused across the responder's
-       boundary, against the model.
+     - ``exchange_link.m``: the responder always leaves its wait and a row
+       end never waits. ``tern_pair_tb +test=live``: instance 0 never
+       started, the west end with its link enabled, and instance 0 paused
+       across the responder's boundary, against the model.
    * - DR-16
      - An exchange swapped beta but not the schedule's progress. With start
        betas 4.0 and 5.0 and eight steps of +1.0, the colder chain finished
@@ -207,8 +210,8 @@ bench check (10 runs of ``tern_sa_tb`` and 8 of ``tern_pair_tb``).
      - The step index travels with beta over the links and inside the
        instance, and the next threshold is derived from it. The schedule
        settings are equal across a row.
-     - ``tern_pair_tb +test=steps``: the case's betas and steps, each
-       chain's beta and index against the model after every epoch, and no
+     - ``tern_pair_tb +test=steps``: the case's betas and steps, the beta
+       and index of both chains against the model after every epoch, and no
        beta above the largest start beta plus the schedule.
    * - DR-17
      - A fabric reset cleared the request toggle at once, and the toggle and
@@ -218,8 +221,8 @@ bench check (10 runs of ``tern_sa_tb`` and 8 of ``tern_pair_tb``).
      - The fabric holds the toggle and the held request for two ``hclk``
        edges of its reset and clears the toggle at the third, while it still
        follows a core seen in reset.
-     - ``host_crossing.m`` (run, latencies chosen per synchronizer): no
-       error with the hold, a replayed write without it.
+     - ``host_crossing.m`` (latencies chosen per synchronizer): no error
+       with the hold, and a replayed write without it in the weakened run.
        ``tern_sa_tb +test=fabricreset``: ``hresetn`` at its minimum after a
        ``START`` write at many phases, no second access.
    * - DR-18
@@ -229,7 +232,8 @@ bench check (10 runs of ``tern_sa_tb`` and 8 of ``tern_pair_tb``).
      - serious
      - Minimum lengths derived from the crossing: ``hresetn`` 4 ``hclk``
        cycles, ``rst_n`` 7 (Tern-SA interface specification, section 7.3).
-     - ``host_crossing.m`` (run): an error at 3 and 6 cycles.
+     - ``host_crossing.m``: an error at 3 and 6 cycles in the shortened
+       runs.
        ``tern_sa_tb +test=corereset``: ``rst_n`` at exactly its minimum
        after a ``START`` write, at several phases.
    * - DR-19
@@ -242,3 +246,67 @@ bench check (10 runs of ``tern_sa_tb`` and 8 of ``tern_pair_tb``).
      - ``tern_pair_tb +test=initreset``: instance 0 reset at several phases
        with a request pending, every applied beta checked against the row's.
        Setup and hold of the reset paths in the sign-off timing check.
+
+3 Review of the one-chain change
+================================
+
+The change to one chain per instance was reviewed in the same way, against
+the statement of work and the changed plan, together with the specification
+of the two-chain link and floorplan. Three faults were shown, and they are
+listed in the following table. The outline arithmetic, the clearance of the
+SRAMs above the pin band, the SRAM power, the row ends, the pause order and
+the removal of the unread node registers held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - DR-20
+     - With one chain, positions 0 and 1 would exchange over the link at
+       boundary 0. With instance 1 started at cycle 0 and instance 0 at
+       cycle 7,300, within one epoch of 7,728 cycles, instance 1 reached
+       boundary 0 at cycle 7,176 with instance 0 not yet live and skipped.
+       Instance 0 offered at about cycle 14,988 and was answered from
+       instance 1's boundary 2, so epoch 2m of one side was paired with
+       epoch 2m + 2 of the other for the rest of the run, and the row no
+       longer matched the reference model.
+     - serious
+     - No link exchange is made at boundary 0 on either side, so the first
+       exchanges come at boundary 1 or 2, when every instance started within
+       one epoch is live (Tern-SA interface specification, section 6.1).
+     - a ``tern_pair_tb`` case with the two starts nearly one epoch apart,
+       in both orders, against the reference model. ``exchange_link.m``
+       with start skew, where a link exchange at boundary 0 is an error.
+   * - DR-21
+     - At the one-chain outline of about 179 x 163 um and the bump pitch of
+       35.856 x 48.9375 um, the pad rows fall at y 24.5, 73.4 and 122.3 um,
+       and the north 32 um has no pad. The tree store, flush with the north
+       edge at y 134 to 162 um, held the worst IR node of the two-chain
+       design (3.15% in run R3, 1.36% in run R4 after a denser grid) and
+       would sit wholly outside the pads.
+     - moderate
+     - The card's bump grid is stated again for the new outline, so that
+       every instance sees the same sites, and the tree store, and if
+       possible the variable store, is placed under a pad row (Tern-SA macro
+       specification, sections 5 and 6.2).
+     - the static IR analysis of sign-off at that alignment, against the
+       1.5% share of ``tern_sa``
+   * - DR-22
+     - The link model held an internal pair and checked that link exchanges
+       happen only in odd epochs, which one-chain positions 0 and 1 break in
+       normal operation. It never held a chain that answers west in one
+       epoch and offers east in the next, nor the position pins. Its results
+       (1,230,061 states, the pause-write spacing, CE-X6 and CE-X11) do not
+       carry over.
+     - moderate
+     - The model is rebuilt with three one-chain instances at positions 0, 1
+       and 2, the epoch count modulo 4, the position pins and their reset,
+       start skew and the pause order. The live rules are restated with "a
+       boundary at which the chain is the responder" (Tern-SA interface
+       specification, section 6.2).
+     - ``make model``, with each new counterexample as a testbench case

@@ -6,20 +6,22 @@ Tern-SA integration notes
 =======
 
 The optimizer card's ASIC holds 32 ``tern_sa`` instances in four rows of
-eight. The instances of a row abut west to east without a channel, all in the
-same orientation (R0), so that the east pins of each instance meet the west
-pins of the next. The sizes below rest on the outline that the Tern-SA macro
-specification, section 5.1, derives from the trial synthesis, and they will
-be derived again after placement. They are given in the following table.
+eight. Each instance runs one chain, so a row is a parallel-tempering ladder
+of eight rungs and the card runs 32 chains. The instances of a row abut west
+to east without a channel, all in the same orientation (R0), so that the east
+pins of each instance meet the west pins of the next. The instance outline,
+W wide and H tall, is derived in the Tern-SA macro specification, section
+5.1, from the first synthesis with one chain. The array sizes follow from it
+as given in the following table.
 
-==========================  ==================  ===============================
-Item                        Size (um)           Basis
-==========================  ==================  ===============================
-Instance                    209.304 x 190.35    core 207.144 x 188.19 and a
-                                                1.08 um margin
-Row of eight                1,674.4 x 190.35    8 x 209.304
-Four rows                   1,674.4 x 761.4     4 x 190.35, plus the channels
-==========================  ==================  ===============================
+==========================  ==========================  =======================
+Item                        Size                        Basis
+==========================  ==========================  =======================
+Instance                    W x H                       outline of the LEF
+Row of eight                8 W x H                     abutted, no channel
+Four rows                   8 W x (4 H + 3 channels)    channels of the chip
+                                                        team's choice
+==========================  ==========================  =======================
 
 The AHB-Lite, clock, reset and test pins sit at the centre of the south edge,
 so each row needs routing access from the south. The width of the channel
@@ -33,12 +35,15 @@ the supply.
 2.1 Pin band
 ------------
 
-The load and exchange pins sit in a band from 10 um to 60 um above the south
-edge on M4 and M6. Each west input has the same offset and layer as the
-matching east output, so abutted pins overlap at the common edge and need no
-routing. The row netlist connects ``xe_out_<f>`` of each instance to
-``xw_in_<f>`` of its east neighbor, ``xw_out_<f>`` to ``xe_in_<f>``, and
-``load_out_*`` to ``load_in_*``.
+The load and exchange pins sit in a band on each side edge on M4 and M6, at
+the height given in the Tern-SA macro specification, section 5.3. Each west
+input has the same offset and layer as the matching east output, so abutted
+pins overlap at the common edge and need no routing. The position pins
+``xw_in_odd`` and ``xe_out_odd`` pair across the abutment in the same bands,
+at identical offsets and layers, like the other link pins. The row netlist
+connects ``xe_out_<f>`` of each instance to ``xw_in_<f>`` of its east
+neighbor, ``xe_out_odd`` to ``xw_in_odd`` included, ``xw_out_<f>`` to
+``xe_in_<f>``, and ``load_out_*`` to ``load_in_*``.
 
 2.2 Exchange link timing
 ------------------------
@@ -86,9 +91,12 @@ no instance takes leave the row instead of stalling it.
 
 The unused link inputs at the row ends are tied to 0, which are
 ``xw_in_*`` of the west end instance and ``xe_in_*`` of the east end instance.
-The west end instance then sees ``xw_in_live`` low and the east end instance
-sees ``xe_in_live`` low, and both skip their link exchanges, whether their
-links are enabled or not. The links between instances are enabled in
+``xw_in_odd`` of the west end is tied to 0 like ``xw_in_live``, which makes
+that instance position 0, and each instance passes the parity on to its east
+neighbor. The west end instance sees ``xw_in_live`` low and the east end
+instance sees ``xe_in_live`` low, and both skip their link exchanges, whether
+their links are enabled or not. ``xe_out_odd`` of the east end instance is
+left unconnected. The links between instances are enabled in
 matching pairs, the east link of an instance together with the west link of
 its east neighbor, and the instances of a row use one ``EPOCH_LENGTH``,
 ``SCHEDULE_STEPS``, ``BETA_STEP`` and ``SCHEDULE_PERIOD``.
@@ -100,20 +108,26 @@ A row gives repeatable results when its instances are started within one
 epoch of each other. At ``EPOCH_LENGTH`` = 256 and about 30.2 cycles a flip,
 an epoch lasts about 7,700 cycles, or 8.6 us at 900 MHz (an estimate from the
 Tern-SA macro specification, section 9), which is far longer than eight host
-writes take.
+writes take. The rule holds because no link exchange is made at the first
+epoch boundary after ``START``, so every instance started within one epoch
+is live before the first exchange. After a reset of the row, ``START`` is
+written no sooner than 8 ``hclk`` cycles after the last ``rst_n`` of the row
+rises, so that the position parity has settled along the row.
 
 The host pauses the instances of a row from west to east and resumes them
-from east to west, each write completing before the next. In that order no
-initiator meets a paused responder and the row's result does not depend on
-the timing of the pause. No port carries the epoch count and the links pair
-by parity only, so these rules are what keeps the pairs of a row on the same
-epoch (Tern-SA interface specification, section 6.1).
+from east to west, each write completing before the next. The initiator of
+every pair is its west member, so in that order no initiator meets a paused
+responder and the row's result does not depend on the timing of the pause. No
+port carries the epoch count and the links pair by parity only, so these
+rules are what keeps the pairs of a row on the same epoch (Tern-SA interface
+specification, section 6.1).
 
-A core reset of one instance in a running row makes its west neighbor skip
-the link exchanges with it, while its east neighbor waits at its next odd
-boundary until the reset instance is started again. A core reset during a load
-also cuts the row's stream. The row is therefore reset, loaded and started as
-a whole.
+A core reset of one instance in a running row makes both its neighbors skip
+the link exchanges with it until it is started again, and the reset instance
+then counts its epochs from 0. The running chains keep the position parity
+that they took at ``START``. A core reset during a load also cuts the row's
+stream. The row is therefore reset, loaded and started as a whole (Tern-SA
+interface specification, section 7.5).
 
 4 Clocks and resets
 ===================
@@ -123,7 +137,8 @@ asynchronous to each other. The Liberty models give the core clock insertion
 delay of the instance, at most 350 ps, so that the chip-level tree can balance
 to it. The Liberty models are written for a transition of 50 ps at the
 ``clk`` and ``hclk`` pins, at every corner; the chip-level tree must deliver
-no slower an edge there. tern_pair's tree delivered 43 to 54 ps (run T2).
+no slower an edge there. In the two-chain design, tern_pair's tree
+delivered 43 to 54 ps (run T2).
 
 The resets and their minimum lengths are specified in the Tern-SA interface
 specification, section 7, and the following table repeats them for the chip
@@ -158,8 +173,8 @@ Total                                      2.0%    12.6 mV
 =========================================  ======  ========
 
 The instance is analyzed with the bump grid of the Tern-SA macro
-specification, section 6.2: 6 columns by 4 rows of sites over each instance
-(35.856 by 48.9375 um), VDD and VSS alternating. The card must place its
+specification, section 6.2: 5 columns by 4 rows of sites over each instance
+(35.316 by 40.1625 um), VDD and VSS alternating. The card must place its
 instances on that grid, with each bump column between the two M9 straps of a
 pair. A card with another grid needs the analysis to be repeated.
 

@@ -31,8 +31,11 @@ Port                 Dir    Bits   Description
 1.2 Exchange link
 -----------------
 
-The west link is the responder side and the east link the initiator side, as
-listed in the following table. Both are on ``clk``.
+The west link carries the responder's side of the handshake and the east
+link the initiator's side, as listed in the following table. Both are on
+``clk``. The chain uses the west link at the boundaries at which it is the
+responder and the east link at those at which it is the initiator (section
+6.1).
 
 =====================  =====  =====  ============================================
 Port                   Dir    Bits   Description
@@ -43,6 +46,8 @@ Port                   Dir    Bits   Description
 ``xw_in_rand``         in     12     initiator's random number
 ``xw_in_step``         in     16     initiator's schedule step index
 ``xw_in_live``         in     1      west initiator live (section 6.2)
+``xw_in_odd``          in     1      1 when this instance sits at an odd
+                                     position of its row
 ``xw_out_live``        out    1      responder ready to answer (section 6.2)
 ``xw_out_ack``         out    1      answer to the request
 ``xw_out_energy``      out    24     responder's energy, signed
@@ -54,12 +59,25 @@ Port                   Dir    Bits   Description
 ``xe_out_rand``        out    12     initiator's random number
 ``xe_out_step``        out    16     initiator's schedule step index
 ``xe_out_live``        out    1      initiator live (section 6.2)
+``xe_out_odd``         out    1      1 when the east neighbor sits at an odd
+                                     position
 ``xe_in_live``         in     1      east responder live
 ``xe_in_ack``          in     1      answer from the east responder
 ``xe_in_energy``       in     24     responder's energy, signed
 ``xe_in_beta``         in     16     responder's beta
 ``xe_in_step``         in     16     responder's schedule step index
 =====================  =====  =====  ============================================
+
+``xw_in_odd`` enters a pin register like every link input, and ``xe_out_odd``
+comes from a flop that holds the inverse of that register. The pin register
+has no reset, and the output flop is cleared by the core reset. The
+integrator ties ``xw_in_odd`` to 0 at the row's west end, so the position
+parity settles two ``clk`` cycles per instance after the row leaves reset, 16
+cycles for a row of eight. The chain copies the pin register at ``START`` and
+keeps the copy for the run, so a neighbor's reset, which clears
+``xe_out_odd`` for a while, never changes the pairing of a running chain
+(section 7.5). The rule for a ``START`` soon after a reset is given in section
+7.4.
 
 1.3 AHB-Lite
 ------------
@@ -123,9 +141,10 @@ ports are listed in the following table.
    * - ``load_out_*``
      - east load ports of instance 1
    * - ``xw_*``
-     - west exchange ports of instance 0
+     - west exchange ports of instance 0, with ``xw_in_odd``, which sets the
+       position of instance 0
    * - ``xe_*``
-     - east exchange ports of instance 1
+     - east exchange ports of instance 1, with ``xe_out_odd``
    * - ``clk``, ``hclk``
      - both instances
    * - ``rst0_n``, ``hresetn0``, ``rst1_n``, ``hresetn1``
@@ -134,11 +153,16 @@ ports are listed in the following table.
    * - ``test_mode``, ``scan_en``
      - both instances
    * - ``scan_in``, ``scan_out``
-     - 16 chains, chain ``i`` of instance 0 followed by chain ``i`` of
-       instance 1
+     - 16 scan chains, scan chain ``i`` of instance 0 followed by scan chain
+       ``i`` of instance 1
 
 Inside the pair, the east load and exchange ports of instance 0 meet the west
-ports of instance 1 by abutment.
+ports of instance 1 by abutment, ``xe_out_odd`` to ``xw_in_odd`` included.
+The two instances form a ladder of two rungs. With ``xw_in_odd`` at 0 they sit
+at positions 0 and 1 and exchange over the abutted link at the even
+boundaries from boundary 2 on, and with it at 1 they sit at positions 1 and 2
+and exchange at the odd boundaries. At every other boundary after the first,
+each instance faces one of the top's link ports.
 
 2 Port timing
 =============
@@ -158,8 +182,9 @@ in the following table.
    * - Exchange link
      - ``clk``
      - 65%
-     - every input goes straight into a flop and every output comes straight
-       from a flop, with only a buffer between flop and pin
+     - every input, ``xw_in_odd`` included, goes straight into a flop and
+       every output comes straight from a flop, with only a buffer between
+       flop and pin
    * - Load stream
      - ``clk``
      - 35%
@@ -496,19 +521,18 @@ after a core reset.
    * - 0x000
      - ``ID``
      - RO
-     - 0x5445_0000 + ``CHAINS``
-     - [31:0] identifier, 0x5445_0002 for two chains
+     - 0x5445_0001
+     - [31:0] identifier, 0x5445_0000 plus ``CHAINS``
    * - 0x004
      - ``CONTROL``
      - RW
-     - ``RUN`` 0, ``CHAIN_ENABLE`` all 1
-     - [0] ``RUN`` (RW), [1] ``START`` (W1), [10:8] ``CHAIN_ENABLE`` (RW, one
-       bit per built chain)
+     - ``RUN`` 0, ``CHAIN_ENABLE`` 1
+     - [0] ``RUN`` (RW), [1] ``START`` (W1), [8] ``CHAIN_ENABLE`` (RW)
    * - 0x008
      - ``STATUS``
      - RO
      - 0
-     - [0] ``LOADING``, [2c+9:2c+8] state of chain ``c``
+     - [0] ``LOADING``, [9:8] state of the chain
    * - 0x00C
      - ``PROBLEM_SIZE``
      - RW
@@ -528,7 +552,7 @@ after a core reset.
      - ``EXCHANGE_ENABLE``
      - RW
      - 0
-     - [0] internal pairs, [1] west link, [2] east link
+     - [0] internal pairs (stored, no effect), [1] west link, [2] east link
    * - 0x01C
      - ``SCHEDULE_STEPS``
      - RW
@@ -559,8 +583,8 @@ Code   State
 4.2 Chain registers
 -------------------
 
-Chain ``c`` has a block of registers at ``0x400 * (c + 1)``, listed in the
-following table.
+The chain's registers lie at 0x400 plus the offsets listed in the following
+table. The blocks at 0x800 and 0xC00 belong to chains that are not built.
 
 .. list-table::
    :header-rows: 1
@@ -657,9 +681,9 @@ refuses the following writes with ERROR, and they change nothing, not even
 * a write to ``CONTROL`` with ``START`` set while ``RUN`` is 1.
 
 ``RUN`` here is the value before the write, so one write of ``START`` and
-``RUN`` both 1 starts and runs the enabled chains from a stopped state. A write
-of ``START`` with ``RUN`` 0 initializes the chains and runs their sweeps, after
-which they are paused.
+``RUN`` both 1 starts and runs the chain from a stopped state. A write of
+``START`` with ``RUN`` 0 initializes the chain and runs its sweep, after which
+it is paused.
 
 Values written outside a register's range are stored as given in the
 following table.
@@ -675,24 +699,22 @@ Register             Stored value
                      as 256
 ===================  =========================================================
 
-The chains copy ``SEED_LO``, ``SEED_HI`` and ``START_BETA`` only at
-``START``, and read every other configuration register and the coupling
-lists when they use them, as the reference model does. The other
-configuration registers are meant to be written before ``START``. A write
-while the chains are paused is taken. ``SCHEDULE_STEPS``, ``BETA_STEP``,
+The chain copies ``SEED_LO``, ``SEED_HI``, ``START_BETA`` and the position
+parity (section 1.2) only at ``START``, and reads every other configuration
+register and the coupling lists when it uses them, as the reference model does.
+The other configuration registers are meant to be written before ``START``. A
+write while the chain is paused is taken. ``SCHEDULE_STEPS``, ``BETA_STEP``,
 ``SCHEDULE_PERIOD`` and ``EXCHANGE_ENABLE`` then apply from the next epoch
 boundary, while a new ``PROBLEM_SIZE``, ``EPOCH_LENGTH`` or coupling store
 content gives defined results only after the next ``START``.
 
 ``CONTROL`` can be written at any time, also while ``RUN`` is 1, to pause,
 resume or change ``CHAIN_ENABLE``. Each accepted write sets ``RUN`` and
-``CHAIN_ENABLE`` together. ``START`` acts only on the chains whose bits are
-set in the value being written. A ``START`` leaves a chain whose bit is 0 as
-it is, and that chain takes no part in the barrier. A chain whose enable bit is
-cleared becomes idle after its current step or sweep, its clock is gated and
-its run cannot be continued. A chain whose bit is set again stays idle until
-the next ``START``. The barrier of the next epoch boundary counts only the
-chains enabled at that time.
+``CHAIN_ENABLE`` together. ``START`` acts only when ``CHAIN_ENABLE`` is 1 in
+the value being written, and otherwise leaves the chain as it is. A chain
+whose enable bit is cleared becomes idle after its current step or sweep, its
+clock is gated and its run cannot be continued. A chain whose bit is set
+again stays idle until the next ``START``.
 
 The schedule step and the boundary draw happen exactly once at each epoch
 boundary, whether the boundary falls before a pause or after the resume, so a
@@ -749,7 +771,7 @@ buffer when the ``LOAD_COUNT`` write arrives are taken as the first lists.
 ``LOADING`` is 1 from the ``LOAD_COUNT`` write until the last word of the load
 is written. A write of ``LOAD_COUNT`` while ``LOADING`` is 1 restarts the load,
 so the next beat is the list of variable 0 and a half-assembled word is
-dropped. The host loads at least ``PROBLEM_SIZE`` lists and starts the chains
+dropped. The host loads at least ``PROBLEM_SIZE`` lists and starts the chain
 only after ``LOADING`` has returned to 0.
 
 In a row, the first armed instance from the west takes the beats, and the
@@ -762,26 +784,52 @@ a row and send their problems one after another, from the west end.
 6.1 Pairing
 -----------
 
-Exchanges happen only at epoch boundaries, and the pairs are chosen by the
-parity of the epoch count before its increment. In even epochs chain 0 offers
-to chain 1 inside the instance, if the internal exchange is enabled and both
-chains are enabled and started, and the links are idle. In odd epochs the last
-chain of an instance is the initiator over the east link and chain 0 is the
-responder over the west link, each if its chain and its link are enabled. The
-full order of the boundary work is given in the Tern-SA macro specification,
-section 1.8.
+Exchanges happen only at epoch boundaries. At the boundary of epoch ``e``,
+counted before its increment, the chain takes its role from ``e[0]`` and its
+copy of ``xw_in_odd``:
 
-With ``CHAINS`` = 3, even epochs pair chains 0 and 1 only, odd epochs use
-only the two links, and chain 1 sits out the odd epochs. With ``CHAINS`` = 1
-there are no exchanges, the links stay idle, and the boundary draw still
-happens. A chain is in at most one exchange per epoch.
+* at a boundary with ``e`` = 0, the first after ``START``, it takes no role,
+  and neither link makes an exchange,
+* at any other boundary with ``e[0]`` equal to the copy it is the initiator
+  over the east link,
+* at any other boundary with ``e[0]`` different from the copy it is the
+  responder over the west link.
 
-No port carries the epoch count, so the link pairs by parity only. An odd
-boundary of an initiator is paired with whichever odd boundary its responder
-answers from. To keep the pairing of the reference model, the host must keep
-the instances of a row within one epoch of each other, as follows:
+Each role applies only if the chain and that link are enabled. A chain at
+position ``p`` thus offers to position ``p + 1`` at the boundaries whose
+parity equals that of ``p`` and answers position ``p - 1`` at the others, in
+exactly one role at each boundary with a count other than 0. The pairs of a row of
+eight are given in the following table. The full order of the boundary work
+is given in the Tern-SA macro specification, section 1.8.
+
+==============  ===============================  ==========================
+Boundary        Pairs over the links             Row ends
+==============  ===============================  ==========================
+0               none                             none
+1, 3, 5, ...    (1, 2), (3, 4), (5, 6)           positions 0 and 7 skip
+2, 4, 6, ...    (0, 1), (2, 3), (4, 5), (6, 7)   none
+==============  ===============================  ==========================
+
+The row ends skip because the partner's ``live`` input is tied low (section
+6.4). The epoch count is 32 bits wide, so after 2^32 epochs it returns to 0,
+and that boundary is skipped on both sides like the first.
+
+No port carries the epoch count, so the link pairs by parity only. A boundary
+at which the initiator offers is paired with whichever boundary its responder
+answers from. The skip at boundary 0 gives the margin that the start rule
+below relies on. A chain reaches its boundary 1 no sooner than two epochs
+after its ``START``, and every instance of the row that was started within one
+epoch of it is live by then. Without the skip, an instance started first
+would find its partner not yet live at boundary 0 and skip, and epoch ``2m``
+of one side would be paired with epoch ``2m + 2`` of the other for the rest of
+the run (DR-20 of the Tern-SA design review).
+
+To keep the pairing of the reference model, the host must keep the instances
+of a row within one epoch of each other, as follows:
 
 * the instances of a row are started within one epoch of each other,
+* after a reset of the row, ``START`` is written no sooner than 8 ``hclk``
+  cycles after the last ``rst_n`` of the row rises (section 7.4),
 * they are paused from west to east and resumed from east to west, each
   write completing before the next and at least 3 ``clk`` cycles after it,
 * ``EXCHANGE_ENABLE`` and ``CHAIN_ENABLE`` are written only before the row's
@@ -791,12 +839,17 @@ the instances of a row within one epoch of each other, as follows:
 * ``SCHEDULE_STEPS``, ``BETA_STEP`` and ``SCHEDULE_PERIOD`` are equal in every
   instance of the row, because the schedule step index travels with beta.
 
-A sequence that breaks this rule loses and duplicates no beta, but it pairs
-epoch ``e`` of one side with epoch ``e - 2`` or earlier of the other, and the
-row's result then differs from the reference model. For example, a responder
-that is paused across its initiator's boundary 1 shows ``xw_out_live`` low, so
-the initiator skips. After the resume the responder waits at its own boundary
-1 and is answered by the initiator's offer from boundary 3.
+The initiator of every pair is its west member, so the pause order never lets
+an initiator meet a paused responder. A sequence that breaks these rules loses
+and duplicates no beta, but it pairs epoch ``e`` of one side with epoch ``e -
+2`` or earlier of the other, and the row's result then differs from the
+reference model. For example, if the instance at position 2 is paused across
+the boundary 1 of position 1, it shows ``xw_out_live`` low and position 1
+skips. After the resume, position 2 waits as the responder at its own
+boundary 1. Position 1 answers position 0 at its boundary 2 and offers again
+at its boundary 3, so epoch 1 of position 2 is paired with epoch 3 of
+position 1, and every later exchange of that link keeps the shift of two
+epochs.
 
 6.2 Handshake
 -------------
@@ -804,15 +857,16 @@ the initiator skips. After the resume the responder waits at its own boundary
 The link uses a four-phase handshake between registers. Every link input goes
 straight into a flop and every link output comes straight from a flop, so
 each side sees the other's signals one cycle late. The west link is enabled
-when ``EXCHANGE_ENABLE[1]`` and ``CHAIN_ENABLE[0]`` are 1, and the east link
-when ``EXCHANGE_ENABLE[2]`` and the last bit of ``CHAIN_ENABLE`` are 1.
+when ``EXCHANGE_ENABLE[1]`` and ``CHAIN_ENABLE`` are 1, and the east link when
+``EXCHANGE_ENABLE[2]`` and ``CHAIN_ENABLE`` are 1. ``EXCHANGE_ENABLE[0]``,
+the internal pairs of a design with more chains, has no effect.
 
-``xw_out_live`` is 1 while the west link is enabled and either every enabled
-chain of the instance is started and running (``RUN`` 1) or chain 0 waits at
-an odd boundary. The rules below keep it at 1 in two further cases.
+``xw_out_live`` is 1 while the west link is enabled and either the chain is
+started and running (``RUN`` 1) or it waits at a boundary at which it is the
+responder. The rules below keep it at 1 in two further cases.
 
-``xe_out_live`` is 1 while the east link is enabled and the last chain has
-been started since the last core reset. It stays 1 while the chain is paused
+``xe_out_live`` is 1 while the east link is enabled and the chain has been
+started since the last core reset. It stays 1 while the chain is paused
 or does boundary work, so a responder waits for a paused initiator and the
 pairing survives a pause. It is also 1 from the raising of ``xe_out_req``
 until the initiator has seen ``xe_in_ack`` fall, whatever ``RUN`` and the
@@ -822,17 +876,18 @@ reset, or missing at a row end) therefore shows ``xe_out_live`` at 0, and
 
 A normal exchange runs as follows.
 
-#. The initiator reaches an odd boundary with its east link enabled. If
-   ``xe_in_live`` is 0, it skips the exchange. If ``xe_in_ack`` is still 1
-   from the previous handshake, it waits for it to fall. It then raises
-   ``xe_out_req`` together with its energy, beta, ``rand`` and schedule step
-   index, all registered at its boundary, and holds them until it drops the
-   request.
-#. The responder reaches the same boundary with its west link enabled. If it
-   sees ``xw_in_live`` at 0, it skips the exchange. Otherwise it keeps
-   ``xw_out_live`` at 1 and waits for a request for as long as it sees
-   ``xw_in_live`` at 1. It takes a request that rose while its
-   ``xw_out_live`` was 1, together with the initiator's values.
+#. The initiator reaches a boundary at which it is the initiator, with its east
+   link enabled. If ``xe_in_live`` is 0, it skips the exchange. If
+   ``xe_in_ack`` is still 1 from the previous handshake, it waits for it to
+   fall. It then raises ``xe_out_req`` together with its energy, beta, ``rand``
+   and schedule step index, all registered at its boundary, and holds them
+   until it drops the request.
+#. The responder reaches its boundary of the same epoch count, at which it is
+   the responder, with its west link enabled. If it sees ``xw_in_live`` at 0,
+   it skips the exchange. Otherwise it keeps ``xw_out_live`` at 1 and waits for
+   a request for as long as it sees ``xw_in_live`` at 1. It takes a request
+   that rose while its ``xw_out_live`` was 1, together with the initiator's
+   values.
 #. The responder computes the decision of section 6.3 and raises
    ``xw_out_ack`` together with its energy, beta and step index registered at
    its boundary. The exchange takes effect for both sides with this
@@ -853,9 +908,9 @@ labels refer to section 6.5.
 * From the cycle in which the responder takes a request until its
   acknowledge falls, ``xw_out_live`` stays 1, whatever ``RUN``,
   ``CHAIN_ENABLE`` and ``EXCHANGE_ENABLE`` do (X2).
-* A responder that has reached an odd boundary with its west link enabled
-  keeps ``xw_out_live`` at 1 while it waits, also after ``RUN`` is cleared,
-  because boundary work that has started is completed (X3).
+* A responder that has reached a boundary at which it is the responder, with
+  its west link enabled, keeps ``xw_out_live`` at 1 while it waits, also after
+  ``RUN`` is cleared, because boundary work that has started is completed (X3).
 * While the west link is enabled, ``xw_out_live`` also stays 1 as long as a
   request that rose while it was 1 is held, so a responder that is stopping
   keeps ``live`` until it has answered.
@@ -873,9 +928,9 @@ labels refer to section 6.5.
   partner's values taken with the request or the acknowledge, so a ``START``
   or a partner reset during the decision cannot change them (X5).
 * A ``START`` during the boundary work of an instance (with ``RUN`` 0) voids
-  that epoch for the instance. Its open link handshakes still complete at the
-  ports, but none of its chains applies their result, and each started chain
-  begins with its ``START_BETA`` (X1).
+  that epoch for the instance. Its open link handshake still completes at the
+  ports, but the chain does not apply its result and begins with its
+  ``START_BETA`` (X1).
 * A core reset sets every link output to 0 at the ``clk`` edge at which the
   synchronized core reset takes effect, all of them at the same edge. The link
   flops use the synchronous core reset, so the partner samples the last
@@ -884,7 +939,7 @@ labels refer to section 6.5.
 
 Once the responder has taken a request, ``xw_out_live`` can fall before
 ``xw_out_ack`` rises only in a core reset of the responder, which also clears
-its chains. An initiator that has seen ``xe_in_ack`` at 1 has therefore
+its chain. An initiator that has seen ``xe_in_ack`` at 1 has therefore
 always applied the decision, and one that withdraws leaves no exchange
 applied on either side.
 
@@ -918,24 +973,24 @@ Both sides compute:
 
 ``TABLE`` is the table of the Tern-SA macro specification, section 1.3. A
 weight of 4095 always accepts, even when ``rand`` is 4095. On acceptance the
-initiator takes ``beta_R`` and the responder takes ``beta_I``. The internal
-pairs of an instance use the same decision.
+initiator takes ``beta_R`` and the responder takes ``beta_I``.
 
 6.4 Row ends and link enables
 -----------------------------
 
 The links of a row are enabled in matching pairs, the east link of an
 instance together with the west link of its east neighbor. The integrator ties
-the unused link inputs at the row ends to 0. The west end's responder then
+the unused link inputs at the row ends to 0, ``xw_in_odd`` of the west end
+included, which makes the west end position 0. The west end's responder then
 sees ``xw_in_live`` low and the east end's initiator sees ``xe_in_live`` low,
 and both skip, whether their links are enabled or not.
 
-A responder that reaches an odd boundary with its west link enabled waits
-there only while its initiator is live. A paused west neighbor keeps
-``xe_out_live`` at 1, so the responder, and with it every chain of its
-instance, waits at the boundary until the neighbor is resumed and makes its
-offer. A west neighbor that is not started, has its east link disabled or is
-in reset shows ``xe_out_live`` at 0, and the responder skips.
+A responder that reaches a boundary at which it is the responder, with its west
+link enabled, waits there only while its initiator is live. A paused west
+neighbor keeps ``xe_out_live`` at 1, so the responder waits at the boundary
+until the neighbor is resumed and makes its offer. A west neighbor that is not
+started, has its east link disabled or is in reset shows ``xe_out_live`` at 0,
+and the responder skips.
 
 6.5 Protocol model results
 --------------------------
@@ -1148,10 +1203,11 @@ each reset is given in the following table.
    * - Reset
      - Effect
    * - ``rst_n`` alone
-     - The core registers return to their reset values, the chains become idle
+     - The core registers return to their reset values, the chain becomes idle
        and the load is disarmed. ``load_in_ready`` and ``load_out_valid`` are
-       0, and the exchange outputs are 0. A host access ends as given in
-       section 7.2. The fabric side keeps running.
+       0, and the exchange outputs are 0, ``xe_out_odd`` included. A host
+       access ends as given in section 7.2. The fabric side keeps running.
+       The effect on the link neighbors is given in section 7.5.
    * - ``hresetn`` alone
      - ``ahb_hreadyout`` is 1, ``ahb_hresp`` is 0, ``ahb_hrdata`` is 0 and no
        transfer is taken. The core keeps running, with its registers
@@ -1255,6 +1311,63 @@ and a testbench must accept both, but never an OKAY without the effect. At the
 functional clocks, accesses taken from the fifth ``hclk`` cycle after ``rst_n``
 rises are served. The load port is ready once the core has left reset.
 
+``xe_out_odd`` takes the inverse of the pin register at the first ``clk`` edge
+after the core leaves reset, and the parity settles along the row one instance
+every two cycles, so every pin register of a row of eight holds its final value
+16 ``clk`` cycles after the last instance leaves reset. The earliest ``START``
+that the crossing can perform comes about 13 ``clk`` cycles after the core
+leaves reset (an access taken in the second ``hclk`` cycle after ``rst_n``
+rises, its decode cycle, the request synchronizer and the two preparing cycles
+of section 3.2), which can precede the settling at the east end of a row of
+eight. After a reset of the row the host therefore writes ``START`` no sooner
+than 8 ``hclk`` cycles (26.7 ns) after the last ``rst_n`` of the row rises. An
+instance that is reset alone and started again copies the correct parity,
+because its west neighbor keeps driving ``xe_out_odd``.
+
+7.5 Reset of a link neighbor
+----------------------------
+
+A core reset of an instance clears all its link outputs at one edge (section
+6.2), and its ``live`` outputs stay at 0 until it is started again. A running
+chain never waits for a neighbor in reset, so it keeps running with its own
+beta or with the beta of an exchange that completed. The outcomes are given in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Neighbor reset
+     - State of the running chain
+     - Outcome
+   * - West
+     - responder waiting, or request taken and not yet answered
+     - sees ``xw_in_live`` or the request fall and skips the exchange
+   * - West
+     - responder with ``xw_out_ack`` at 1
+     - the exchange has taken effect on its side, and it drops the
+       acknowledge when it sees the request fall
+   * - West
+     - later boundaries as responder
+     - skips while the neighbor is not started
+   * - East
+     - initiator with the request open and no acknowledge seen
+     - sees ``xe_in_live`` fall, withdraws and skips the exchange
+   * - East
+     - initiator that sees the acknowledge before or with ``live`` falling
+     - applies the decision
+   * - East
+     - later boundaries as initiator
+     - skips while the neighbor is not started
+
+A reset of the west neighbor also clears its ``xe_out_odd``. The chain's pin
+register follows, its own ``xe_out_odd`` changes one cycle after that, and the
+change travels east along the row and settles again after the neighbor leaves
+reset. The running chains of the row keep the copies they took at ``START``, so
+their pairing does not change. The reset neighbor, once started again, counts
+its epochs from 0, so its links pair epochs other than those of the reference
+model. This is why the host resets and starts a row as a whole (section 6.1).
+
 8 Concurrency
 =============
 
@@ -1267,17 +1380,11 @@ address or resource, or states that their order is free.
 
    * - Case
      - Outcome
-   * - Two chains read the coupling store in one cycle
-     - Each of the two stores has a round-robin arbiter with its own pointer,
-       which serves chain 0 first after reset. Reads from different stores
-       are served in the same cycle, and the list arrives 2 cycles after the
-       grant. Each read returns the whole list, and the wait only lengthens
-       the step within its 32 cycles, so results are unaffected and the order
-       is free for verification.
    * - Load write and chain read on one store in one cycle
      - The load write takes the store for that cycle and the read waits.
        This happens only with ``RUN`` set during a load, whose result is not
-       specified.
+       specified. The list arrives 2 cycles after the cycle in which the
+       read is granted.
    * - Several updates hit one variable-store word in one step (the flipped
        variable, a neighbor in the same word, or a repeated neighbor)
      - The updates are merged, and the result equals applying them one after
@@ -1294,17 +1401,17 @@ address or resource, or states that their order is free.
      - Each read returns a value that the register held during the access.
        A 48-bit counter read low word first is one consistent value. The
        spins, energies and flip counts read as one consistent set only while
-       the chains are stopped, either paused (state 3) or held in boundary
+       the chain is stopped, either paused (state 3) or held in boundary
        work with ``RUN`` 0 (state 1), because they do not change then.
    * - ``LOAD_COUNT`` write while ``RUN`` is 1
      - ERROR, the load is not armed.
    * - ``RUN`` or ``START`` set while ``LOADING`` is 1
-     - Taken. The chains read whatever the coupling store holds at each read,
+     - Taken. The chain reads whatever the coupling store holds at each read,
        so the run's result is not specified. The host waits for ``LOADING`` 0.
    * - Schedule step and exchange at one boundary
      - The schedule step comes first, and the exchange offers and swaps the
-       scheduled beta. A chain whose final beta differs from its beta before
-       the boundary sweeps once.
+       scheduled beta. If the final beta differs from the beta before the
+       boundary, the chain sweeps once.
    * - ``RUN`` cleared at an epoch boundary
      - A chain that is waiting at the boundary stays there with the work not
        started and is paused. Boundary work that has started completes,
@@ -1312,26 +1419,32 @@ address or resource, or states that their order is free.
        again continues from the same state, and the schedule step and the
        boundary draw happen once either way.
    * - ``START`` with ``RUN`` 0 while a link exchange of the instance is open
-     - The handshake completes at the ports, but no chain of the instance
-       applies its result, and the started chains begin with their
-       ``START_BETA`` (section 6.2).
+     - The handshake completes at the ports, but the chain does not apply its
+       result and begins with its ``START_BETA`` (section 6.2).
    * - ``RUN``, ``CHAIN_ENABLE`` or ``EXCHANGE_ENABLE`` changed on a
        responder that has taken a request
      - ``xw_out_live`` stays 1 until the acknowledge falls, the handshake
        completes and the initiator applies the decision. A responder chain
        that was disabled meanwhile becomes idle instead of applying it.
    * - Pause and resume across a row
-     - An initiator that reaches an odd boundary while its responder is
-       paused skips the exchange, and the pairing shifts (section 6.1). To
-       keep the result, the host pauses the instances of a row from west to
-       east and resumes them from east to west, each write completing before
-       the next. No initiator then meets a paused responder, and a responder
-       that waits at its boundary keeps ``live`` and is answered after the
-       resume.
+     - An initiator that reaches a boundary at which it is the initiator while
+       its responder is paused skips the exchange, and the pairing shifts
+       (section 6.1). To keep the result, the host pauses the instances of a
+       row from west to east and resumes them from east to west, each write
+       completing before the next. No initiator then meets a paused responder,
+       and a responder that waits at its boundary keeps ``live`` and is
+       answered after the resume.
    * - Start of a row
      - The instances of a row must be started within one epoch of each other
-       for a run to repeat exactly. The first link exchange comes at the end
-       of epoch 1, so every instance is live by then.
+       for a run to repeat exactly. No link exchange is made at boundary 0,
+       so the first come at boundary 1 and 2, when every instance is live
+       (section 6.1).
+   * - ``xw_in_odd`` changes during a run
+     - No effect on the running chain, which uses its copy from ``START``.
+       ``xe_out_odd`` follows two cycles later (section 7.5).
+   * - Core reset of a link neighbor during a run
+     - The chain skips or completes the open exchange and keeps running
+       (section 7.5).
    * - Link request and ``live`` falling
      - Once the responder has taken the request, ``live`` falls before
        ``ack`` rises only in a core reset of the responder, and the initiator

@@ -9,10 +9,11 @@ Tern-SA is a hard macro that runs rejection-free simulated annealing on one
 sparse QUBO problem of up to 1,024 binary variables. It is built in ASAP7 for a
 900 MHz core clock and is arrayed 32 times on the optimizer card, in four rows
 of eight abutted instances. Each instance holds its problem in a coupling store
-and runs ``CHAINS`` Markov chains on it. Two chains are built, a value kept
-after a trial synthesis of one to three chains (section 5.1). The chains of a
-row form one parallel-tempering ladder, and each instance exchanges
-temperatures with its west and east neighbors.
+and runs one Markov chain on it (``CHAINS`` = 1, section 3.1). The chains of a
+row form one parallel-tempering ladder of eight rungs, so the card runs 32
+chains. Each chain exchanges temperatures with the chains of its west and east
+neighbors, and the position of its instance in the row decides in which epochs
+it uses each link.
 
 All arithmetic is two's complement integer. Truncation is the only rounding,
 and a field wraps modulo its width unless a saturation is stated. The
@@ -122,21 +123,28 @@ The tree is 4-ary with five levels above the leaves. Node ``n`` of a level is
 the sum of nodes ``4n`` to ``4n+3`` of the level below. The levels are held as
 listed in the following table.
 
-=======  =====  =====  ==========================================
-Level    Nodes  Bits   Storage
-=======  =====  =====  ==========================================
-0        1024   12     variable store (the leaf weights)
-1        256    14     tree store, node ``n`` at word ``n[7:2]``,
-                       bits ``[16*n[1:0] +: 16]``
-2        64     16     flops
-3        16     18     flops
-4        4      20     flops
-root     1      22     flops
-=======  =====  =====  ==========================================
+=======  =====  =====  =====  ==========================================
+Level    Nodes  Held   Bits   Storage
+=======  =====  =====  =====  ==========================================
+0        1024   1024   12     variable store (the leaf weights)
+1        256    256    14     tree store, node ``n`` at word ``n[7:2]``,
+                              bits ``[16*n[1:0] +: 16]``
+2        64     48     16     flops
+3        16     12     18     flops
+4        4      3      20     flops
+root     1      1      22     flops
+=======  =====  =====  =====  ==========================================
 
 The widths hold the largest sums without overflow (the root of 1,024 weights of
 4095 is 4,193,280, below 2^22). A variable-store word holds variables ``4n`` to
 ``4n+3``, which are the leaves of level-1 node ``n``.
+
+The walk of section 1.7 compares ``u`` with the sums of children 0 to 2 only,
+and every node is repaired by its own weight delta rather than summed from its
+children. The fourth child of a node (node ``4m+3``) is therefore never read.
+At levels 2 to 4 these 21 nodes have no register, and the column Held gives
+the nodes that do. Level 1 keeps all its nodes, because the tree store reads
+them four to a word.
 
 1.5 Random numbers
 ------------------
@@ -153,11 +161,13 @@ once and uses the new state.
 1.6 Start
 ---------
 
-``START`` initializes each enabled chain and runs its initialization sweep.
-The chain sets its spins, ``E``, ``best_energy``, best spins, flip count,
-residence counter, epoch count, step count within the epoch and ``steps_done``
-to 0. It copies beta from its ``START_BETA`` register and the generator state
-from its seed registers, and sets ``next_threshold`` to ``SCHEDULE_PERIOD``.
+``START`` initializes the chain, if it is enabled, and runs its
+initialization sweep. The chain sets its spins, ``E``, ``best_energy``, best
+spins, flip count, residence counter, epoch count, step count within the epoch
+and ``steps_done`` to 0. It copies beta from its ``START_BETA`` register, the
+generator state from its seed registers and its position parity from the pin
+register of ``xw_in_odd`` (Tern-SA interface specification, section 1.2), and
+sets ``next_threshold`` to ``SCHEDULE_PERIOD``.
 
 The sweep then sets, for every ``v`` from 0 to 1023, ``h[v]`` to the
 sign-extended bias of ``v`` and ``w[v]`` to ``weight(h[v], 0, beta, v <
@@ -194,51 +204,44 @@ where ``k`` is the chosen variable and ``size`` is ``PROBLEM_SIZE``.
 1.8 Epoch boundary
 ------------------
 
-The boundary work is done for all enabled chains of the instance together,
-once every enabled chain has reached the boundary. It runs in this order:
+The boundary work of the chain runs in this order:
 
 #. Schedule. If ``steps_done < SCHEDULE_STEPS`` and ``residence >=
    next_threshold``, then ``beta = min(beta + BETA_STEP, 0xFFFF)``,
    ``next_threshold = sat48(next_threshold + SCHEDULE_PERIOD)`` and
    ``steps_done += 1``. The step index ``steps_done`` belongs to the rung of
    the ladder, not to the chain, so it moves with beta in an exchange.
-#. Draw. Each chain draws once, ``rng = next(rng)``, and keeps ``rand =
+#. Draw. The chain draws once, ``rng = next(rng)``, and keeps ``rand =
    rng[63:52]``, whether or not it takes part in an exchange.
-#. Exchange. Pairs are chosen by the epoch count ``e`` before the increment.
-   In an even epoch, chain ``2i`` offers to chain ``2i+1`` inside the instance
-   if the internal exchange is enabled. In an odd epoch, the last chain offers
-   over the east link and chain 0 answers over the west link, each if its link
-   is enabled. The link handshake and the decision are specified in the Tern-SA
-   interface specification, section 6. On acceptance the two chains swap
-   betas and their ``steps_done``, and each sets ``next_threshold =
+#. Exchange. The chain takes at most one role, initiator over the east link
+   or responder over the west link, chosen by the epoch count before the
+   increment and the position parity, and none while that count is 0, as at
+   the first boundary after ``START``. The rule, the handshake and the decision are specified in the
+   Tern-SA interface specification, section 6. On acceptance the two chains
+   swap betas and their ``steps_done``, and each sets ``next_threshold =
    sat48((steps_done + 1) * SCHEDULE_PERIOD)`` from its new index. The
-   residence counter stays with the chain. With ``CHAINS`` = 1 there are no
-   exchanges.
+   residence counter stays with the chain.
 #. Count. The epoch count is incremented and the step count within the epoch
    is cleared.
-#. Re-weight. Each chain whose beta differs from its value before the boundary
-   sets ``w[v] = weight(h[v], x[v], beta, v < size)`` for every ``v`` and
-   rebuilds the tree.
+#. Re-weight. If the beta differs from its value before the boundary, the
+   chain sets ``w[v] = weight(h[v], x[v], beta, v < size)`` for every ``v``
+   and rebuilds the tree.
 
 A chain is in at most one exchange per epoch and keeps its energy and beta
 from its offer until it applies the decision. Because exchanges happen only at
 epoch boundaries, their outcome depends on the chains' states at fixed step
 counts and not on cycle timing.
 
-With ``CHAINS`` = 3 these rules never pair chains 1 and 2 of one instance, so
-betas cannot pass along the ladder through that position. Three chains are
-not built (section 5.1), and the pairing would have to be revised for them.
-
 1.9 Run control and pause
 -------------------------
 
-Setting ``RUN`` to 0 stops each chain at its next step boundary. A chain that
+Setting ``RUN`` to 0 stops the chain at its next step boundary. A chain that
 is waiting at an epoch boundary stays there with the boundary work not
 started, and boundary work that has started is completed. The chain is then
 paused, and it continues from the same state when ``RUN`` is set again, so a
-pause does not change the results of the instance's chains. The order in which
-the instances of a row are paused and resumed is given in the Tern-SA interface
-specification, section 8.
+pause does not change its results. The order in which the instances of a row
+are paused and resumed is given in the Tern-SA interface specification,
+section 6.1.
 
 1.10 Host errors
 ----------------
@@ -264,10 +267,10 @@ reports.
 ===============  ==============================================================
 Level            Contents
 ===============  ==============================================================
-``tern_sa``      the instance, hardened flat with its six SRAMs
+``tern_sa``      the instance, hardened flat with its four SRAMs
 ``tern_pair``    test top of two ``tern_sa`` macros abutted west to east
-                 without a channel, with a narrow margin ring for port buffers
-                 and the supply
+                 without a channel, a ladder of two rungs, with a narrow
+                 margin ring for port buffers and the supply
 ===============  ==============================================================
 
 2.2 Clocks
@@ -304,7 +307,45 @@ Tern-SA interface specification, section 7.
 3 Units and data flow
 =====================
 
-3.1 Units
+3.1 Chain count
+---------------
+
+``CHAINS`` sets the size of the instance. The statement of work accepts one
+to three chains after trial synthesis, against an estimate of 50,000 cells,
+and this specification takes the value whose cell count comes nearest that
+estimate. Run S1 synthesized the same RTL with the same settings for each
+value (``runs/2026-12-22-trial-synthesis.rst``). Its results are given in the
+following table, where the cell counts include the SRAMs and the areas are
+those of the Liberty models.
+
+========  ===============================  =====  ===========  ============
+CHAINS    Cells                            SRAMs  Area (um2)   Cells /
+                                                               50,000
+========  ===============================  =====  ===========  ============
+1         50,004                           4      13,684       1.00
+2         86,956 (101,143 in run R3)       6      20,140       1.74 (2.02)
+3         131,102                          8      27,465       2.62
+========  ===============================  =====  ===========  ============
+
+``CHAINS`` is 1. Two chains were kept at first, because with one chain the
+link pairs of a row alternate between even and odd instances and no port
+carried the position. The position now arrives over the west link (Tern-SA
+interface specification, section 1.2), and the two-chain count had grown to
+101,143 cells with the timing changes of run R3.
+
+The instance holds four SRAMs: two coupling stores, one variable store and
+one tree store. Every unit keeps its full size, with 1,024 variables, both
+256x256 coupling stores, the whole sum tree, the 48-bit residence counter and
+the exchange unit. A row's ladder has eight rungs, and the card runs 32
+chains.
+
+The RTL keeps ``CHAINS`` as a parameter. This specification and its
+verification cover ``CHAINS`` = 1 only, and other values stay in the RTL but
+are not verified. The design with two chains (runs R1 to R8, E1 to E3 and
+T1 to T8) is the earlier configuration, and its figures stand in those run
+records only.
+
+3.2 Units
 ---------
 
 The hierarchy follows the data flow. Each unit is one module in one file, and
@@ -327,8 +368,9 @@ in the following table.
    * - Coupling store
      - instance
      - ``tern_coupling_store``, ``tern_sram_coupling``
-     - two 256x256 SRAMs, write assembly of two beats per word, read arbiter,
-       256-bit read register and a half select for each chain
+     - two 256x256 SRAMs, write assembly of two beats per word, read port
+       shared with the load writes, 256-bit read register and the chain's
+       half select
    * - Walker
      - chain
      - ``tern_walker``
@@ -348,7 +390,8 @@ in the following table.
      - chain
      - ``tern_tree``, ``tern_sram_tree``
      - level 1 in the tree store (64x64 two-port SRAM) and levels 2 to 5 in
-       flops, repaired by weight deltas
+       flops without the unread nodes of section 1.4, repaired by weight
+       deltas
    * - Residence
      - chain
      - ``tern_residence``
@@ -370,7 +413,8 @@ in the following table.
    * - Exchange
      - instance
      - ``tern_exchange``, ``tern_exchange_decide``
-     - epoch barrier, internal pairs and the west and east links
+     - boundary sequencing, the position register and the west and east
+       links
    * - Host
      - instance
      - ``tern_host_ahb``, ``tern_host_regs``
@@ -378,24 +422,27 @@ in the following table.
        registers on ``clk``
    * - Common
      - instance
-     - ``tern_reset_sync``, ``tern_sync``, ``tern_clock_gate``
-     - reset synchronizer, two-flop synchronizer and clock gate wrapper
+     - ``tern_reset_sync``, ``tern_sync``, ``tern_clock_gate``,
+       ``tern_carry_save``
+     - reset synchronizer, two-flop synchronizer, clock gate wrapper, and the
+       carry-save reduction of partial products that the walker's multiplier
+       and each weight lane's multiplier instance
 
-3.2 Data flow
+3.3 Data flow
 -------------
 
 The load stream enters at the west edge, and an armed instance assembles two
 lists into each 256-bit coupling-store word. Variable ``v`` lives in store
-``v[9]``, word ``v[8:1]``, half ``v[0]``. During a run each chain reads the
-list of its flipped variable through the read arbiter, and the list reaches the
-chain's update unit through the chain's half select. The update unit reads and
-writes the chain's variable store, the weight lanes compute the new weights,
-and the tree unit turns each weight change into a delta for the tree store and
-the flop levels. The walker reads the tree top down for the next choice. The
-residence unit takes the root once per step, and the exchange unit takes the
-energy and beta of each chain at an epoch boundary.
+``v[9]``, word ``v[8:1]``, half ``v[0]``. During a run the chain reads the
+list of its flipped variable, and the list reaches the update unit through
+the half select. The update unit reads and writes the variable store, the
+weight lanes compute the new weights, and the tree unit turns each weight
+change into a delta for the tree store and the flop levels. The walker reads
+the tree top down for the next choice. The residence unit takes the root once
+per step, and the exchange unit takes the chain's energy and beta at an epoch
+boundary.
 
-3.3 Step pipeline
+3.4 Step pipeline
 -----------------
 
 The step is pipelined in a fixed order. The following table gives the nominal
@@ -409,9 +456,8 @@ Cycles     Operation
 2 to 4     walk levels 4, 3 and 2 (flops)
 5 to 6     read the tree store and walk level 1
 7 to 8     read the variable store and pick the leaf (variable ``k``)
-9 to 10    read the list of ``k`` (with up to ``CHAINS`` - 1 cycles of
-           arbitration wait) and write the word of ``k`` with its new spin
-           and weight
+9 to 10    read the list of ``k`` and write the word of ``k`` with its new
+           spin and weight
 11 to 22   six neighbor reads and six writes on the variable store's single
            port, with the field update and weight pipelined in three stages
 12 to 25   tree repair, each delta to its level-1 entry (two-port
@@ -419,47 +465,55 @@ Cycles     Operation
 26         root final, next step begins
 =========  ===================================================================
 
-The nominal step is 26 cycles, which leaves 6 of the 32 for arbitration and
-merged updates. The residence divider starts when the root is final and
-finishes within the next step. A step cannot overlap the next, because each
-choice needs the repaired root.
+The nominal step is 26 cycles. The chain is the only reader of the coupling
+store, so the list is read without an arbitration wait, and 6 of the 32
+cycles remain for merged updates. A load write delays the read by a cycle,
+which can happen only with ``RUN`` set during a load (Tern-SA interface
+specification, section 8). The residence divider starts when the root is
+final and finishes within the next step. A step cannot overlap the next,
+because each choice needs the repaired root.
 
 4 Memories
 ==========
 
-The instance holds six SRAMs for ``CHAINS`` = 2, as listed in the following
-table. All are the platform's abstract views, which have a typical corner only,
-so their timing carries a 10% derate and figures that rest on it are
-estimates. Each SRAM output is registered before any logic.
+The instance holds four SRAMs, as listed in the following table. All are the
+platform's abstract views, which have a typical corner only, so their timing
+carries a 10% derate and figures that rest on it are estimates. Each SRAM
+output is registered before any logic.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 20 8 14 20 24
+   :widths: 16 22 8 16 14 24
 
    * - Role
      - Macro
      - Count
      - Size (um)
-     - Orientation
-     - Place
+     - LEF area (um2)
+     - Ports
    * - Coupling store
      - ``fakeram7_256x256``
      - 2
      - 33.25 x 84.0
-     - store 0 MY, store 1 R0 (pins face each other)
-     - north centre, on both sides of a 40 um channel
+     - 2 x 2,793.0
+     - one read-write port, shared by the load and the chain
    * - Variable store
      - ``fakeram_256x128``
-     - ``CHAINS``
+     - 1
      - 16.72 x 84.0
-     - chain 0 MY, chain 1 R0 (pins face inward)
-     - north-west and north-east corners, flush with the core edge
+     - 1,404.5
+     - one read-write port
    * - Tree store
      - ``fakeregfile_64x64``
-     - ``CHAINS``
+     - 1
      - 8.36 x 28.0
-     - as the chain's variable store
-     - beside the chain's variable store, pins toward the chain's logic
+     - 234.1
+     - one read port and one write port
+
+The four SRAMs take 7,224.6 um2 by their LEF outlines. They stand in the north
+row, with the coupling stores' pins facing inward (store 0 MY, store 1 R0).
+Their places and the orientation of the chain's two stores are derived in
+section 5.2.
 
 The platform's Verilog models are not used. The two fakeram models OR each
 write into the old word, and the register file model has the wrong ports. The
@@ -469,93 +523,65 @@ the macro's LEF and Liberty.
 5 Floorplan
 ===========
 
-5.1 Chains and outline
-----------------------
+5.1 Outline
+-----------
 
-``CHAINS`` sets the size of the instance. The same RTL was synthesized for
-``CHAINS`` = 1, 2 and 3 with the ORFS configuration of ``tern_sa``, as
-recorded in ``runs/2026-12-22-trial-synthesis.rst``. The results are given in
-the following table, where the cell counts include the SRAMs and the areas are
-those of the Liberty models.
-
-========  ========  =====  ============  =============  ==============
-CHAINS    Cells     SRAMs  Area (um2)    Of it, SRAMs   Ratio to
-                                                        50,000 cells
-========  ========  =====  ============  =============  ==============
-1         50,004    4      13,684        7,109          1.00
-2         86,956    6      20,140        8,714          1.74
-3         131,102   8      27,465        10,320         2.62
-========  ========  =====  ============  =============  ==============
-
-``CHAINS`` = 2 is kept. The count nearest the estimate of 50,000 cells would
-pick one chain, but the statement of work fixes two chains per
-instance, 16 chains per row and six SRAMs. With one chain, the internal pair
-also disappears, and the exchange pairs of a row would alternate between the
-links of even and odd instances, so each instance would need to know its
-position in the row, which no port carries. Two chains give 1.74 times the
-estimated cell count, which is an open point of this specification (section
-11). The count is within the cell limit of the sign-off configuration.
-
-Outline status: derived from the trial synthesis at ``CHAINS`` = 2, to be
-derived again after placement.
-
-The outline is sized at 52% utilization, counting cells and SRAMs over the
-core area. The standard-cell area is the synthesized area less the Liberty
-area of the six SRAMs, and the SRAMs are counted with their LEF outlines. The
-arithmetic is shown in the following table.
+The chain count is decided in section 3.1. The outline is sized from the
+first synthesis at ``CHAINS`` = 1 (run S2) at 52% starting utilization,
+counting the synthesized standard cells and the SRAMs' LEF outlines over
+the core area. The arithmetic is shown in the following table.
 
 =============================================  ============
 Item                                           Area (um2)
 =============================================  ============
-Standard cells, 20,140 - 8,714                 about 11,400
-Coupling stores, 2 x 33.25 x 84.0              5,586
-Variable stores, 2 x 16.72 x 84.0              2,809
-Tree stores, 2 x 8.36 x 28.0                   468
-Cells and SRAMs, 11,400 + 8,863                20,263
-Core at 52% utilization, 20,263 / 0.52         38,970
+Synthesized cells, 14,258.6 - 7,109.0 (SRAMs)  7,149.6
+Coupling stores, 2 x 33.25 x 84.0              5,586.0
+Variable store, 16.72 x 84.0                   1,404.5
+Tree store, 8.36 x 28.0                        234.1
+Cells and SRAMs                                14,374.2
+Core at 52% utilization, 14,374.2 / 0.52       27,643
 =============================================  ============
 
-An aspect ratio of 1.1 sits in the middle of the allowed 1.0 to 1.2, so the
-outline can move either way when it is derived again. The height is
-``sqrt(38,970 / 1.1)`` = 188.2 um and the width 207.0 um. On the placement
-grid of 0.054 um sites and 0.27 um rows this becomes 3,836 sites by 697 rows,
-a core of 207.144 x 188.19 um (38,982 um2, 52.0% utilization, aspect 1.10). A
-margin of 1.08 um on each side gives a block outline of 209.304 x 190.35 um.
+An aspect ratio of 1.1 sits in the middle of the allowed 1.0 to 1.2. The
+height is ``sqrt(27,643 / 1.1)`` = 158.5 um and the width 174.4 um. On the
+placement grid of 0.054 um sites and 0.27 um rows this becomes 3,230 sites
+by 587 rows, a core of 174.42 x 158.49 um (27,644 um2, 52.0% utilization,
+aspect 1.10). A margin of 1.08 um on each side gives a block outline of
+176.58 x 160.65 um (28,368 um2 of die area).
 
 5.2 Placement
 -------------
 
-The SRAMs fill the north row and the logic takes the south part and the
-channel. The coupling stores sit side by side at the north centre with their
-pins facing the 40 um channel, which holds the read registers, the half selects
-and the write assembly. Each coupling store brings 523 signal pins to the
-channel (clock, enable, write enable, 8 address, 256 write data and 256 read
-data), so the channel width is set by routing rather than by cell area. The
-variable stores sit in the north-west and north-east corners. Each tree store
-hangs from the north edge midway in the gap between its chain's variable store
-and the nearer coupling store. Chain 0 lies in the west half, under and beside
-its variable and tree stores, and chain 1 in the east half. The host and the
-crossings sit at the south centre over the AHB-Lite pins. The load stream runs
-straight across the south part from the west pin row to the east pin row.
+The SRAMs fill the north row, flush with the north edge, and the logic takes
+the south part and the channels. The coupling stores sit in the north-west
+and north-east corners with their pins facing inward (store 0 MY, store 1
+R0). The variable store (R0) and the tree store (MY) stand side by side at
+the north centre, 4 um apart, with the variable store's pins facing the west
+channel and the tree store's the east one. Each channel thus carries one
+coupling store's 256-bit read bus and one of the chain's stores. The chain's
+logic lies in the south part under the centre, the host and the crossings at
+the south centre over the AHB-Lite pins, and the load stream runs across the
+south part from the west pin band to the east one.
 
 The row and the margins follow from the SRAM sizes:
 
-* Across the north row, the variable stores, coupling stores and channel take
-  139.9 um and the tree stores 16.7 um more. That leaves 50.5 um of the
-  207.1 um width. Each side gap between a variable store and a coupling store
-  is 33.6 um wide, which leaves 12.6 um on each side of its tree store for
-  halos and pin access.
-* The north row is 84 um tall, so the SRAMs end 104.2 um above the south
-  edge.
-* Outside the SRAMs 30,119 um2 remain for about 11,400 um2 of cells, a local
-  density of 38%, which leaves room for the 256-bit buses from the channel to
-  both chains.
-* No SRAM is placed in the pin band or under the mouth of the coupling
-  channel, and soft blockages thin out the logic under the mouths of the
-  channel and the side gaps.
+* The two coupling stores take 66.5 um of the 174.42 um width and the pair
+  at the centre 29.08 um, which leaves two channels of 39.4 um.
+* The north row is 84 um tall, so the SRAMs end 74.5 um above the south
+  edge, 14.5 um above the pin band and 4.5 um above its 10 um keep-out.
+* Outside the SRAMs 20,419 um2 remain for 7,150 um2 of cells, a local
+  density of 35%.
+* Soft blockages, 8 um deep, thin out the logic under the two channel
+  mouths, where every read bus leaves its channel.
+* The tree store, which has the highest current density, and the variable
+  store lie at the centre column of the card's bumps and under the top row
+  of its pads (section 6.2).
 
-Three chains are not built. A third chain would put its variable and tree
-stores in the north row, which would then be widened.
+The arrangement was compared at global placement with the alternative of
+the coupling stores around one 40 um channel at the north centre and the
+chain's stores in the north-west corner (runs P4 and P5,
+``runs/2026-12-24-s2-floorplan.rst``). Setup slack at SS was within 9 ps,
+and the arrangement above needed 3.6% less wire and less M4, so it is kept.
 
 5.3 Pins
 --------
@@ -563,28 +589,27 @@ stores in the north row, which would then be widened.
 The load and exchange pins sit in one band on each side edge, from 10 um to
 60 um above the south edge, on M4 and M6. The pin of each west input lies at
 the same offset and layer as the matching east output, so abutted pins meet.
-The band starts 10 um up to keep the south-west and south-east corners clear,
-and its top leaves 44 um below the SRAMs for their halos and routing. The pin
-counts are given in the following table.
+The band starts 10 um up to keep the south-west and south-east corners clear.
+The pin counts are given in the following table.
 
 =====================================  ======  ======  ======
 Group                                  West    East    South
 =====================================  ======  ======  ======
 Load stream                            130     130
-Exchange link                          95      95
+Exchange link and position             129     129
 AHB-Lite                                               86
 Clocks and resets                                      4
 Test                                                   34
-Total                                  225     225     124
+Total                                  259     259     124
 =====================================  ======  ======  ======
 
-The 225 pins of a side edge fit the 50 um band at one pin per 0.22 um, or one
-per 0.44 um on each of M4 and M6. The south pins sit at the centre of the
-south edge on M5.
+The 259 pins of a side edge fit the 50 um band at one pin per 0.19 um, or
+one per 0.39 um on each of M4 and M6. The south pins sit at the centre of
+the south edge on M5.
 
 Each exchange port is registered within 10 um of its pin, with nothing but a
 buffer between flop and pin. Placement regions for the port registers and
-blockages at the channel mouth are set by the floorplan scripts, which find
+blockages at the channel mouths are set by the floorplan scripts, which find
 their objects by query.
 
 5.4 Port timing budgets
@@ -656,16 +681,22 @@ instance sees the same sites. It is given in the following table.
 ==================  ===========================================================
 Item                Value
 ==================  ===========================================================
-Pitch               35.856 um in x and 48.9375 um in y (the outline over 6
+Pitch               35.316 um in x and 40.1625 um in y (the outline over 5
                     columns and 4 rows)
-Sites per instance  24, centred in their cells of the grid
+Sites per instance  20, centred in their cells of the grid
 Nets                VDD where the column and row numbers add up to an even
-                    number, VSS elsewhere (12 sites each)
+                    number, VSS elsewhere (10 sites each)
 Pad                 16 um square, landing on the strap of its net
 ==================  ===========================================================
 
-The M9 straps run in pairs every 8.964 um, a quarter of the column pitch, and
-every bump column falls between the two straps of a pair. The analysis feeds
+The top row of pads lies at 140.6 um, so the north SRAMs, which end at
+159.6 um, are under it, and the tree store (131.6 to 159.6 um) covers the
+pads of that row. The centre column lies at the core's centre, where the
+variable store and the tree store stand.
+
+The M9 straps run in pairs every 8.829 um, a quarter of the column pitch, and
+every bump column falls between the two straps of a pair. The power grid
+script derives the pitch and offset from the die's width. The analysis feeds
 each site as five points along its net's strap over the 16 um that the pad
 covers. The points are written by ``scripts/bump_sources.tcl`` from the
 floorplan database.
@@ -677,11 +708,11 @@ fixed as in the following table.
 Macro                    Count  Each    Total
 =======================  =====  ======  =======
 ``fakeram7_256x256``     2      3 mW    6 mW
-``fakeram_256x128``      2      2 mW    4 mW
-``fakeregfile_64x64``    2      1 mW    2 mW
+``fakeram_256x128``      1      2 mW    2 mW
+``fakeregfile_64x64``    1      1 mW    1 mW
 =======================  =====  ======  =======
 
-The SRAMs draw 12 mW, or 19 mA at 0.63 V. The standard-cell power is not known
+The SRAMs draw 9 mW, or 14 mA at 0.63 V. The standard-cell power is not known
 until the workload run has given its activity.
 
 7 Clocking
@@ -691,23 +722,23 @@ The ``clk`` pin sits at the south centre. The core clock tree is built with M5
 wire estimates and strong buffers. The SRAM clock pins join the register tree
 after it is built, so that no macro branch runs ahead of the flops. The target
 is at most 350 ps of insertion delay and 80 ps of skew at the registers of
-``core_clk``, so that abutted instances match and the port budgets of section
-5.4 hold at both ends of a link. The farthest sinks are the clock pins of the
-north row, and no sink is more than 292 um of Manhattan wire from the clock
-pin (half the width plus the height, 103.6 + 188.2 um).
+``core_clk``, so that abutted instances match and the port budgets of
+section 5.4 hold at both ends of a link. The farthest sinks are the clock pins
+of the north row, at most half the core's width plus its height (section 5.1)
+of Manhattan wire from the clock pin.
 
 The tree is built from a BUFx16f buffer placed at the ``clk`` pin, because
 the port's driver would otherwise charge the whole wire to the centre of the
 tree. Every clock gate drives its registers directly, with no buffer between,
 so that every register sits at most one gate below a leaf of the same tree.
 Before the tree is built, a gate with more than 16 registers (the chain
-gates, the spin-word gates and the wider tree-node and store gates) is split
+gate, the spin-word gates and the wider tree-node and store gates) is split
 into copies on the same clock, enable and test enable, each placed at the
 centre of a group of at most 16 nearby registers, and every gate is sized to
 ICGx5 in LVT. Sixteen loads keep the clock slew at the registers near 40 ps
-at TT, against the 60 ps limit. A chain
-gate that drove its 2,000 registers as one net would put a subtree behind a
-single leaf, and the tree builder would pad every other branch to match.
+at TT, against the 60 ps limit. A chain gate that drove its 2,000 registers
+as one net would put a subtree behind a single leaf, and the tree builder
+would pad every other branch to match.
 After the tree, the branch of each gate is moved up or delayed to within
 15 ps of the mean arrival, and an SRAM behind a gate is given a copy of that
 gate of its own at its clock pin.
@@ -719,29 +750,30 @@ and its side of the crossing, which sit next to the pin.
 ======
 
 All flip-flops are on scan chains except the two stages of the reset
-synchronizer and the stages of the two-flop synchronizers. There are 16
+synchronizer and the stages of the two-flop synchronizers. There are 16 scan
 chains, none mixing clocks, balanced by flop count within each clock. At the
-estimate of 9,000 flops a chain holds about 560 flops on average, and one scan
-load takes about 5.6 us at the 100 MHz shift clock.
+estimate of 9,000 flops a scan chain holds about 560 flops on average, and one
+scan load takes about 5.6 us at the 100 MHz shift clock.
 
 Plain flops are replaced by SDFH scan flops by script after the floorplan, and
-the chains are stitched in placement order after global placement, because the
-flow maps flops that have no scan twin. In test mode the reset pin drives the
-core reset directly and bypasses the synchronizer, whose asynchronous second
-stage has no scan twin in ASAP7.
+the scan chains are stitched in placement order after global placement, because
+the flow maps flops that have no scan twin. In test mode the reset pin drives
+the core reset directly and bypasses the synchronizer, whose asynchronous
+second stage has no scan twin in ASAP7.
 
 Clock gates are ICG cells behind ``tern_clock_gate``, with their test enable
 on ``scan_en``. They gate each group of tree-node registers, each 32-bit group
-of the spin registers, the configuration registers and each idle chain.
+of the spin registers, the configuration registers and the chain while it is
+idle.
 
 9 Throughput
 ============
 
 A step takes at most 32 cycles from one choice to the next with no epoch
 boundary between, and 26 cycles nominally. An epoch adds about 560 cycles for
-the barrier wait, the exchange (about 20 cycles) and one sweep (about 520
-cycles). With 28-cycle steps the cost of a flip is derived in the following
-table, for a 900 MHz core clock and a sweep in every epoch.
+the wait for the link partner, the exchange (about 20 cycles) and one sweep
+(about 520 cycles). With 28-cycle steps the cost of a flip is derived in the
+following table, for a 900 MHz core clock and a sweep in every epoch.
 
 ===========  ===================================  ===============
 EPOCH        Cycles a flip                        Flips a second
@@ -758,8 +790,10 @@ full 32 cycles, a flip would cost 34.2 cycles, or 26.3 million a second.
 
 The planned run ``tern_sa_tb +test=workload`` measures the throughput with
 exchanges and the schedule active at ``EPOCH_LENGTH`` = 256. It prints
-``FIGURE workload_cycles``, ``FIGURE workload_flips`` (the flips of the slowest
-chain in that window) and ``FIGURE step_cycles`` (the longest step seen).
+``FIGURE workload_cycles``, ``FIGURE workload_flips`` (the chain's flips in
+that window) and ``FIGURE step_cycles`` (the longest step seen). A responder
+waits at its boundary for its initiator, so in a row every chain runs at about
+the pace of the slowest.
 
 10 Targets
 ==========
@@ -828,20 +862,39 @@ The points in the following table are open in this specification.
 
    * - Point
      - Status
-   * - Cell count
-     - With ``CHAINS`` = 2 the synthesis of run R3 gave 101,143 cells, 2.0
-       times the estimate of 50,000 in the statement of work. Two chains are
-       kept for the reasons of section 5.1, and the outline is derived from
-       the synthesized area.
-   * - Unread tree registers
-     - The walk reads children 0 to 2 of a node and each level keeps its own
-       sums, so the node registers that are the fourth child of their parent
-       at levels 2 to 4 (21 a chain) reach no output. The mutant run proved
-       this for level-2 node 35. They stay in the frozen RTL.
+   * - Outline
+     - The outline is derived again from the first synthesis at ``CHAINS`` =
+       1, and the two arrangements of the north row are compared at global
+       placement (section 5). The die area joins the locked limits at the
+       RTL freeze.
+   * - Bump grid
+     - The card's bump grid is stated again for the one-chain outline, with
+       the tree store under a pad row, and the IR analysis of section 6.2
+       runs at that alignment (DR-21 of the Tern-SA design review).
+   * - Link model
+     - The Murphi model of the link is rebuilt for three one-chain instances
+       (DR-22 of the Tern-SA design review). Until its results are entered,
+       the Tern-SA interface specification, section 6.5, describes the model
+       of the two-chain design, and its figures do not apply to one chain.
+   * - Other chain counts
+     - ``CHAINS`` = 2 and 3 remain in the RTL but are neither specified nor
+       verified (section 3.1). Their pairing within an instance and across
+       the links is not defined.
 
 12 RTL freeze
 =============
 
-The RTL is frozen at commit 18e5f62, the RTL of run R3. After it, an RTL
-change needs a reason from a report, a review or a failing test, and each
-change is recorded in ``runs/`` with that reason.
+The RTL was frozen at commit 18e5f62, the RTL of run R3. The freeze was
+opened again for the change to one chain per instance, for two reasons. The
+chain count of section 3.1, taken from run S1 and confirmed by the two-chain
+count of 101,143 cells in run R3, is one chain once the row position has a
+port. The review of the change found three faults (DR-20 to DR-22 of the
+Tern-SA design review): a link pairing at boundary 0 that start skew
+breaks, a tree store outside the bump rows of the new outline, and a link
+model of the two-chain topology. The reason and the scope of the change are
+recorded in ``runs/2026-12-24-one-chain.rst``.
+
+The RTL is open for the one-chain change. A new freeze is declared by its
+commit when the change is complete. After it, an RTL change needs a reason
+from a report, a review or a failing test, and each change is recorded in
+``runs/`` with that reason.
