@@ -30,7 +30,7 @@ set dbu   [$block getDbUnitsPerMicron]
 set die        [$block getDieArea]
 set die_width  [expr {[$die dx] / double($dbu)}]
 set die_height [expr {[$die dy] / double($dbu)}]
-set columns    6
+set columns    5
 set rows       4
 set pitch_x    [expr {$die_width / $columns}]
 set pitch_y    [expr {$die_height / $rows}]

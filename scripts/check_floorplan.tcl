@@ -82,17 +82,43 @@ set coupling_stores [instances_of fakeram7_256x256]
 set variable_stores [instances_of fakeram_256x128]
 set tree_stores     [instances_of fakeregfile_64x64]
 
+# The arrangement is the one that the flow settings name.
+set config [read [open $config_file]]
+if {![regexp -line {^\s*export\s+TERN_FLOORPLAN\s*\??=\s*(\S+)} $config -> arrangement]} {
+  set arrangement unset
+}
+set expected_orientations [dict create \
+  corners {coupling {MY R0} variable R0 tree MY} \
+  centre  {coupling {MY R0} variable MY tree MY}]
+if {![dict exists $expected_orientations $arrangement]} {
+  result 0 arrangement "TERN_FLOORPLAN is $arrangement, corners or centre expected"
+  set arrangement corners
+}
+
 foreach role {coupling variable tree} stores [list $coupling_stores $variable_stores $tree_stores] {
-  if {[llength $stores] != 2} {
-    result 0 "orientation $role" "[llength $stores] stores found, 2 expected"
+  set expected [dict get $expected_orientations $arrangement $role]
+  if {[llength $stores] != [llength $expected]} {
+    result 0 "orientation $role" "[llength $stores] stores found, [llength $expected] expected"
     continue
   }
-  foreach inst $stores expected {MY R0} index {0 1} {
+  foreach inst $stores orientation_expected $expected index [lsearch -all $expected *] {
     set orientation [$inst getOrient]
-    result [expr {$orientation eq $expected && [$inst isFixed]}] "orientation $role $index" \
-      "[$inst getName] is $orientation [$inst getPlacementStatus], $expected FIRM expected"
+    result [expr {$orientation eq $orientation_expected && [$inst isFixed]}] "orientation $role $index" \
+      "[$inst getName] is $orientation [$inst getPlacementStatus], $orientation_expected FIRM expected"
   }
 }
+
+# Every SRAM is flush with the core's north edge, within the one row by
+# which placement snaps a macro to the row grid.
+set core_top [microns [$core yMax]]
+set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+set low {}
+foreach inst [concat $coupling_stores $variable_stores $tree_stores] {
+  if {abs([microns [[$inst getBBox] yMax]] - $core_top) > $row_height} {
+    lappend low [$inst getName]
+  }
+}
+result [expr {![llength $low]}] "north row" "SRAMs off the north edge: [expr {[llength $low] ? $low : "none"}]"
 
 # ==========================================================================
 # Keep-outs
@@ -118,24 +144,47 @@ foreach inst [concat $coupling_stores $variable_stores $tree_stores] {
 result [expr {![llength $intruders]}] "keep-out pin band" \
   "no SRAM below [format %.1f $keep_out_top] um: [expr {[llength $intruders] ? $intruders : "none"}]"
 
-# The coupling channel is 40 um wide, and no SRAM stands under its mouth.
-if {[llength $coupling_stores] == 2} {
+# Channels and the SRAMs beside them, west to east, as {name west_edge east_edge}.
+set north_row {}
+foreach inst [concat $coupling_stores $variable_stores $tree_stores] {
+  set box [$inst getBBox]
+  lappend north_row [list [$inst getName] [microns [$box xMin]] [microns [$box xMax]]]
+}
+set north_row [lsort -real -index 1 $north_row]
+
+if {$arrangement eq "corners"} {
+  # Two channels of equal width carry the coupling stores' read buses, one
+  # on each side of the chain's stores, which stand at the centre.
+  set expected_mouths 2
+  set west_channel [expr {[lindex $north_row 1 1] - [lindex $north_row 0 2]}]
+  set east_channel [expr {[lindex $north_row 3 1] - [lindex $north_row 2 2]}]
+  set pair_centre  [expr {([lindex $north_row 1 1] + [lindex $north_row 2 2]) / 2.0}]
+  result [expr {$west_channel >= 30.0 && abs($west_channel - $east_channel) <= 0.5}] "coupling channels" \
+    [format "%.2f and %.2f um wide, at least 30 and equal expected" $west_channel $east_channel]
+  result [expr {abs($pair_centre - $core_centre) <= 0.5}] "chain stores centred" \
+    [format "pair centre at %.2f um, core centre %.2f um" $pair_centre $core_centre]
+} else {
+  set expected_mouths 2
   set west_store [[lindex $coupling_stores 0] getBBox]
   set east_store [[lindex $coupling_stores 1] getBBox]
-  set channel_left  [microns [$west_store xMax]]
-  set channel_right [microns [$east_store xMin]]
-  set channel_width [expr {$channel_right - $channel_left}]
+  set channel_width [expr {[microns [$east_store xMin]] - [microns [$west_store xMax]]}]
   result [expr {abs($channel_width - 40.0) <= 0.5}] "coupling channel" [format "%.2f um wide, 40 expected" $channel_width]
-
-  set mouth_bottom [microns [expr {min([$west_store yMin], [$east_store yMin])}]]
-  set under {}
-  foreach inst [concat $variable_stores $tree_stores] {
-    if {[overlaps [$inst getBBox] $channel_left [microns [$core yMin]] $channel_right $mouth_bottom]} {
-      lappend under [$inst getName]
-    }
-  }
-  result [expr {![llength $under]}] "keep-out channel" "SRAMs under the mouth: [expr {[llength $under] ? $under : "none"}]"
 }
+
+# The tree store, which draws the highest current density, lies under a row
+# of the card's bumps: 4 rows over the die's height, with 16 um pads.
+set die_height [microns [$die dy]]
+set tree_box   [[lindex $tree_stores 0] getBBox]
+set under_row  0
+for {set row 0} {$row < 4} {incr row} {
+  set pad_centre [expr {($row + 0.5) * $die_height / 4.0}]
+  if {[microns [$tree_box yMin]] <= $pad_centre - 8.0 && [microns [$tree_box yMax]] >= $pad_centre + 8.0} {
+    set under_row 1
+  }
+}
+result $under_row "tree store under bumps" \
+  [format "tree store from %.2f to %.2f um, pad rows of 16 um every %.2f um" \
+     [microns [$tree_box yMin]] [microns [$tree_box yMax]] [expr {$die_height / 4.0}]]
 
 # Each channel mouth is a soft blockage, which thins the logic but does not
 # bar it, so its cells may cover at most 20% of it, a third of the density
@@ -159,7 +208,7 @@ foreach blockage [$block getBlockages] {
   result [expr {$share <= 20.0}] "keep-out mouth $mouths" \
     [format "%.1f%% covered at (%.1f, %.1f), 20%% at most" $share [microns [$box xMin]] [microns [$box yMin]]]
 }
-result [expr {$mouths == 3}] "keep-out mouths" "$mouths channel mouth blockages, 3 expected"
+result [expr {$mouths == $expected_mouths}] "keep-out mouths" "$mouths channel mouth blockages, $expected_mouths expected"
 
 # ==========================================================================
 # Pins
@@ -427,7 +476,6 @@ result [expr {$chains == 16 && ![llength $chain_fault]}] "scan chains" \
 # Routing layers
 # ==========================================================================
 
-set config [read [open $config_file]]
 set layers {}
 foreach variable {MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
   if {[regexp -line "^\\s*export\\s+$variable\\s*\\??=\\s*(\\S+)" $config -> value]} {

@@ -62,39 +62,72 @@ proc height_of {inst} {
 set coupling_stores [instances_of fakeram7_256x256]
 set variable_stores [instances_of fakeram_256x128]
 set tree_stores     [instances_of fakeregfile_64x64]
-if {[llength $coupling_stores] != 2 || [llength $variable_stores] != 2 || [llength $tree_stores] != 2} {
-  error "floorplan.tcl: expected 2 coupling, 2 variable and 2 tree stores, found\
+if {[llength $coupling_stores] != 2 || [llength $variable_stores] != 1 || [llength $tree_stores] != 1} {
+  error "floorplan.tcl: expected 2 coupling, 1 variable and 1 tree store, found\
          [llength $coupling_stores], [llength $variable_stores] and [llength $tree_stores]"
 }
+set variable_store [lindex $variable_stores 0]
+set tree_store     [lindex $tree_stores 0]
 
-# coupling stores, pins facing the channel
-set channel_width  40.0
 set coupling_width [width_of [lindex $coupling_stores 0]]
-set row_height     [height_of [lindex $coupling_stores 0]]
-set row_bottom     [expr {$core_top - $row_height}]
-set channel_left   [expr {$core_centre - $channel_width / 2.0}]
-set channel_right  [expr {$core_centre + $channel_width / 2.0}]
+set variable_width [width_of $variable_store]
+set tree_width     [width_of $tree_store]
+set row_bottom     [expr {$core_top - [height_of [lindex $coupling_stores 0]]}]
+set variable_bottom [expr {$core_top - [height_of $variable_store]}]
+set tree_bottom    [expr {$core_top - [height_of $tree_store]}]
 
-place_sram [lindex $coupling_stores 0] [expr {$channel_left - $coupling_width}] $row_bottom MY
-place_sram [lindex $coupling_stores 1] $channel_right $row_bottom R0
+# Two SRAMs stand at least two halos apart.
+set macro_gap 4.0
 
-# variable stores in the corners, pins facing inward
-set variable_width  [width_of [lindex $variable_stores 0]]
-set variable_bottom [expr {$core_top - [height_of [lindex $variable_stores 0]]}]
+# The arrangement is chosen by TERN_FLOORPLAN: corners (coupling stores in
+# the north corners, the chain's stores at the north centre) or centre
+# (coupling stores around one channel at the north centre, the chain's
+# stores in the north-west corner).
+set arrangement [expr {[info exists ::env(TERN_FLOORPLAN)] ? $::env(TERN_FLOORPLAN) : "corners"}]
 
-place_sram [lindex $variable_stores 0] $core_left $variable_bottom MY
-place_sram [lindex $variable_stores 1] [expr {$core_right - $variable_width}] $variable_bottom R0
+# Each mouth is {left right}, the span of a channel's south opening.
+set mouths {}
 
-# Each tree store hangs from the north edge midway between its variable store
-# and the nearer coupling store. Below it the gap widens again for the
-# variable store's read data.
-set tree_width  [width_of [lindex $tree_stores 0]]
-set tree_bottom [expr {$core_top - [height_of [lindex $tree_stores 0]]}]
-set side_gap    [expr {$channel_left - $coupling_width - $core_left - $variable_width}]
-set tree_offset [expr {($side_gap - $tree_width) / 2.0}]
+if {$arrangement eq "corners"} {
+  # coupling stores in the corners, pins facing inward
+  place_sram [lindex $coupling_stores 0] $core_left $row_bottom MY
+  place_sram [lindex $coupling_stores 1] [expr {$core_right - $coupling_width}] $row_bottom R0
 
-place_sram [lindex $tree_stores 0] [expr {$core_left + $variable_width + $tree_offset}] $tree_bottom MY
-place_sram [lindex $tree_stores 1] [expr {$core_right - $variable_width - $tree_offset - $tree_width}] $tree_bottom R0
+  # The variable store's pins face the west channel and the tree store's the
+  # east one, so each channel carries one coupling store's read bus and one
+  # of the chain's stores. The pair is centred, which puts both under the
+  # centre column of the card's bumps.
+  set pair_width [expr {$variable_width + $macro_gap + $tree_width}]
+  set pair_left  [expr {$core_centre - $pair_width / 2.0}]
+  set pair_right [expr {$pair_left + $pair_width}]
+
+  place_sram $variable_store $pair_left $variable_bottom R0
+  place_sram $tree_store [expr {$pair_right - $tree_width}] $tree_bottom MY
+
+  lappend mouths [list [expr {$core_left + $coupling_width}] $pair_left]
+  lappend mouths [list $pair_right [expr {$core_right - $coupling_width}]]
+} elseif {$arrangement eq "centre"} {
+  # coupling stores, pins facing the channel
+  set channel_width 40.0
+  set channel_left  [expr {$core_centre - $channel_width / 2.0}]
+  set channel_right [expr {$core_centre + $channel_width / 2.0}]
+
+  place_sram [lindex $coupling_stores 0] [expr {$channel_left - $coupling_width}] $row_bottom MY
+  place_sram [lindex $coupling_stores 1] $channel_right $row_bottom R0
+
+  # The variable store sits in the north-west corner with its pins facing
+  # inward, and the tree store hangs midway in the gap to coupling store 0.
+  place_sram $variable_store $core_left $variable_bottom MY
+
+  set side_gap    [expr {$channel_left - $coupling_width - $core_left - $variable_width}]
+  set tree_offset [expr {($side_gap - $tree_width) / 2.0}]
+  place_sram $tree_store [expr {$core_left + $variable_width + $tree_offset}] $tree_bottom MY
+
+  lappend mouths [list $channel_left $channel_right]
+  lappend mouths [list [expr {$core_left + $variable_width}] [expr {$channel_left - $coupling_width}]]
+} else {
+  error "floorplan.tcl: TERN_FLOORPLAN is $arrangement, corners or centre expected"
+}
 
 # ==========================================================================
 # Channel mouths
@@ -106,12 +139,11 @@ place_sram [lindex $tree_stores 1] [expr {$core_right - $variable_width - $tree_
 set mouth_depth 8.0
 set mouth_high  [expr {$row_bottom - 2.0}]
 set mouth_low   [expr {$mouth_high - $mouth_depth}]
-set west_gap_left  [expr {$core_left + $variable_width}]
-set east_gap_right [expr {$core_right - $variable_width}]
 
-create_blockage -soft -region [list $channel_left $mouth_low $channel_right $mouth_high]
-create_blockage -soft -region [list $west_gap_left $mouth_low [expr {$west_gap_left + $side_gap}] $mouth_high]
-create_blockage -soft -region [list [expr {$east_gap_right - $side_gap}] $mouth_low $east_gap_right $mouth_high]
+foreach mouth $mouths {
+  lassign $mouth left right
+  create_blockage -soft -region [list $left $mouth_low $right $mouth_high]
+}
 
 # ==========================================================================
 # Load and exchange pins
@@ -152,6 +184,7 @@ set pin_pairs {
   xw_in_rand        xe_out_rand
   xw_in_step        xe_out_step
   xw_in_live        xe_out_live
+  xw_in_odd         xe_out_odd
   xw_out_live       xe_in_live
   xw_out_ack        xe_in_ack
   xw_out_energy     xe_in_energy

@@ -27,9 +27,21 @@ add_pdn_stripe -grid core -layer M6 -width 0.416 -spacing 0.096 -pitch 5.4  -off
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4  -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 2.000 -spacing 1.600 -pitch 10.8 -offset 4.0
 
-# Every bump column of the card's grid (35.856 um apart) falls between the
-# two straps of one M9 pair, so a pad lands on both rails.
-add_pdn_stripe -grid core -layer M9 -width 2.000 -spacing 1.600 -pitch 8.964 -offset 5.884
+# The card's bumps stand in five columns across the die. Every column falls
+# between the two straps of one M9 pair, so a pad lands on both rails. The
+# pitch and offset follow from the die's width.
+set block        [ord::get_db_block]
+set dbu          [$block getDbUnitsPerMicron]
+set die_width    [expr {[[$block getDieArea] dx] / double($dbu)}]
+set core_left    [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set bump_columns 5
+set m9_width     2.000
+set m9_spacing   1.600
+set m9_pitch     [expr {round($dbu * $die_width / $bump_columns / 4.0) / double($dbu)}]
+set first_column [expr {$die_width / $bump_columns / 2.0 - $core_left}]
+set m9_offset    [expr {fmod($first_column - $m9_spacing / 2.0 - $m9_width, $m9_pitch)}]
+set m9_offset    [expr {round($dbu * $m9_offset) / double($dbu)}]
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset $m9_offset
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

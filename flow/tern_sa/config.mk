@@ -14,7 +14,6 @@ SRAMS        = fakeram7_256x256 fakeram_256x128 fakeregfile_64x64
 # ================================================================ Sources ==
 
 export VERILOG_FILES      ?= $(filter-out rtl/tern_pair.sv,$(sort $(wildcard rtl/*.sv)))
-export VERILOG_TOP_PARAMS  = CHAINS 2
 export SYNTH_HDL_FRONTEND  = slang
 export SYNTH_CANONICALIZE_TCL = $(FLOW_SCRIPTS)/synth_keep.tcl
 
@@ -46,12 +45,15 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # ============================================================== Floorplan ==
 
-# First synthesis: 12,580 um2 of cells and 8,863 um2 of SRAM. At 52% that
-# needs 41,240 um2, so the core is 212.976 x 193.59 um (3,944 sites by 717
-# rows, 1.10 wide) inside a 1.08 um margin.
-export DIE_AREA  ?= 0 0 215.136 195.75
-export CORE_AREA ?= 1.08 1.08 214.056 194.67
+# First synthesis at one chain (run S2): 7,150 um2 of cells and 7,225 um2
+# of SRAM. At 52% that needs 27,642 um2, so the core is 174.42 x 158.49 um
+# (3,230 sites by 587 rows, 1.10 wide) inside a 1.08 um margin.
+export DIE_AREA  ?= 0 0 176.58 160.65
+export CORE_AREA ?= 1.08 1.08 175.5 159.57
 
+# Coupling stores in the north corners, the chain's stores at the north
+# centre (run S2 compares this with the stores around one centre channel).
+export TERN_FLOORPLAN      = corners
 export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/scan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
 export MACRO_ROWS_HALO_X   = 2
