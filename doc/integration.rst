@@ -174,7 +174,7 @@ Total                                      2.0%    12.6 mV
 
 The instance is analyzed with the bump grid of the Tern-SA macro
 specification, section 6.2: 5 columns by 4 rows of sites over each instance
-(35.316 by 40.1625 um), VDD and VSS alternating. The card must place its
+(35.9316 by 40.8375 um), VDD and VSS alternating. The card must place its
 instances on that grid, with each bump column between the two M9 straps of a
 pair. A card with another grid needs the analysis to be repeated.
 

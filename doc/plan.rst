@@ -527,27 +527,31 @@ the macro's LEF and Liberty.
 -----------
 
 The chain count is decided in section 3.1. The outline is sized from the
-first synthesis at ``CHAINS`` = 1 (run S2) at 52% starting utilization,
+synthesis of the one-chain RTL (run R9) at 52% starting utilization,
 counting the synthesized standard cells and the SRAMs' LEF outlines over
 the core area. The arithmetic is shown in the following table.
 
 =============================================  ============
 Item                                           Area (um2)
 =============================================  ============
-Synthesized cells, 14,258.6 - 7,109.0 (SRAMs)  7,149.6
+Synthesized cells, 14,761.6 - 7,109.1 (SRAMs)  7,652.4
 Coupling stores, 2 x 33.25 x 84.0              5,586.0
 Variable store, 16.72 x 84.0                   1,404.5
 Tree store, 8.36 x 28.0                        234.1
-Cells and SRAMs                                14,374.2
-Core at 52% utilization, 14,374.2 / 0.52       27,643
+Cells and SRAMs                                14,877.0
+Core at 52% utilization, 14,877.0 / 0.52       28,610
 =============================================  ============
 
 An aspect ratio of 1.1 sits in the middle of the allowed 1.0 to 1.2. The
-height is ``sqrt(27,643 / 1.1)`` = 158.5 um and the width 174.4 um. On the
-placement grid of 0.054 um sites and 0.27 um rows this becomes 3,230 sites
-by 587 rows, a core of 174.42 x 158.49 um (27,644 um2, 52.0% utilization,
+height is ``sqrt(28,610 / 1.1)`` = 161.3 um and the width 177.5 um. On the
+placement grid of 0.054 um sites and 0.27 um rows this becomes 3,287 sites
+by 597 rows, a core of 177.498 x 161.19 um (28,611 um2, 52.0% utilization,
 aspect 1.10). A margin of 1.08 um on each side gives a block outline of
-176.58 x 160.65 um (28,368 um2 of die area).
+179.658 x 163.35 um (29,347 um2 of die area).
+
+A first outline from run S2 (174.42 x 158.49 um), which synthesized the
+earlier RTL at one chain with its link logic still disabled, came out 7%
+short of cell area and read 56.3% at the first placement of R9.
 
 5.2 Placement
 -------------
@@ -565,12 +569,12 @@ south part from the west pin band to the east one.
 
 The row and the margins follow from the SRAM sizes:
 
-* The two coupling stores take 66.5 um of the 174.42 um width and the pair
-  at the centre 29.08 um, which leaves two channels of 39.4 um.
-* The north row is 84 um tall, so the SRAMs end 74.5 um above the south
-  edge, 14.5 um above the pin band and 4.5 um above its 10 um keep-out.
-* Outside the SRAMs 20,419 um2 remain for 7,150 um2 of cells, a local
-  density of 35%.
+* The two coupling stores take 66.5 um of the 177.498 um width and the
+  pair at the centre 29.08 um, which leaves two channels of 41.0 um.
+* The north row is 84 um tall, so the SRAMs end 77.2 um above the south
+  edge, 17.2 um above the pin band and 7.2 um above its 10 um keep-out.
+* Outside the SRAMs 21,386 um2 remain for 7,652 um2 of cells, a local
+  density of 36%.
 * Soft blockages, 8 um deep, thin out the logic under the two channel
   mouths, where every read bus leaves its channel.
 * The tree store, which has the highest current density, and the variable
@@ -681,7 +685,7 @@ instance sees the same sites. It is given in the following table.
 ==================  ===========================================================
 Item                Value
 ==================  ===========================================================
-Pitch               35.316 um in x and 40.1625 um in y (the outline over 5
+Pitch               35.9316 um in x and 40.8375 um in y (the outline over 5
                     columns and 4 rows)
 Sites per instance  20, centred in their cells of the grid
 Nets                VDD where the column and row numbers add up to an even
@@ -689,12 +693,12 @@ Nets                VDD where the column and row numbers add up to an even
 Pad                 16 um square, landing on the strap of its net
 ==================  ===========================================================
 
-The top row of pads lies at 140.6 um, so the north SRAMs, which end at
-159.6 um, are under it, and the tree store (131.6 to 159.6 um) covers the
+The top row of pads lies at 142.9 um, so the north SRAMs, which end at
+162.3 um, are under it, and the tree store (134.3 to 162.3 um) covers the
 pads of that row. The centre column lies at the core's centre, where the
 variable store and the tree store stand.
 
-The M9 straps run in pairs every 8.829 um, a quarter of the column pitch, and
+The M9 straps run in pairs every 8.983 um, a quarter of the column pitch, and
 every bump column falls between the two straps of a pair. The power grid
 script derives the pitch and offset from the die's width. The analysis feeds
 each site as five points along its net's strap over the 16 um that the pad

@@ -39,6 +39,8 @@ module tern_chain #(parameter int INDEX = 0) (
   output logic [15:0]  step_index,
   output logic [11:0]  exchange_rand,
   output logic [31:0]  epoch_count,
+  input  logic         instance_odd,
+  output logic         position_odd,
   input  logic         boundary_go,
   input  logic         exchange_swap,
   input  logic [15:0]  exchange_beta,
@@ -102,9 +104,9 @@ module tern_chain #(parameter int INDEX = 0) (
   logic          sweep_init;
   logic          swap;
 
-  logic [79:0]   level4;
-  logic [287:0]  level3;
-  logic [1023:0] level2;
+  logic [59:0]   level4;
+  logic [215:0]  level3;
+  logic [767:0]  level2;
   logic [63:0]   level1;
   logic [21:0]   root;
   logic          tree_read;
@@ -356,6 +358,13 @@ module tern_chain #(parameter int INDEX = 0) (
   // ==========================================================================
   // Epoch bookkeeping
   // ==========================================================================
+
+  // The position strap has settled long before any START, and the copy
+  // keeps a neighbor's reset, which clears the strap, out of a running chain.
+  always_ff @(posedge chain_clock) begin
+    if (initialize)
+      position_odd <= instance_odd;
+  end
 
   always_ff @(posedge chain_clock) begin
     if (initialize) begin

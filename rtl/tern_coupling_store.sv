@@ -3,7 +3,7 @@
 // ==========================================================================
 
 module tern_coupling_store #(
-  parameter int CHAINS = 2
+  parameter int CHAINS = 1
 ) (
   input  logic                  clk,
   input  logic                  reset_n,

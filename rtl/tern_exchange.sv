@@ -2,7 +2,7 @@
 // tern_exchange.sv    Epoch barrier and replica exchange
 // ==========================================================================
 
-module tern_exchange #(parameter int CHAINS = 2) (
+module tern_exchange #(parameter int CHAINS = 1) (
   input  logic                 clk,
   input  logic                 reset_n,
   input  logic [2:0]           exchange_enable,
@@ -15,6 +15,8 @@ module tern_exchange #(parameter int CHAINS = 2) (
   input  logic [CHAINS*16-1:0] step_index,
   input  logic [CHAINS*12-1:0] exchange_rand,
   input  logic [CHAINS*32-1:0] epoch_count,
+  input  logic [CHAINS-1:0]    chain_odd,
+  output logic                 west_odd,
   output logic [CHAINS-1:0]    boundary_go,
   output logic [CHAINS-1:0]    exchange_swap,
   output logic [CHAINS*16-1:0] exchange_beta,
@@ -25,6 +27,7 @@ module tern_exchange #(parameter int CHAINS = 2) (
   input  logic [11:0]          xw_in_rand,
   input  logic [15:0]          xw_in_step,
   input  logic                 xw_in_live,
+  input  logic                 xw_in_odd,
   output logic                 xw_out_live,
   output logic                 xw_out_ack,
   output logic [23:0]          xw_out_energy,
@@ -36,6 +39,7 @@ module tern_exchange #(parameter int CHAINS = 2) (
   output logic [11:0]          xe_out_rand,
   output logic [15:0]          xe_out_step,
   output logic                 xe_out_live,
+  output logic                 xe_out_odd,
   input  logic                 xe_in_live,
   input  logic                 xe_in_ack,
   input  logic [23:0]          xe_in_energy,
@@ -84,11 +88,25 @@ module tern_exchange #(parameter int CHAINS = 2) (
     west_rand   <= xw_in_rand;
     west_step   <= xw_in_step;
     west_live   <= xw_in_live;
+    west_odd    <= xw_in_odd;
     east_live   <= xe_in_live;
     east_ack    <= xe_in_ack;
     east_energy <= xe_in_energy;
     east_beta   <= xe_in_beta;
     east_step   <= xe_in_step;
+  end
+
+  // ==========================================================================
+  // Ladder position
+  // ==========================================================================
+
+  // The strap is cleared in reset like every link output. A running chain
+  // holds its own copy from START, so the short clear does not reach it.
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      xe_out_odd <= 1'b0;
+    else
+      xe_out_odd <= !west_odd;
   end
 
   // ==========================================================================
@@ -98,6 +116,11 @@ module tern_exchange #(parameter int CHAINS = 2) (
   logic all_ready;
   logic all_live;
   logic odd_epoch;
+  logic first_epoch;
+  logic odd_position;
+  logic internal_turn;
+  logic west_turn;
+  logic east_turn;
   logic internal_role;
   logic west_link;
   logic east_link;
@@ -105,18 +128,33 @@ module tern_exchange #(parameter int CHAINS = 2) (
   assign all_ready = (&(boundary_ready | ~chain_enable)) && (|chain_enable);
   assign all_live  = (&(chain_live | ~chain_enable)) && chain_enable[0];
 
-  // Parity of the lowest enabled chain (all members share one epoch count)
+  // Epoch and position of the lowest enabled chain (all members share one
+  // epoch count and copy one position strap)
   always_comb begin
-    odd_epoch = 1'b0;
+    odd_epoch    = 1'b0;
+    first_epoch  = 1'b0;
+    odd_position = 1'b0;
     for (int c = CHAINS - 1; c >= 0; c--) begin
-      if (chain_enable[c])
-        odd_epoch = epoch_count[32 * c];
+      if (chain_enable[c]) begin
+        odd_epoch    = epoch_count[32 * c];
+        first_epoch  = epoch_count[32 * c +: 32] == 32'd0;
+        odd_position = chain_odd[c];
+      end
     end
   end
 
+  // With one chain the instance's position sets the role: the chain offers
+  // east in the epochs of its own parity and answers west in the others.
+  // With more chains the links take the odd epochs and the internal pair the
+  // even ones. Neither link exchanges at boundary 0, which leaves a whole
+  // epoch for the start skew between the instances of a row.
+  assign internal_turn = !odd_epoch;
+  assign west_turn     = (PAIRED ? odd_epoch : odd_epoch != odd_position) && !first_epoch;
+  assign east_turn     = (PAIRED ? odd_epoch : odd_epoch == odd_position) && !first_epoch;
+
   assign internal_role = PAIRED && exchange_enable[0] && chain_enable[0] && chain_enable[SECOND];
-  assign west_link     = PAIRED && exchange_enable[1] && chain_enable[0];
-  assign east_link     = PAIRED && exchange_enable[2] && chain_enable[LAST];
+  assign west_link     = exchange_enable[1] && chain_enable[0];
+  assign east_link     = exchange_enable[2] && chain_enable[LAST];
 
   // ==========================================================================
   // State
@@ -334,7 +372,7 @@ module tern_exchange #(parameter int CHAINS = 2) (
 
       if (barrier_met) begin
         internal_swap <= 1'b0;
-        if (!odd_epoch && internal_role)
+        if (internal_turn && internal_role)
           internal_state <= INTERNAL_DECIDE;
         else
           internal_state <= INTERNAL_DONE;
@@ -382,7 +420,7 @@ module tern_exchange #(parameter int CHAINS = 2) (
       xe_out_live         <= 1'b0;
     end else begin
       if (barrier_met) begin
-        east_pending <= PAIRED && odd_epoch && chain_enable[LAST];
+        east_pending <= east_turn && chain_enable[LAST];
         east_swap    <= 1'b0;
       end
 
@@ -457,7 +495,7 @@ module tern_exchange #(parameter int CHAINS = 2) (
     west_state_next   = west_state;
     west_pending_next = west_pending;
     if (barrier_met)
-      west_pending_next = PAIRED && odd_epoch && chain_enable[0];
+      west_pending_next = west_turn && chain_enable[0];
 
     case (west_state)
       // An initiator that is not live will never ask, so skip at once.

@@ -27,6 +27,7 @@ module tern_pair (
   input  logic [11:0]  xw_in_rand,
   input  logic [15:0]  xw_in_step,
   input  logic         xw_in_live,
+  input  logic         xw_in_odd,
   output logic         xw_out_live,
   output logic         xw_out_ack,
   output logic [23:0]  xw_out_energy,
@@ -40,6 +41,7 @@ module tern_pair (
   output logic [11:0]  xe_out_rand,
   output logic [15:0]  xe_out_step,
   output logic         xe_out_live,
+  output logic         xe_out_odd,
   input  logic         xe_in_live,
   input  logic         xe_in_ack,
   input  logic [23:0]  xe_in_energy,
@@ -89,6 +91,7 @@ module tern_pair (
   logic [11:0]  link_rand;
   logic [15:0]  link_east_step;
   logic         link_east_live;
+  logic         link_odd;
   logic         link_west_live;
   logic         link_ack;
   logic [23:0]  link_west_energy;
@@ -115,6 +118,7 @@ module tern_pair (
     .xw_in_rand     (xw_in_rand),
     .xw_in_step     (xw_in_step),
     .xw_in_live     (xw_in_live),
+    .xw_in_odd      (xw_in_odd),
     .xw_out_live    (xw_out_live),
     .xw_out_ack     (xw_out_ack),
     .xw_out_energy  (xw_out_energy),
@@ -126,6 +130,7 @@ module tern_pair (
     .xe_out_rand    (link_rand),
     .xe_out_step    (link_east_step),
     .xe_out_live    (link_east_live),
+    .xe_out_odd     (link_odd),
     .xe_in_live     (link_west_live),
     .xe_in_ack      (link_ack),
     .xe_in_energy   (link_west_energy),
@@ -164,6 +169,7 @@ module tern_pair (
     .xw_in_rand     (link_rand),
     .xw_in_step     (link_east_step),
     .xw_in_live     (link_east_live),
+    .xw_in_odd      (link_odd),
     .xw_out_live    (link_west_live),
     .xw_out_ack     (link_ack),
     .xw_out_energy  (link_west_energy),
@@ -175,6 +181,7 @@ module tern_pair (
     .xe_out_rand    (xe_out_rand),
     .xe_out_step    (xe_out_step),
     .xe_out_live    (xe_out_live),
+    .xe_out_odd     (xe_out_odd),
     .xe_in_live     (xe_in_live),
     .xe_in_ack      (xe_in_ack),
     .xe_in_energy   (xe_in_energy),

@@ -3,7 +3,7 @@
 // ==========================================================================
 
 module tern_sa #(
-  parameter int CHAINS = 2
+  parameter int CHAINS = 1
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -27,6 +27,7 @@ module tern_sa #(
   input  logic [11:0]  xw_in_rand,
   input  logic [15:0]  xw_in_step,
   input  logic         xw_in_live,
+  input  logic         xw_in_odd,
   output logic         xw_out_live,
   output logic         xw_out_ack,
   output logic [23:0]  xw_out_energy,
@@ -40,6 +41,7 @@ module tern_sa #(
   output logic [11:0]  xe_out_rand,
   output logic [15:0]  xe_out_step,
   output logic         xe_out_live,
+  output logic         xe_out_odd,
   input  logic         xe_in_live,
   input  logic         xe_in_ack,
   input  logic [23:0]  xe_in_energy,
@@ -271,6 +273,8 @@ module tern_sa #(
   logic [CHAINS*16-1:0] exchange_beta;
   logic [CHAINS*16-1:0] exchange_step;
   logic [CHAINS-1:0]    chain_started;
+  logic                 instance_odd;
+  logic [CHAINS-1:0]    chain_odd;
 
   for (genvar c = 0; c < CHAINS; c++) begin : chains
     tern_chain #(
@@ -300,6 +304,8 @@ module tern_sa #(
       .step_index      (chain_step[16*c +: 16]),
       .exchange_rand   (exchange_rand[12*c +: 12]),
       .epoch_count     (chain_epochs[32*c +: 32]),
+      .instance_odd    (instance_odd),
+      .position_odd    (chain_odd[c]),
       .boundary_go     (boundary_go[c]),
       .exchange_swap   (exchange_swap[c]),
       .exchange_beta   (exchange_beta[16*c +: 16]),
@@ -335,6 +341,8 @@ module tern_sa #(
     .step_index      (chain_step),
     .exchange_rand   (exchange_rand),
     .epoch_count     (chain_epochs),
+    .chain_odd       (chain_odd),
+    .west_odd        (instance_odd),
     .boundary_go     (boundary_go),
     .exchange_swap   (exchange_swap),
     .exchange_beta   (exchange_beta),
@@ -345,6 +353,7 @@ module tern_sa #(
     .xw_in_rand      (xw_in_rand),
     .xw_in_step      (xw_in_step),
     .xw_in_live      (xw_in_live),
+    .xw_in_odd       (xw_in_odd),
     .xw_out_live     (xw_out_live),
     .xw_out_ack      (xw_out_ack),
     .xw_out_energy   (xw_out_energy),
@@ -356,6 +365,7 @@ module tern_sa #(
     .xe_out_rand     (xe_out_rand),
     .xe_out_step     (xe_out_step),
     .xe_out_live     (xe_out_live),
+    .xe_out_odd      (xe_out_odd),
     .xe_in_live      (xe_in_live),
     .xe_in_ack       (xe_in_ack),
     .xe_in_energy    (xe_in_energy),

@@ -17,9 +17,9 @@ module tern_tree (
   input  logic [14:0]   repair_delta,
 
   // walk
-  output logic [79:0]   level4,
-  output logic [287:0]  level3,
-  output logic [1023:0] level2,
+  output logic [59:0]   level4,
+  output logic [215:0]  level3,
+  output logic [767:0]  level2,
   input  logic          read_enable,
   input  logic [5:0]    read_node,
   output logic [63:0]   level1,
@@ -60,14 +60,40 @@ module tern_tree (
   // Levels 2 to 5
   // ==========================================================================
 
-  logic [15:0] level2_node [64];
-  logic [17:0] level3_node [16];
-  logic [19:0] level4_node [4];
+  // Levels 2 to 4 hold children 0 to 2 of each parent only. Every level is
+  // repaired by the deltas rather than summed from below, and the walk takes
+  // a fourth child without reading it, so a fourth child's sum would reach
+  // no output. A repair of a fourth child changes its ancestors only.
+  logic [47:0] level2_group [16];
+  logic [53:0] level3_group [4];
+
+  logic [15:0] level2_read;
+  logic [17:0] level3_read;
+  logic [19:0] level4_read;
 
   logic [15:0] level2_next;
   logic [17:0] level3_next;
   logic [19:0] level4_next;
   logic [21:0] root_next;
+
+  // A fourth child selects child 2, whose sum is then discarded.
+  always_comb begin
+    case (repair_word[3:2])
+      2'd0:    level2_read = level2_group[repair_word[7:4]][0 +: 16];
+      2'd1:    level2_read = level2_group[repair_word[7:4]][16 +: 16];
+      default: level2_read = level2_group[repair_word[7:4]][32 +: 16];
+    endcase
+    case (repair_word[5:4])
+      2'd0:    level3_read = level3_group[repair_word[7:6]][0 +: 18];
+      2'd1:    level3_read = level3_group[repair_word[7:6]][18 +: 18];
+      default: level3_read = level3_group[repair_word[7:6]][36 +: 18];
+    endcase
+    case (repair_word[7:6])
+      2'd0:    level4_read = level4[0 +: 20];
+      2'd1:    level4_read = level4[20 +: 20];
+      default: level4_read = level4[40 +: 20];
+    endcase
+  end
 
   // Root and level 4 in the repair cycle
   always_comb begin
@@ -75,7 +101,7 @@ module tern_tree (
       level4_next = '0;
       root_next   = '0;
     end else begin
-      level4_next = level4_node[repair_word[7:6]] + {{5{repair_delta[14]}}, repair_delta};
+      level4_next = level4_read + {{5{repair_delta[14]}}, repair_delta};
       root_next   = root + {{7{repair_delta[14]}}, repair_delta};
     end
   end
@@ -110,11 +136,11 @@ module tern_tree (
       if (late_valid && late_node == repair_word[7:2])
         late2_value <= late2_sum;
       else
-        late2_value <= level2_node[repair_word[7:2]];
+        late2_value <= level2_read;
       if (late_valid && late_node[5:2] == repair_word[7:4])
         late3_value <= late3_sum;
       else
-        late3_value <= level3_node[repair_word[7:4]];
+        late3_value <= level3_read;
     end
   end
 
@@ -122,13 +148,15 @@ module tern_tree (
   assign level3_next = clear ? '0 : late3_sum;
 
   // One clock gate per node
-  for (genvar n = 0; n < 64; n++) begin : level2_gate
+  for (genvar n = 0; n < 48; n++) begin : level2_gate
+    localparam logic [5:0] NODE = 6'(4 * (n / 3) + n % 3);
+
     logic        node_clock;
     logic [15:0] value;
 
     tern_clock_gate gate (
       .clk         (gate_clk),
-      .enable      (gate_enable && (clear || (late_valid && late_node == 6'(n)))),
+      .enable      (gate_enable && (clear || (late_valid && late_node == NODE))),
       .test_enable (scan_en),
       .gated_clk   (node_clock)
     );
@@ -137,17 +165,19 @@ module tern_tree (
       value <= level2_next;
     end
 
-    assign level2_node[n]     = value;
-    assign level2[16*n +: 16] = value;
+    assign level2_group[n / 3][16*(n % 3) +: 16] = value;
+    assign level2[16*n +: 16]                     = value;
   end
 
-  for (genvar n = 0; n < 16; n++) begin : level3_gate
+  for (genvar n = 0; n < 12; n++) begin : level3_gate
+    localparam logic [3:0] NODE = 4'(4 * (n / 3) + n % 3);
+
     logic        node_clock;
     logic [17:0] value;
 
     tern_clock_gate gate (
       .clk         (gate_clk),
-      .enable      (gate_enable && (clear || (late_valid && late_node[5:2] == 4'(n)))),
+      .enable      (gate_enable && (clear || (late_valid && late_node[5:2] == NODE))),
       .test_enable (scan_en),
       .gated_clk   (node_clock)
     );
@@ -156,11 +186,11 @@ module tern_tree (
       value <= level3_next;
     end
 
-    assign level3_node[n]     = value;
-    assign level3[18*n +: 18] = value;
+    assign level3_group[n / 3][18*(n % 3) +: 18] = value;
+    assign level3[18*n +: 18]                     = value;
   end
 
-  for (genvar n = 0; n < 4; n++) begin : level4_gate
+  for (genvar n = 0; n < 3; n++) begin : level4_gate
     logic        node_clock;
     logic [19:0] value;
 
@@ -175,7 +205,6 @@ module tern_tree (
       value <= level4_next;
     end
 
-    assign level4_node[n]     = value;
     assign level4[20*n +: 20] = value;
   end
 
@@ -198,9 +227,9 @@ module tern_tree (
 
   logic [21:0] level4_total;
 
-  assign level4_total = 22'(level4_node[0]) + 22'(level4_node[1]) + 22'(level4_node[2]) + 22'(level4_node[3]);
+  assign level4_total = 22'(level4[0 +: 20]) + 22'(level4[20 +: 20]) + 22'(level4[40 +: 20]);
 
-  root_sum   : assert property (@(posedge clk) disable iff (!reset_n) !repair_valid || root == level4_total);
-  clear_late : assert property (@(posedge clk) disable iff (!reset_n) !(clear && late_valid));
+  root_covers : assert property (@(posedge clk) disable iff (!reset_n) !repair_valid || root >= level4_total);
+  clear_late  : assert property (@(posedge clk) disable iff (!reset_n) !(clear && late_valid));
 
 endmodule

@@ -11,11 +11,9 @@ module tern_walker (
   input  logic [21:0]   root,
 
   // tree
-  input  logic [79:0]   level4,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [287:0]  level3,
-  /* verilator lint_on UNUSEDSIGNAL */
-  input  logic [1023:0] level2,
+  input  logic [59:0]   level4,
+  input  logic [215:0]  level3,
+  input  logic [767:0]  level2,
   output logic          tree_read,
   output logic [5:0]    tree_node,
   input  logic [63:0]   level1,
@@ -31,17 +29,8 @@ module tern_walker (
   output logic          busy
 );
 
-  localparam int ROWS   = 22;
-  localparam int WIDTH  = 46;
-  localparam int LEVELS = 7;
-
-  function automatic int rows_at(int level);
-    int count;
-    count = ROWS;
-    for (int i = 0; i < level; i++)
-      count = count - count / 3;
-    return count;
-  endfunction
+  localparam int ROWS  = 22;
+  localparam int WIDTH = 46;
 
   // Child j is the first whose running sum exceeds u. The three running
   // differences are formed in carry-save form, so each costs one adder.
@@ -101,41 +90,22 @@ module tern_walker (
   // Cycles 0 and 1: u = (random * root) >> 24
   // ==========================================================================
 
-  logic [WIDTH-1:0] partial [ROWS];
+  logic [ROWS*WIDTH-1:0] partial;
+  logic [WIDTH-1:0]      reduced_sum;
+  logic [WIDTH-1:0]      reduced_carry;
 
   for (genvar i = 0; i < ROWS; i++) begin : product_row
-    assign partial[i] = root[i] ? (WIDTH'(random) << i) : '0;
+    assign partial[WIDTH*i +: WIDTH] = root[i] ? (WIDTH'(random) << i) : '0;
   end
 
-  for (genvar level = 0; level < LEVELS; level++) begin : reduce
-    localparam int IN  = rows_at(level);
-    localparam int OUT = rows_at(level + 1);
-
-    logic [WIDTH-1:0] rows_in  [IN];
-    logic [WIDTH-1:0] rows_out [OUT];
-
-    if (level == 0) begin : first
-      assign rows_in = partial;
-    end else begin : next
-      assign rows_in = reduce[level-1].rows_out;
-    end
-
-    for (genvar g = 0; g < IN / 3; g++) begin : adder
-      logic [WIDTH-1:0] a;
-      logic [WIDTH-1:0] b;
-      logic [WIDTH-1:0] c;
-
-      assign a               = rows_in[3*g];
-      assign b               = rows_in[3*g+1];
-      assign c               = rows_in[3*g+2];
-      assign rows_out[2*g]   = a ^ b ^ c;
-      assign rows_out[2*g+1] = ((a & b) | (a & c) | (b & c)) << 1;
-    end
-
-    for (genvar r = 0; r < IN % 3; r++) begin : pass
-      assign rows_out[2*(IN/3)+r] = rows_in[3*(IN/3)+r];
-    end
-  end
+  tern_carry_save #(
+    .ROWS  (ROWS),
+    .WIDTH (WIDTH)
+  ) product_reduce (
+    .rows  (partial),
+    .sum   (reduced_sum),
+    .carry (reduced_carry)
+  );
 
   logic [WIDTH-1:0] product_sum;
   logic [WIDTH-1:0] product_carry;
@@ -144,8 +114,8 @@ module tern_walker (
   // and random value hold still from the start cycle until the product is
   // used.
   always_ff @(posedge clk) begin
-    product_sum   <= reduce[LEVELS-1].rows_out[0];
-    product_carry <= reduce[LEVELS-1].rows_out[1];
+    product_sum   <= reduced_sum;
+    product_carry <= reduced_carry;
   end
 
   // ==========================================================================
@@ -174,16 +144,17 @@ module tern_walker (
 
   // Children of the next level go into registers at the end of each pick.
   // The wide part of the select uses the index already registered and only
-  // the last 4:1 step waits for the pick. The fourth child is never needed,
-  // because the walk takes it whenever the first three are passed.
-  logic [255:0] level2_quarter    [4];
+  // the last 4:1 step waits for the pick. The tree holds children 0 to 2 of
+  // each node only, because the walk takes the fourth child whenever the
+  // first three are passed.
+  logic [191:0] level2_quarter    [4];
   logic [53:0]  level3_candidates [4];
   logic [47:0]  level2_candidates [4];
 
   for (genvar j = 0; j < 4; j++) begin : candidate
-    assign level2_quarter[j]    = level2[256*j +: 256];
-    assign level3_candidates[j] = level3[72*j +: 54];
-    assign level2_candidates[j] = level2_quarter[node[1:0]][64*j +: 48];
+    assign level2_quarter[j]    = level2[192*j +: 192];
+    assign level3_candidates[j] = level3[54*j +: 54];
+    assign level2_candidates[j] = level2_quarter[node[1:0]][48*j +: 48];
   end
 
   always_ff @(posedge clk) begin
@@ -234,7 +205,7 @@ module tern_walker (
   scaled_below_root : assert property (@(posedge clk) disable iff (!reset_n) !phase[2] || u < root);
 
   level4_in_child : assert property (@(posedge clk) disable iff (!reset_n)
-    !phase[2] || pick4[19:0] < level4[20*pick4[23:22] +: 20] && pick4[21:20] == 2'b00);
+    !phase[2] || pick4[21:20] == 2'b00 && (pick4[23:22] == 2'd3 || pick4[19:0] < level4[20*pick4[23:22] +: 20]));
   level3_in_child : assert property (@(posedge clk) disable iff (!reset_n)
     !phase[3] || pick3[21:18] == '0 && (pick3[23:22] == 2'd3 || pick3[17:0] < level3_children[18*pick3[23:22] +: 18]));
   level2_in_child : assert property (@(posedge clk) disable iff (!reset_n)

@@ -24,17 +24,8 @@ module tern_weight_lane (
   output logic [11:0] weight_out
 );
 
-  localparam int ROWS   = 14;
-  localparam int WIDTH  = 30;
-  localparam int LEVELS = 6;
-
-  function automatic int rows_at(int level);
-    int count;
-    count = ROWS;
-    for (int i = 0; i < level; i++)
-      count = count - count / 3;
-    return count;
-  endfunction
+  localparam int ROWS  = 14;
+  localparam int WIDTH = 30;
 
   // ==========================================================================
   // Stage 1: field and energy change
@@ -68,47 +59,28 @@ module tern_weight_lane (
   // Stage 2: product in carry-save form
   // ==========================================================================
 
-  logic [14:0]      energy;
-  logic             not_positive;
-  logic [WIDTH-1:0] partial [ROWS];
+  logic [14:0]           energy;
+  logic                  not_positive;
+  logic [ROWS*WIDTH-1:0] partial;
+  logic [WIDTH-1:0]      reduced_sum;
+  logic [WIDTH-1:0]      reduced_carry;
 
   assign energy       = flip ? flipped_1 : energy_1;
   assign not_positive = energy[14] || (energy == '0);
 
   // Only a positive change is multiplied, and it fits in 14 bits.
   for (genvar i = 0; i < ROWS; i++) begin : product_row
-    assign partial[i] = energy[i] ? (WIDTH'(beta) << i) : '0;
+    assign partial[WIDTH*i +: WIDTH] = energy[i] ? (WIDTH'(beta) << i) : '0;
   end
 
-  for (genvar level = 0; level < LEVELS; level++) begin : reduce
-    localparam int IN  = rows_at(level);
-    localparam int OUT = rows_at(level + 1);
-
-    logic [WIDTH-1:0] rows_in  [IN];
-    logic [WIDTH-1:0] rows_out [OUT];
-
-    if (level == 0) begin : first
-      assign rows_in = partial;
-    end else begin : next
-      assign rows_in = reduce[level-1].rows_out;
-    end
-
-    for (genvar g = 0; g < IN / 3; g++) begin : adder
-      logic [WIDTH-1:0] a;
-      logic [WIDTH-1:0] b;
-      logic [WIDTH-1:0] c;
-
-      assign a               = rows_in[3*g];
-      assign b               = rows_in[3*g+1];
-      assign c               = rows_in[3*g+2];
-      assign rows_out[2*g]   = a ^ b ^ c;
-      assign rows_out[2*g+1] = ((a & b) | (a & c) | (b & c)) << 1;
-    end
-
-    for (genvar r = 0; r < IN % 3; r++) begin : pass
-      assign rows_out[2*(IN/3)+r] = rows_in[3*(IN/3)+r];
-    end
-  end
+  tern_carry_save #(
+    .ROWS  (ROWS),
+    .WIDTH (WIDTH)
+  ) product_reduce (
+    .rows  (partial),
+    .sum   (reduced_sum),
+    .carry (reduced_carry)
+  );
 
   logic [WIDTH-1:0] sum_2;
   logic [WIDTH-1:0] carry_2;
@@ -118,8 +90,8 @@ module tern_weight_lane (
   logic             spin_2;
 
   always_ff @(posedge clk) begin
-    sum_2          <= reduce[LEVELS-1].rows_out[0];
-    carry_2        <= reduce[LEVELS-1].rows_out[1];
+    sum_2          <= reduced_sum;
+    carry_2        <= reduced_carry;
     not_positive_2 <= not_positive;
     active_2       <= active_1;
     field_2        <= field_1;

@@ -250,6 +250,7 @@ set pin_pairs {
   xw_in_rand        xe_out_rand
   xw_in_step        xe_out_step
   xw_in_live        xe_out_live
+  xw_in_odd         xe_out_odd
   xw_out_live       xe_in_live
   xw_out_ack        xe_in_ack
   xw_out_energy     xe_in_energy

@@ -34,6 +34,7 @@ module scan_shift_tb;
   logic [11:0]  xe_out_rand;
   logic [15:0]  xe_out_step;
   logic         xe_out_live;
+  logic         xe_out_odd;
   logic         ahb_hreadyout;
   logic         ahb_hresp;
   logic [31:0]  ahb_hrdata;
@@ -62,6 +63,7 @@ module scan_shift_tb;
     .xw_in_rand     (12'd0),
     .xw_in_step     (16'd0),
     .xw_in_live     (1'b0),
+    .xw_in_odd      (1'b0),
     .xw_out_live    (xw_out_live),
     .xw_out_ack     (xw_out_ack),
     .xw_out_energy  (xw_out_energy),
@@ -73,6 +75,7 @@ module scan_shift_tb;
     .xe_out_rand    (xe_out_rand),
     .xe_out_step    (xe_out_step),
     .xe_out_live    (xe_out_live),
+    .xe_out_odd     (xe_out_odd),
     .xe_in_live     (1'b0),
     .xe_in_ack      (1'b0),
     .xe_in_energy   (24'd0),

@@ -35,6 +35,7 @@ module xcheck_tb;
   logic [11:0]  xw_in_rand = '0;
   logic [15:0]  xw_in_step = '0;
   logic         xw_in_live = 1'b0;
+  logic         xw_in_odd = 1'b0;
   logic         xw_out_live;
   logic         xw_out_ack;
   logic [23:0]  xw_out_energy;
@@ -52,6 +53,7 @@ module xcheck_tb;
   logic [11:0]  xe_out_rand;
   logic [15:0]  xe_out_step;
   logic         xe_out_live;
+  logic         xe_out_odd;
 
   logic         ahb_hsel = 1'b0;
   logic [11:0]  ahb_haddr = '0;
@@ -124,6 +126,7 @@ module xcheck_tb;
       expect_known("xe_out_rand",    xe_out_rand,    12);
       expect_known("xe_out_step",    xe_out_step,    16);
       expect_known("xe_out_live",    xe_out_live,    1);
+      expect_known("xe_out_odd",     xe_out_odd,     1);
       expect_known("scan_out",       scan_out,       16);
       if (load_out_valid === 1'b1)
         expect_known("load_out_data", load_out_data, 128);

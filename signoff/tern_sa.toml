@@ -46,135 +46,115 @@ model = ["macros/fakeregfile_64x64.v"]
 
 # ================================================================== Power ==
 
-# The card's bump grid of the plan, section 6.2: 12 VDD and 12 VSS sites,
+# The card's bump grid of the plan, section 6.2: 10 VDD and 10 VSS sites,
 # each fed as five points along its net's M9 strap under the 16 um pad.
 # The sources below are written by scripts/bump_sources.tcl from the
 # floorplan database.
 [power]
 mode = "func"
 sources.VDD = [
-  ["M9", 19.528, 17.469],
-  ["M9", 19.528, 20.969],
-  ["M9", 19.528, 24.469],
-  ["M9", 19.528, 27.969],
-  ["M9", 19.528, 31.469],
-  ["M9", 19.528, 115.344],
-  ["M9", 19.528, 118.844],
-  ["M9", 19.528, 122.344],
-  ["M9", 19.528, 125.844],
-  ["M9", 19.528, 129.344],
-  ["M9", 55.384, 66.406],
-  ["M9", 55.384, 69.906],
-  ["M9", 55.384, 73.406],
-  ["M9", 55.384, 76.906],
-  ["M9", 55.384, 80.406],
-  ["M9", 55.384, 164.281],
-  ["M9", 55.384, 167.781],
-  ["M9", 55.384, 171.281],
-  ["M9", 55.384, 174.781],
-  ["M9", 55.384, 178.281],
-  ["M9", 91.240, 17.469],
-  ["M9", 91.240, 20.969],
-  ["M9", 91.240, 24.469],
-  ["M9", 91.240, 27.969],
-  ["M9", 91.240, 31.469],
-  ["M9", 91.240, 115.344],
-  ["M9", 91.240, 118.844],
-  ["M9", 91.240, 122.344],
-  ["M9", 91.240, 125.844],
-  ["M9", 91.240, 129.344],
-  ["M9", 127.096, 66.406],
-  ["M9", 127.096, 69.906],
-  ["M9", 127.096, 73.406],
-  ["M9", 127.096, 76.906],
-  ["M9", 127.096, 80.406],
-  ["M9", 127.096, 164.281],
-  ["M9", 127.096, 167.781],
-  ["M9", 127.096, 171.281],
-  ["M9", 127.096, 174.781],
-  ["M9", 127.096, 178.281],
-  ["M9", 162.952, 17.469],
-  ["M9", 162.952, 20.969],
-  ["M9", 162.952, 24.469],
-  ["M9", 162.952, 27.969],
-  ["M9", 162.952, 31.469],
-  ["M9", 162.952, 115.344],
-  ["M9", 162.952, 118.844],
-  ["M9", 162.952, 122.344],
-  ["M9", 162.952, 125.844],
-  ["M9", 162.952, 129.344],
-  ["M9", 198.808, 66.406],
-  ["M9", 198.808, 69.906],
-  ["M9", 198.808, 73.406],
-  ["M9", 198.808, 76.906],
-  ["M9", 198.808, 80.406],
-  ["M9", 198.808, 164.281],
-  ["M9", 198.808, 167.781],
-  ["M9", 198.808, 171.281],
-  ["M9", 198.808, 174.781],
-  ["M9", 198.808, 178.281],
+  ["M9", 18.766, 13.419],
+  ["M9", 18.766, 16.919],
+  ["M9", 18.766, 20.419],
+  ["M9", 18.766, 23.919],
+  ["M9", 18.766, 27.419],
+  ["M9", 18.766, 95.094],
+  ["M9", 18.766, 98.594],
+  ["M9", 18.766, 102.094],
+  ["M9", 18.766, 105.594],
+  ["M9", 18.766, 109.094],
+  ["M9", 54.698, 54.256],
+  ["M9", 54.698, 57.756],
+  ["M9", 54.698, 61.256],
+  ["M9", 54.698, 64.756],
+  ["M9", 54.698, 68.256],
+  ["M9", 54.698, 135.931],
+  ["M9", 54.698, 139.431],
+  ["M9", 54.698, 142.931],
+  ["M9", 54.698, 146.431],
+  ["M9", 54.698, 149.931],
+  ["M9", 90.630, 13.419],
+  ["M9", 90.630, 16.919],
+  ["M9", 90.630, 20.419],
+  ["M9", 90.630, 23.919],
+  ["M9", 90.630, 27.419],
+  ["M9", 90.630, 95.094],
+  ["M9", 90.630, 98.594],
+  ["M9", 90.630, 102.094],
+  ["M9", 90.630, 105.594],
+  ["M9", 90.630, 109.094],
+  ["M9", 126.562, 54.256],
+  ["M9", 126.562, 57.756],
+  ["M9", 126.562, 61.256],
+  ["M9", 126.562, 64.756],
+  ["M9", 126.562, 68.256],
+  ["M9", 126.562, 135.931],
+  ["M9", 126.562, 139.431],
+  ["M9", 126.562, 142.931],
+  ["M9", 126.562, 146.431],
+  ["M9", 126.562, 149.931],
+  ["M9", 162.494, 13.419],
+  ["M9", 162.494, 16.919],
+  ["M9", 162.494, 20.419],
+  ["M9", 162.494, 23.919],
+  ["M9", 162.494, 27.419],
+  ["M9", 162.494, 95.094],
+  ["M9", 162.494, 98.594],
+  ["M9", 162.494, 102.094],
+  ["M9", 162.494, 105.594],
+  ["M9", 162.494, 109.094],
 ]
 sources.VSS = [
-  ["M9", 15.928, 66.406],
-  ["M9", 15.928, 69.906],
-  ["M9", 15.928, 73.406],
-  ["M9", 15.928, 76.906],
-  ["M9", 15.928, 80.406],
-  ["M9", 15.928, 164.281],
-  ["M9", 15.928, 167.781],
-  ["M9", 15.928, 171.281],
-  ["M9", 15.928, 174.781],
-  ["M9", 15.928, 178.281],
-  ["M9", 51.784, 17.469],
-  ["M9", 51.784, 20.969],
-  ["M9", 51.784, 24.469],
-  ["M9", 51.784, 27.969],
-  ["M9", 51.784, 31.469],
-  ["M9", 51.784, 115.344],
-  ["M9", 51.784, 118.844],
-  ["M9", 51.784, 122.344],
-  ["M9", 51.784, 125.844],
-  ["M9", 51.784, 129.344],
-  ["M9", 87.640, 66.406],
-  ["M9", 87.640, 69.906],
-  ["M9", 87.640, 73.406],
-  ["M9", 87.640, 76.906],
-  ["M9", 87.640, 80.406],
-  ["M9", 87.640, 164.281],
-  ["M9", 87.640, 167.781],
-  ["M9", 87.640, 171.281],
-  ["M9", 87.640, 174.781],
-  ["M9", 87.640, 178.281],
-  ["M9", 123.496, 17.469],
-  ["M9", 123.496, 20.969],
-  ["M9", 123.496, 24.469],
-  ["M9", 123.496, 27.969],
-  ["M9", 123.496, 31.469],
-  ["M9", 123.496, 115.344],
-  ["M9", 123.496, 118.844],
-  ["M9", 123.496, 122.344],
-  ["M9", 123.496, 125.844],
-  ["M9", 123.496, 129.344],
-  ["M9", 159.352, 66.406],
-  ["M9", 159.352, 69.906],
-  ["M9", 159.352, 73.406],
-  ["M9", 159.352, 76.906],
-  ["M9", 159.352, 80.406],
-  ["M9", 159.352, 164.281],
-  ["M9", 159.352, 167.781],
-  ["M9", 159.352, 171.281],
-  ["M9", 159.352, 174.781],
-  ["M9", 159.352, 178.281],
-  ["M9", 195.208, 17.469],
-  ["M9", 195.208, 20.969],
-  ["M9", 195.208, 24.469],
-  ["M9", 195.208, 27.969],
-  ["M9", 195.208, 31.469],
-  ["M9", 195.208, 115.344],
-  ["M9", 195.208, 118.844],
-  ["M9", 195.208, 122.344],
-  ["M9", 195.208, 125.844],
-  ["M9", 195.208, 129.344],
+  ["M9", 15.166, 54.256],
+  ["M9", 15.166, 57.756],
+  ["M9", 15.166, 61.256],
+  ["M9", 15.166, 64.756],
+  ["M9", 15.166, 68.256],
+  ["M9", 15.166, 135.931],
+  ["M9", 15.166, 139.431],
+  ["M9", 15.166, 142.931],
+  ["M9", 15.166, 146.431],
+  ["M9", 15.166, 149.931],
+  ["M9", 51.098, 13.419],
+  ["M9", 51.098, 16.919],
+  ["M9", 51.098, 20.419],
+  ["M9", 51.098, 23.919],
+  ["M9", 51.098, 27.419],
+  ["M9", 51.098, 95.094],
+  ["M9", 51.098, 98.594],
+  ["M9", 51.098, 102.094],
+  ["M9", 51.098, 105.594],
+  ["M9", 51.098, 109.094],
+  ["M9", 87.030, 54.256],
+  ["M9", 87.030, 57.756],
+  ["M9", 87.030, 61.256],
+  ["M9", 87.030, 64.756],
+  ["M9", 87.030, 68.256],
+  ["M9", 87.030, 135.931],
+  ["M9", 87.030, 139.431],
+  ["M9", 87.030, 142.931],
+  ["M9", 87.030, 146.431],
+  ["M9", 87.030, 149.931],
+  ["M9", 122.962, 13.419],
+  ["M9", 122.962, 16.919],
+  ["M9", 122.962, 20.419],
+  ["M9", 122.962, 23.919],
+  ["M9", 122.962, 27.419],
+  ["M9", 122.962, 95.094],
+  ["M9", 122.962, 98.594],
+  ["M9", 122.962, 102.094],
+  ["M9", 122.962, 105.594],
+  ["M9", 122.962, 109.094],
+  ["M9", 158.894, 54.256],
+  ["M9", 158.894, 57.756],
+  ["M9", 158.894, 61.256],
+  ["M9", 158.894, 64.756],
+  ["M9", 158.894, 68.256],
+  ["M9", 158.894, 135.931],
+  ["M9", 158.894, 139.431],
+  ["M9", 158.894, 142.931],
+  ["M9", 158.894, 146.431],
+  ["M9", 158.894, 149.931],
 ]
 
 # ============================================================== Structure ==

@@ -45,11 +45,11 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # ============================================================== Floorplan ==
 
-# First synthesis at one chain (run S2): 7,150 um2 of cells and 7,225 um2
-# of SRAM. At 52% that needs 27,642 um2, so the core is 174.42 x 158.49 um
-# (3,230 sites by 587 rows, 1.10 wide) inside a 1.08 um margin.
-export DIE_AREA  ?= 0 0 176.58 160.65
-export CORE_AREA ?= 1.08 1.08 175.5 159.57
+# Synthesis of the one-chain RTL (run R9): 7,652 um2 of cells and 7,225 um2
+# of SRAM. At 52% that needs 28,610 um2, so the core is 177.498 x 161.19 um
+# (3,287 sites by 597 rows, 1.10 wide) inside a 1.08 um margin.
+export DIE_AREA  ?= 0 0 179.658 163.35
+export CORE_AREA ?= 1.08 1.08 178.578 162.27
 
 # Coupling stores in the north corners, the chain's stores at the north
 # centre (run S2 compares this with the stores around one centre channel).
