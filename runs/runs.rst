@@ -373,6 +373,36 @@ not produce.
      - 0
      - ``-``
      - 2026-12-24-t6
+   * - S2
+     - synthesis, CHAINS 1, frozen RTL with the position ports added
+     - 18e5f62 with position ports
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 14,259
+     - 2026-12-24-s2-floorplan
+   * - P4
+     - global placement, corners arrangement
+     - before c571ac2
+     - +89.6
+     - 0
+     - ``-``
+     - 0
+     - ``-``
+     - ``-``
+     - 2026-12-24-s2-floorplan
+   * - P5
+     - global placement, centre arrangement
+     - before c571ac2
+     - +98.8
+     - 0
+     - ``-``
+     - 0
+     - ``-``
+     - ``-``
+     - 2026-12-24-s2-floorplan
 
 Area is the design area that the flow reports (standard cells and SRAMs);
 R4's, R5's and R7's are sign-off's cell and macro area.
