@@ -41,11 +41,15 @@ clock_tree: $(CLOCK_TREE_ODB) $(CLOCK_TREE_SPEF)
 
 # ================================================================= Images ==
 
-# Layout pictures for the README and the run records, from the final
-# databases. OpenROAD draws them in its GUI on an offscreen display.
+# Layout pictures for the README and the run records, from the placed and
+# final databases. OpenROAD draws them in its GUI on an offscreen display.
 images: $(SIGNED)
 	@mkdir -p runs/images
-	ODB=$(SIGNED) IMAGE=runs/images/tern_sa_final.png RESOLUTION=0.4 \
+	ODB=$(RESULTS)/3_place.odb IMAGE=runs/images/tern_sa_placed.png RESOLUTION=0.25 VIEW=placed \
 	  QT_QPA_PLATFORM=offscreen openroad -gui -no_splash scripts/layout_image.tcl
-	ODB=$(PAIR)/results/asap7/tern_pair/base/6_final.odb IMAGE=runs/images/tern_pair_final.png RESOLUTION=0.8 \
+	ODB=$(SIGNED) IMAGE=runs/images/tern_sa_final.png RESOLUTION=0.25 VIEW=routed \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_splash scripts/layout_image.tcl
+	ODB=$(PAIR)/results/asap7/tern_pair/base/3_place.odb IMAGE=runs/images/tern_pair_placed.png RESOLUTION=0.5 VIEW=placed \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_splash scripts/layout_image.tcl
+	ODB=$(PAIR)/results/asap7/tern_pair/base/6_final.odb IMAGE=runs/images/tern_pair_final.png RESOLUTION=0.5 VIEW=routed \
 	  QT_QPA_PLATFORM=offscreen openroad -gui -no_splash scripts/layout_image.tcl
