@@ -827,7 +827,9 @@ the run (DR-20 of the Tern-SA design review).
 To keep the pairing of the reference model, the host must keep the instances
 of a row within one epoch of each other, as follows:
 
-* the instances of a row are started within one epoch of each other,
+* the instances of a row are started within one epoch of each other, so
+  that every instance is started before a started instance of the row
+  reaches its epoch boundary 1,
 * after a reset of the row, ``START`` is written no sooner than 8 ``hclk``
   cycles after the last ``rst_n`` of the row rises (section 7.4),
 * they are paused from west to east and resumed from east to west, each
@@ -911,6 +913,7 @@ labels refer to section 6.5.
 * A responder that has reached a boundary at which it is the responder, with
   its west link enabled, keeps ``xw_out_live`` at 1 while it waits, also after
   ``RUN`` is cleared, because boundary work that has started is completed (X3).
+  Boundary 0 is not such a boundary.
 * While the west link is enabled, ``xw_out_live`` also stays 1 as long as a
   request that rose while it was 1 is held, so a responder that is stopping
   keeps ``live`` until it has answered.
@@ -920,6 +923,14 @@ labels refer to section 6.5.
 * An initiator that sees ``xe_in_live`` fall before ``xe_in_ack`` rises
   withdraws its request and counts the exchange as skipped. An acknowledge
   seen in the same cycle as ``live`` falling completes the exchange (X8).
+* A responder samples the request one cycle late, so when the initiator's
+  reset takes effect one edge before the acknowledge, the responder still
+  completes the exchange and applies it, while the initiator's chain is
+  cleared. No beta is duplicated, but the responder's own beta leaves the row
+  until the row is started again (CE-L1).
+* An initiator that leaves reset can see an acknowledge rise that answers the
+  request cut by the reset. It ignores it and raises no request until it has
+  seen it fall (X9).
 * A responder that sees the request fall before it has answered counts the
   exchange as skipped. A waiting responder also skips when its west link is
   disabled, or when it sees ``xw_in_live`` fall before it has taken a
@@ -995,68 +1006,100 @@ and the responder skips.
 6.5 Protocol model results
 --------------------------
 
-The barrier and the link are modelled in Murphi (``model/exchange_link.m``)
-and run by ``make model`` with rumur. The model holds two instances on one
-clock, joined by one link: chains 0 and 1 of instance 0 (the internal pair and
-the east initiator, with its west link at a row end tied to 0) and chain 0 of
-instance 1 (the west responder, with its chain 1 disabled by
-``CHAIN_ENABLE``). A host event can make the last write to an instance that is
-idle or has its east link disabled, after which it stays so, which stands for
-a neighbor that is never started or is reset and not restarted. One rule moves every flop of both
-instances at a clock edge, and the chains, the host and the resets act between
-edges. Within the bounds of the following list, every event can happen in any
-cycle:
+The link is modelled in Murphi (``model/exchange_link.m``) and run by
+``make model`` with rumur. The model holds three one-chain instances at row
+positions 0, 1 and 2 on one clock, so the middle chain answers west in one
+epoch and offers east in the next. The row ends are tied to 0, and both links
+of every instance are enabled at ``START``, those at the row ends included.
+Each link input goes into a pin register, and each link output comes from a
+flop. ``xw_in_odd`` goes into a pin register and ``xe_out_odd`` holds its
+inverse. The model starts with the row in reset, releases the instances in any
+order, and lets a ``START`` reach a core no sooner than 2 ``clk`` edges per
+instance after the last release. Each chain copies its strap at ``START``.
+The epoch count is kept modulo 4, and boundary 0 is told apart from the later
+boundaries of the same residue.
 
-* one core reset of either instance,
-* one clearing of ``RUN``, which can always be set again,
-* one change of an ``EXCHANGE_ENABLE`` bit while ``RUN`` is 0,
-* one ``START`` of a running instance, and any number of starts of an idle
-  one,
-* any number of cycles for each decision.
+A beta is an abstract token that stands for the beta and its schedule step
+index, which are registered, sent and applied together. ``START`` hands out a
+fresh token. Every exchange is accepted, which is the case that moves tokens,
+and a decision takes one edge. A chain reaches its next boundary only after
+its own decision, acknowledge and ``boundary_go`` are complete, because an
+epoch outlasts them. An offer or a wait that depends on the partner can still
+be open at that point. The instances are started in any order and at any
+time, provided that every instance is started before a started instance of
+the row reaches its boundary 1.
 
-Betas are six symmetric tokens, a draw is one bit and the epoch count is kept
-modulo 2. The model checks the following properties.
+The model checks the following properties.
 
 * Every beta token is held by exactly one started chain at all times, with a
-  link swap counted at the responder's acknowledge edge for both sides.
-* A stepping chain holds the token it owns, and a chain applies only a beta
+  link swap counted for both sides at the responder's acknowledge edge.
+* A stepping chain holds the token it owns, and a chain applies only a token
   that it owns.
-* Both sides decide on identical values (the initiator's draw, beta and
-  epoch, and the responder's beta and epoch), taken at their current boundary.
-* A link exchange happens only in odd epochs on both sides, and a chain is in
-  at most one exchange per epoch.
-* The request data is stable while the request is 1, and no request rises
-  before the previous acknowledge has fallen.
-* The link outputs are 0 one edge after a reset.
-* The initiator can always leave its offer, the responder can always leave
-  its wait, and a row end's responder, whose link inputs are tied to 0, never
-  waits.
-* ``xe_out_req`` is never 1 while ``xe_out_live`` is 0, and ``xe_out_live``
-  is 0 one edge after a reset.
+* Both sides decide on identical values, taken at their current boundary.
+* A link exchange between positions p and p + 1 happens only at a boundary
+  whose parity equals that of p on both sides, and never at boundary 0.
+* The two sides of an exchange are at the same epoch whenever both have kept
+  the rule of section 6.1.
+* A chain is in at most one exchange per epoch.
+* The request data is stable while the request is 1. No request rises before
+  the previous acknowledge has fallen, and no acknowledge rises at an
+  initiator that has no open request, unless a reset cut that request.
+* The link outputs, ``xe_out_odd`` included, are 0 one edge after a reset.
+* ``xe_out_req`` is never 1 while ``xe_out_live`` is 0.
+* Every initiator can always leave its offer, every responder can always
+  leave its wait, and the row ends never wait.
 
-The size and run time are given in the following table, from one run of the
-commands of ``make model`` with rumur 2025.02.02 restricted to two threads.
+Two configurations are run, as given in the following table. The ``make
+model`` run allows one core reset of any instance in any cycle. The
+pause-order run has no reset and pauses a started row once, from west to east,
+and resumes it from east to west, each write at least 3 ``clk`` edges after
+the previous one. The table gives one run of each with rumur 2025.02.02 on
+two threads.
 
-=====================  ===========  ===========  ==========  =======  ========
-Model                  States       Rules fired  Wall time   Memory   Result
-=====================  ===========  ===========  ==========  =======  ========
-``exchange_link.m``    1,230,061    8,521,162    148 s       94 MB    no error
-=====================  ===========  ===========  ==========  =======  ========
+=============================  ==========  ===========  =========  =======  ========
+Configuration                  States      Rules fired  Wall time  Memory   Result
+=============================  ==========  ===========  =========  =======  ========
+``make model`` (reset)         957,081     1,919,880    45 s       101 MB   no error
+Pause order, spacing 3         2,591,517   5,564,200    213 s      259 MB   no error
+=============================  ==========  ===========  =========  =======  ========
 
-A state takes 338 bits. The model leaves out the energies, which travel with
-the betas in the same registers and with the same timing, and the arithmetic
-of the decision, which is not in the model. It has one link and no third
-chain, so ``CHAINS`` = 3 is not checked, and it does not change
-``CHAIN_ENABLE`` while a chain runs. It keeps the epoch count modulo 2, so it
-does not compare the epoch indices of the two instances, which is the pairing
-shift of section 6.1. A separate run of a variant with the epoch count modulo
-4 and a host that keeps the rule of section 6.1 (29,118 states, not part of
-``make model``) found no pairing shift with at least 3 ``clk`` cycles between
-the pause writes and between the resume writes, and a shift with 2. It also
-found a shift when a link enable is changed during a run, which the rule of
-section 6.1 now forbids. With the skip on ``xw_in_live`` falling in place,
-the skip at the boundary itself only saves a cycle, and the model gives no
-error without it.
+A state takes 530 bits. The pause-order run takes close to the five-minute
+limit, so it is not part of ``make model``. Runs with the pause spacings
+changed gave the results in the following table.
+
+=================  ===============  ==========================================
+Pause spacing      Resume spacing   Result
+=================  ===============  ==========================================
+3                  3                no error
+2                  3                pairing shift (CE-P2)
+1                  3                pairing shift
+3                  2                no error (2,613,721 states)
+3                  1                no error (2,770,532 states)
+=================  ===============  ==========================================
+
+Three ``clk`` cycles between pause writes are therefore needed, because an
+initiator that reaches its boundary just before its own pause write takes
+effect still offers, and its request reaches the responder's pin register at
+the third edge. The resume spacing is held at 3 cycles as well, although one
+suffices in the model.
+
+Two deliberate faults were checked to make the model fail. A chain that read
+its live strap register in place of its ``START`` copy made a link exchange
+at the wrong parity after a reset of instance 0 (133,357 states). A link
+exchange allowed at boundary 0 paired epoch 2 of one side with epoch 0 of the
+other after a start skew (11,661 states), which is finding DR-20 of the
+Tern-SA design review.
+
+The model leaves out the energies and the decision arithmetic. It clears the
+``xw_in_odd`` pin register in reset, where the design keeps loading the pin,
+so the model's strap settles one edge later than the design's. It does not
+hold a restart of a running instance, ``RUN`` cleared outside the row order,
+or a change of ``EXCHANGE_ENABLE`` during a run, all of which are outside the
+rule of section 6.1, and it does not combine a reset with a pause. Runs with
+those events did not finish within the limit (6.93 million states at 295 s
+for a reset with a cleared ``RUN``), so rules X1 and X10 and cases CE-X1,
+CE-X2 and CE-X10 are not checked at one chain. Pairing after a reset of one
+instance rests on the host rule and is not model-checked.
 
 The model confirms the rules in the following table, each of which is seen at
 the ports. The rules themselves are stated in sections 6.1 and 6.2.
@@ -1069,15 +1112,16 @@ the ports. The rules themselves are stated in sections 6.1 and 6.2.
      - Rule
      - Section
    * - X1
-     - A ``START`` during boundary work voids the epoch for that instance.
+     - A ``START`` during boundary work voids the epoch for that instance
+       (not checked at one chain).
      - 6.2
    * - X2
      - ``xw_out_live`` stays 1 from the taking of a request until the
        acknowledge falls.
      - 6.2
    * - X3
-     - A responder waiting at an odd boundary keeps ``xw_out_live`` at 1,
-       also after ``RUN`` is cleared.
+     - A responder waiting at a boundary at which it is the responder keeps
+       ``xw_out_live`` at 1, also after ``RUN`` is cleared.
      - 6.2, 6.4
    * - X4
      - A responder answers only a request that rose while its
@@ -1088,8 +1132,9 @@ the ports. The rules themselves are stated in sections 6.1 and 6.2.
        request or acknowledge.
      - 6.2
    * - X6
-     - The link pairs by parity only, and the host keeps a row within one
-       epoch.
+     - The link pairs by the epoch count and the ``START`` copy of
+       ``xw_in_odd``, with no link exchange at boundary 0, and the host keeps
+       a row within one epoch.
      - 6.1
    * - X7
      - The link outputs use the synchronous core reset.
@@ -1097,15 +1142,17 @@ the ports. The rules themselves are stated in sections 6.1 and 6.2.
    * - X8
      - An acknowledge wins over ``live`` falling in the same cycle.
      - 6.2
+   * - X9
+     - An initiator ignores an acknowledge that answers a request cut by its
+       own reset and raises no request until it has seen it fall.
+     - 6.2
 
-With X3 in place the model finds no sequence in which X4 matters, and a run
-of the model with X4 removed gave no error. X4 is kept because it costs one
-flop and still prevents CE-X3 if X3 is ever weakened.
-
-Each counterexample in the following table was produced by the model with one
-rule removed or weakened, and each is a planned case of ``tern_pair_tb``. The
-case CE-X6 shows the pairing shift that the host rule avoids, so its case
-checks that the shift appears exactly as described in section 6.1.
+Each counterexample in the following table is a sequence that the model
+produced with one rule removed, weakened or broken by the host, and each is a
+case for ``tern_pair_tb``. CE-X6 and CE-P2 show the pairing shift that the
+host rule avoids, so their cases check that the shift appears exactly as
+described in section 6.1. Cases CE-X1 to CE-X5 and CE-X7 to CE-X10 come from
+the model of the earlier two-chain design and are kept as bench cases.
 
 .. list-table::
    :header-rows: 1
@@ -1117,19 +1164,21 @@ checks that the shift appears exactly as described in section 6.1.
      - Rule that prevents it
    * - CE-X9
      - the west neighbor never started, or reset and not restarted, while the
-       responder reaches an odd boundary, or a row end with its west link
-       enabled
-     - the responder waits forever, and with it every chain of its instance
+       responder reaches a boundary at which it is the responder, or a row
+       end with its west link enabled
+     - the responder waits forever
      - the responder waits only while it sees ``xw_in_live`` (section 6.2)
    * - CE-X10
      - the initiator's east link disabled during a pause with an offer open
      - the initiator offers with ``xe_out_live`` at 0, and the responder
-       skips every odd boundary
+       skips every boundary at which it answers
      - ``xe_out_live`` holds through an open handshake
    * - CE-X11
-     - the initiator paused before its offer across the responder's odd
-       boundary
-     - the responder skips epoch 1 and pairs with epoch 3 (modulo-4 variant)
+     - instance 0 paused, then instance 1 three cycles later with chain 1 at
+       boundary 1, so that instance 1's ``xe_out_live`` could drop for a
+       cycle
+     - chain 2 skips at boundary 1 and takes chain 1's offer at its
+       boundary 3
      - ``xe_out_live`` holds through a pause
    * - CE-X1
      - ``START`` with ``RUN`` 0 while a link exchange waits for its partner,
@@ -1144,8 +1193,8 @@ checks that the shift appears exactly as described in section 6.1.
        hold one beta
      - X2
    * - CE-X3
-     - ``RUN`` pulsed low on the responder around its odd boundary, at each
-       cycle offset
+     - ``RUN`` pulsed low on the responder around its boundary, at each cycle
+       offset
      - a request raised against a stale ``live`` is answered after the
        initiator has withdrawn, and two chains hold one beta
      - X3 and X4
@@ -1162,16 +1211,42 @@ checks that the shift appears exactly as described in section 6.1.
      - the initiator waits indefinitely
      - withdrawal when ``live`` falls (section 6.2)
    * - CE-X6
-     - the responder instance paused across its initiator's boundary 1 and
-       then resumed
-     - epochs 3 and 1 are paired and the result differs from the model
+     - instances 1 and 2 started, ``RUN`` of instance 2 cleared after its
+       boundary 0 and set again after chain 1 has passed its boundary 3
+     - chain 2 takes chain 1's offer from boundary 3 at its boundary 1, so
+       epochs 3 and 1 are paired
      - X6, host rule of section 6.1
    * - CE-X7
      - betas 1.0, 1.5 and 2.0 with energies -100, -90 and -80 on three chains
        of the ladder
-     - a chain swaps inside its instance and over the link in one epoch, and
-       two chains hold one beta
-     - pairing by parity (section 6.1)
+     - a chain offers east and answers west in one epoch, and two chains
+       hold one beta
+     - one role per epoch (section 6.1)
+   * - CE-P2
+     - chain 0 at its initiator boundary 2, the pause writes 2 ``clk``
+       cycles apart, resumed at 3
+     - chain 1 misses the request, waits at boundary 2 and is answered by
+       chain 0's offer from boundary 4
+     - pause spacing of 3 cycles (section 6.1)
+   * - CE-L1
+     - the west instance's reset acting one edge before the east instance
+       raises its acknowledge
+     - none in the design: the responder commits and takes the initiator's
+       beta while the initiator's chain is cleared, and no beta is
+       duplicated
+     - X9 once the initiator is restarted
+   * - CE-L2
+     - instance 0 reset in mid-run so that its cleared ``xe_out_odd`` reaches
+       instance 2 at its boundary 1
+     - a chain that read the live strap makes a link exchange at the wrong
+       parity
+     - the ``START`` copy of the strap (section 6.1)
+   * - CE-L3
+     - instance 1 started after chain 0's boundary 0 and before its
+       boundary 1
+     - with an exchange at boundary 0, epoch 2 of instance 0 pairs with
+       epoch 0 of instance 1
+     - no link exchange at boundary 0 (DR-20)
 
 7 Resets
 ========

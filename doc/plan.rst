@@ -866,20 +866,15 @@ The points in the following table are open in this specification.
 
    * - Point
      - Status
-   * - Outline
-     - The outline is derived again from the first synthesis at ``CHAINS`` =
-       1, and the two arrangements of the north row are compared at global
-       placement (section 5). The die area joins the locked limits at the
-       RTL freeze.
-   * - Bump grid
-     - The card's bump grid is stated again for the one-chain outline, with
-       the tree store under a pad row, and the IR analysis of section 6.2
-       runs at that alignment (DR-21 of the Tern-SA design review).
+   * - Die area
+     - The outline of section 5.1 (179.658 x 163.35 um) joins the locked
+       limits as a goal at the RTL freeze.
    * - Link model
-     - The Murphi model of the link is rebuilt for three one-chain instances
-       (DR-22 of the Tern-SA design review). Until its results are entered,
-       the Tern-SA interface specification, section 6.5, describes the model
-       of the two-chain design, and its figures do not apply to one chain.
+     - The model of the Tern-SA interface specification, section 6.5, does
+       not check a restart of a running instance, ``RUN`` cleared outside
+       the row order, a change of ``EXCHANGE_ENABLE`` during a run, or a
+       reset combined with a pause at one chain, because those runs did not
+       finish within five minutes.
    * - Other chain counts
      - ``CHAINS`` = 2 and 3 remain in the RTL but are neither specified nor
        verified (section 3.1). Their pairing within an instance and across

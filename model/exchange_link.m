@@ -1,49 +1,64 @@
 -- ==========================================================================
--- exchange_link.m    Epoch barrier and exchange link of two instances
+-- exchange_link.m    Exchange link of a row of three one-chain instances
 -- ==========================================================================
 
--- Instance 0 is the west instance and instance 1 the east one. Both have two
--- chains, but chain 1 of instance 1 is disabled (CHAIN_ENABLE), which leaves
--- three chains. The link joins the east port of instance 0 (chain 1
--- initiates) to the west port of instance 1 (chain 0 responds). The row ends
--- are tied to 0, and the west link of instance 0 can be enabled, so its
--- responder faces a row end. Both instances share one clock, so the rule
--- "clock" moves every flop of both at once, and chains, host and resets act
--- between two edges. A beta is an abstract token, and START hands out fresh
--- ones. Energies and step indices are left out because they travel with the
--- betas in the same registers. Draws are one bit, the epoch count is kept
--- modulo EPOCH_MODULUS, and a decision takes any number of cycles.
+-- Instances 0, 1 and 2 sit at row positions 0, 1 and 2, so instance 1 answers
+-- west in one epoch and offers east in the next. The row ends are tied to 0
+-- and both links of every instance are enabled at START. One clock drives the
+-- row, and chains, host and resets act between edges. A token stands for a
+-- beta together with its schedule step index, which are registered, sent and
+-- applied together. Energies are left out for the same reason.
+
+-- Run configuration
+--
+-- The counts below are those of make model. The pause-order run sets
+-- RESET_EVENTS to 0 and PAUSE_ROUNDS to 1, because both together do not
+-- finish within the time limit. STOP_EVENTS, ENABLE_EVENTS and
+-- RESTART_EVENTS are for separate runs of host writes outside the row rule.
 
 const
+  POSITIONS      : 3;
+  EPOCH_MODULUS  : 4;
+  TOKENS         : 5;
+  SETTLE_EDGES   : 6;    -- 2 per instance
+  START_MARGIN   : 2;
+  SPACING_LIMIT  : 3;
+  PAUSE_SPACING  : 3;
+  RESUME_SPACING : 3;
   RESET_EVENTS   : 1;
-  STOP_EVENTS    : 1;
-  ENABLE_EVENTS  : 1;
-  RESTART_EVENTS : 1;
-  EPOCH_MODULUS  : 2;
+  STOP_EVENTS    : 0;
+  ENABLE_EVENTS  : 0;
+  RESTART_EVENTS : 0;
+  PAUSE_ROUNDS   : 0;
 
 type
-  instance_t : 0..1;
-  chain_t    : 0..1;
-  token_t    : scalarset(6);
-  draw_t     : 0..1;
-  epoch_t    : 0..EPOCH_MODULUS-1;
+  position_t   : 0..POSITIONS-1;
+  link_t       : 0..POSITIONS-2;
+  token_t      : scalarset(TOKENS);
+  draw_t       : 0..1;
+  epoch_t      : 0..EPOCH_MODULUS+1;  -- 0, 1, then 2 to 5 in turn
+  settle_t     : 0..SETTLE_EDGES;
+  margin_t     : 0..START_MARGIN;
+  spacing_t    : 0..SPACING_LIMIT;
+  pause_step_t : 0..2*POSITIONS-1;
 
-  chain_phase_t    : enum { CHAIN_IDLE, CHAIN_STEP, CHAIN_READY };
-  epoch_state_t    : enum { EPOCH_WAIT, EPOCH_EXCHANGE, EPOCH_GO };
-  internal_state_t : enum { INTERNAL_IDLE, INTERNAL_DECIDE, INTERNAL_DONE };
-  east_state_t     : enum { EAST_IDLE, EAST_OFFER, EAST_DECIDE };
-  west_state_t     : enum { WEST_IDLE, WEST_WAIT, WEST_DECIDE, WEST_ACK };
+  chain_phase_t : enum { CHAIN_IDLE, CHAIN_STEP, CHAIN_READY };
+  epoch_state_t : enum { EPOCH_WAIT, EPOCH_EXCHANGE, EPOCH_GO };
+  east_state_t  : enum { EAST_IDLE, EAST_OFFER, EAST_DECIDE };
+  west_state_t  : enum { WEST_IDLE, WEST_WAIT, WEST_DECIDE, WEST_ACK };
 
-  -- one side's values for a decision; epoch is for the checker only
+  -- one side's values for a decision; epoch and first are for the checker
   values_t : record
-    draw   : draw_t;
-    beta   : token_t;
-    epoch  : epoch_t;
+    draw  : draw_t;
+    beta  : token_t;
+    epoch : epoch_t;
+    first : boolean;
   end;
 
   chain_rec : record
     phase   : chain_phase_t;
     epoch   : epoch_t;
+    odd     : boolean;
     draw    : draw_t;
     beta    : token_t;
     logical : token_t;            -- checker
@@ -51,57 +66,58 @@ type
   end;
 
   instance_rec : record
-    reset          : boolean;
-    reset_applied  : boolean;     -- checker
-    run            : boolean;
-    west_enable    : boolean;
-    east_enable    : boolean;
-    chain          : array [chain_t] of chain_rec;
+    reset         : boolean;
+    reset_applied : boolean;      -- checker
+    aligned       : boolean;      -- checker
+    run           : boolean;
+    west_enable   : boolean;
+    east_enable   : boolean;
+    odd_pin       : boolean;
+    chain         : chain_rec;
 
     -- barrier
-    epoch_state    : epoch_state_t;
-    odd            : boolean;
-    held           : array [chain_t] of values_t;
-    epoch_valid    : boolean;
-    held_current   : boolean;     -- checker
-    fresh          : boolean;     -- checker
-    go             : boolean;
-    go_swap        : array [chain_t] of boolean;
-    go_beta        : array [chain_t] of token_t;
-
-    -- internal pair
-    internal_state : internal_state_t;
-    internal_swap  : boolean;
+    epoch_state   : epoch_state_t;
+    held          : values_t;
+    epoch_valid   : boolean;
+    held_current  : boolean;      -- checker
+    fresh         : boolean;      -- checker
+    go            : boolean;
+    go_swap       : boolean;
+    go_beta       : token_t;
 
     -- east initiator
-    east_state     : east_state_t;
-    east_pending   : boolean;
-    east_swap      : boolean;
-    east_partner   : values_t;
-    east_open      : boolean;
-    offer_current  : boolean;     -- checker
+    east_state    : east_state_t;
+    east_pending  : boolean;
+    east_swap     : boolean;
+    east_partner  : values_t;
+    east_open     : boolean;
+    offer_current : boolean;      -- checker
+    ack_stale     : boolean;      -- checker
 
     -- west responder
-    west_state     : west_state_t;
-    west_pending   : boolean;
-    west_swap      : boolean;
-    west_partner   : values_t;
-    armed          : boolean;
+    west_state    : west_state_t;
+    west_pending  : boolean;
+    west_swap     : boolean;
+    west_partner  : values_t;
+    armed         : boolean;
 
     -- link flops
-    xw_out_live    : boolean;
-    xw_out_ack     : boolean;
-    xw_out         : values_t;
-    xe_out_live    : boolean;
-    xe_out_req     : boolean;
-    xe_out         : values_t;
-    xw_in_live     : boolean;
-    xw_in_req      : boolean;
-    xw_in          : values_t;
-    xe_in_live     : boolean;
-    xe_in_ack      : boolean;
-    xe_in          : values_t;
+    xe_out_odd    : boolean;
+    xw_out_live   : boolean;
+    xw_out_ack    : boolean;
+    xw_out        : values_t;
+    xe_out_live   : boolean;
+    xe_out_req    : boolean;
+    xe_out        : values_t;
+    xw_in_live    : boolean;
+    xw_in_req     : boolean;
+    xw_in         : values_t;
+    xe_in_live    : boolean;
+    xe_in_ack     : boolean;
+    xe_in         : values_t;
   end;
+
+  row_t : array [position_t] of instance_rec;
 
   commit_rec : record
     valid     : boolean;
@@ -111,25 +127,24 @@ type
   end;
 
 var
-  inst         : array [instance_t] of instance_rec;
-  commit       : commit_rec;
-  resets_left  : 0..RESET_EVENTS;
-  stops_left   : 0..STOP_EVENTS;
-  enables_left : 0..ENABLE_EVENTS;
-  restarts_left: 0..RESTART_EVENTS;
-  host_done    : boolean;
+  inst          : row_t;
+  commit        : array [link_t] of commit_rec;
+  settle        : settle_t;
+  since_start   : margin_t;
+  pause_step    : pause_step_t;
+  spacing       : spacing_t;
+  resets_left   : 0..RESET_EVENTS;
+  stops_left    : 0..STOP_EVENTS;
+  enables_left  : 0..ENABLE_EVENTS;
+  restarts_left : 0..RESTART_EVENTS;
+  rounds_left   : 0..PAUSE_ROUNDS;
 
 -- --------------------------------------------------------------------------
--- Decision
+-- Decision and pairing
 -- --------------------------------------------------------------------------
 
-function member(i : instance_t; c : chain_t) : boolean;
-begin
-  return i = 0 | c = 0;
-end;
-
--- Any fixed function of the values will do here, because the checker
--- compares the values that each side used.
+-- Any fixed function of the values will do, because the checker compares
+-- the values that each side used.
 function decide(initiator : values_t; responder : values_t) : boolean;
 begin
   return initiator.draw = 1;
@@ -137,12 +152,37 @@ end;
 
 function same_values(a : values_t; b : values_t) : boolean;
 begin
-  return a.draw = b.draw & a.beta = b.beta & a.epoch = b.epoch;
+  return a.draw = b.draw & a.beta = b.beta & a.epoch = b.epoch & a.first = b.first;
 end;
 
 function link_values(a : values_t; b : values_t) : boolean;
 begin
-  return a.beta = b.beta & a.epoch = b.epoch;
+  return a.beta = b.beta & a.epoch = b.epoch & a.first = b.first;
+end;
+
+function first_boundary(c : chain_rec) : boolean;
+begin
+  return c.epoch = 0;
+end;
+
+function initiator_role(x : instance_rec) : boolean;
+begin
+  return (x.chain.epoch % 2 = 1) = x.chain.odd;
+end;
+
+-- A start keeps the row within one epoch while every other aligned chain
+-- is still short of its boundary 1.
+function start_window(i : position_t) : boolean;
+begin
+  for j : position_t do
+    if j != i & inst[j].chain.phase != CHAIN_IDLE & inst[j].aligned then
+      if inst[j].chain.epoch > 1 |
+         (inst[j].chain.epoch = 1 & inst[j].chain.phase != CHAIN_STEP) then
+        return false;
+      end;
+    end;
+  end;
+  return true;
 end;
 
 -- --------------------------------------------------------------------------
@@ -151,6 +191,7 @@ end;
 
 procedure clear_links(var x : instance_rec);
 begin
+  x.xe_out_odd  := false;
   x.xw_out_live := false;
   x.xw_out_ack  := false;
   undefine x.xw_out;
@@ -167,41 +208,44 @@ end;
 
 procedure clear_exchange(var x : instance_rec);
 begin
-  x.epoch_state    := EPOCH_WAIT;
-  x.odd            := false;
+  x.epoch_state   := EPOCH_WAIT;
   undefine x.held;
-  x.epoch_valid    := false;
-  x.held_current   := false;
-  x.fresh          := false;
-  x.go             := false;
-  undefine x.go_swap;
+  x.epoch_valid   := false;
+  x.held_current  := false;
+  x.fresh         := false;
+  x.go            := false;
+  x.go_swap       := false;
   undefine x.go_beta;
-  x.internal_state := INTERNAL_IDLE;
-  x.internal_swap  := false;
-  x.east_state     := EAST_IDLE;
-  x.east_pending   := false;
-  x.east_swap      := false;
+  x.east_state    := EAST_IDLE;
+  x.east_pending  := false;
+  x.east_swap     := false;
   undefine x.east_partner;
-  x.east_open      := false;
-  x.offer_current  := false;
-  x.west_state     := WEST_IDLE;
-  x.west_pending   := false;
-  x.west_swap      := false;
+  x.east_open     := false;
+  x.offer_current := false;
+  x.ack_stale     := false;
+  x.west_state    := WEST_IDLE;
+  x.west_pending  := false;
+  x.west_swap     := false;
   undefine x.west_partner;
-  x.armed          := false;
+  x.armed         := false;
   clear_links(x);
 end;
 
-procedure clear_chains(var x : instance_rec);
+procedure clear_chain(var x : instance_rec);
 begin
-  for c : chain_t do
-    x.chain[c].phase := CHAIN_IDLE;
-    undefine x.chain[c].epoch;
-    undefine x.chain[c].draw;
-    undefine x.chain[c].beta;
-    undefine x.chain[c].logical;
-    x.chain[c].swapped := false;
-  end;
+  x.chain.phase := CHAIN_IDLE;
+  undefine x.chain.epoch;
+  undefine x.chain.odd;
+  undefine x.chain.draw;
+  undefine x.chain.beta;
+  undefine x.chain.logical;
+  x.chain.swapped := false;
+end;
+
+procedure clear_commit(var c : commit_rec);
+begin
+  undefine c;
+  c.valid := false;
 end;
 
 -- --------------------------------------------------------------------------
@@ -215,13 +259,11 @@ end;
 
 function token_in_use(t : token_t) : boolean;
 begin
-  for i : instance_t do
-    for c : chain_t do
-      if !isundefined(inst[i].chain[c].beta) & inst[i].chain[c].beta = t then return true; end;
-      if !isundefined(inst[i].chain[c].logical) & inst[i].chain[c].logical = t then return true; end;
-      if !isundefined(inst[i].go_beta[c]) & inst[i].go_beta[c] = t then return true; end;
-      if token_used_in(t, inst[i].held[c]) then return true; end;
-    end;
+  for i : position_t do
+    if !isundefined(inst[i].chain.beta) & inst[i].chain.beta = t then return true; end;
+    if !isundefined(inst[i].chain.logical) & inst[i].chain.logical = t then return true; end;
+    if !isundefined(inst[i].go_beta) & inst[i].go_beta = t then return true; end;
+    if token_used_in(t, inst[i].held) then return true; end;
     if token_used_in(t, inst[i].east_partner) then return true; end;
     if token_used_in(t, inst[i].west_partner) then return true; end;
     if token_used_in(t, inst[i].xw_out) then return true; end;
@@ -229,168 +271,151 @@ begin
     if token_used_in(t, inst[i].xw_in) then return true; end;
     if token_used_in(t, inst[i].xe_in) then return true; end;
   end;
-  return token_used_in(t, commit.initiator) | token_used_in(t, commit.responder);
+  for l : link_t do
+    if token_used_in(t, commit[l].initiator) | token_used_in(t, commit[l].responder) then return true; end;
+  end;
+  return false;
 end;
 
 -- --------------------------------------------------------------------------
 -- One clock edge of one instance
 -- --------------------------------------------------------------------------
 
--- cur is the state before the edge, n the state after it. Writes into the
--- other instance (n_other) are checker updates only.
-procedure clock_instance(i : instance_t; decided : boolean; var n : instance_rec; var n_other : instance_rec);
+-- inst holds the row before the edge and n the row after it. Instances are
+-- clocked west to east, so an initiator reads its link's commit record
+-- before the responder can write a new one. The write into n[i-1] at the
+-- responder's commit is a checker update only.
+procedure clock_instance(i : position_t; var n : row_t);
 var
-  cur       : instance_rec;
-  all_ready : boolean;
-  all_live  : boolean;
-  last      : chain_t;
+  cur  : instance_rec;
+  live : boolean;
 begin
-  cur  := inst[i];
-  last := 1;
+  cur := inst[i];
 
-  -- Synchronous reset: the partner still samples the outputs of the last
+  -- Synchronous reset: the partners still sample the outputs of the last
   -- cycle before this edge.
   if cur.reset then
-    n.reset_applied := true;
-    n.run         := false;
-    n.west_enable := false;
-    n.east_enable := false;
-    clear_chains(n);
-    clear_exchange(n);
-    if i = 0 then
-      undefine commit;
-      commit.valid := false;
+    n[i].reset_applied := true;
+    n[i].aligned       := false;
+    n[i].run           := false;
+    n[i].west_enable   := false;
+    n[i].east_enable   := false;
+    n[i].odd_pin       := false;
+    clear_chain(n[i]);
+    clear_exchange(n[i]);
+    n[i].ack_stale := cur.ack_stale | cur.east_open;
+    if i < POSITIONS-1 then
+      clear_commit(commit[i]);
     end;
     return;
   end;
 
-  -- Link inputs, row ends tied to 0
-  if i = 1 then
-    n.xw_in_live := inst[0].xe_out_live;
-    n.xw_in_req  := inst[0].xe_out_req;
-    n.xw_in      := inst[0].xe_out;
-  else
-    n.xw_in_live := false;
-    n.xw_in_req  := false;
-    undefine n.xw_in;
-  end;
+  -- Position strap
   if i = 0 then
-    n.xe_in_live := inst[1].xw_out_live;
-    n.xe_in_ack  := inst[1].xw_out_ack;
-    n.xe_in      := inst[1].xw_out;
+    n[i].odd_pin := false;
   else
-    n.xe_in_live := false;
-    n.xe_in_ack  := false;
-    undefine n.xe_in;
+    n[i].odd_pin := inst[i-1].xe_out_odd;
+  end;
+  n[i].xe_out_odd := !cur.odd_pin;
+
+  -- Link inputs, row ends tied to 0
+  if i = 0 then
+    n[i].xw_in_live := false;
+    n[i].xw_in_req  := false;
+    undefine n[i].xw_in;
+  else
+    n[i].xw_in_live := inst[i-1].xe_out_live;
+    n[i].xw_in_req  := inst[i-1].xe_out_req;
+    n[i].xw_in      := inst[i-1].xe_out;
+  end;
+  if i = POSITIONS-1 then
+    n[i].xe_in_live := false;
+    n[i].xe_in_ack  := false;
+    undefine n[i].xe_in;
+  else
+    n[i].xe_in_live := inst[i+1].xw_out_live;
+    n[i].xe_in_ack  := inst[i+1].xw_out_ack;
+    n[i].xe_in      := inst[i+1].xw_out;
   end;
 
-  if n.xw_in_req & cur.xw_in_req then
-    assert (same_values(n.xw_in, cur.xw_in)) "request data changed while req high";
+  -- Unexpected messages
+  if n[i].xw_in_req & cur.xw_in_req then
+    assert (same_values(n[i].xw_in, cur.xw_in)) "request data changed while req high";
   end;
-  if n.xw_in_req & !cur.xw_in_req then
-    assert (cur.west_state != WEST_ACK) "request rose before acknowledge fell";
+  if n[i].xw_in_req & !cur.xw_in_req then
+    assert (cur.west_state != WEST_DECIDE & cur.west_state != WEST_ACK) "request rose before acknowledge fell";
+  end;
+  if n[i].xe_in_ack & !cur.xe_in_ack then
+    assert (cur.east_state = EAST_OFFER | cur.ack_stale) "acknowledge without an open request";
   end;
 
-  -- Chains take boundary_go
-  if cur.go then
-    for c : chain_t do
-      if cur.chain[c].phase = CHAIN_READY then
-        if cur.go_swap[c] then
-          n.chain[c].beta := cur.go_beta[c];
-        end;
-        assert (n.chain[c].beta = cur.chain[c].logical) "chain applied a beta it does not own";
-        n.chain[c].epoch   := (cur.chain[c].epoch + 1) % EPOCH_MODULUS;
-        n.chain[c].phase   := CHAIN_STEP;
-        undefine n.chain[c].draw;
-        n.chain[c].swapped := false;
-      end;
+  -- Chain takes boundary_go
+  if cur.go & cur.chain.phase = CHAIN_READY then
+    if cur.go_swap then
+      n[i].chain.beta := cur.go_beta;
     end;
-  end;
-  n.go := false;
-  undefine n.go_swap;
-  undefine n.go_beta;
-
-  all_ready := true;
-  all_live  := cur.run;
-  for c : chain_t do
-    if member(i, c) then
-      all_ready := all_ready & cur.chain[c].phase = CHAIN_READY;
-      all_live  := all_live & cur.chain[c].phase != CHAIN_IDLE;
+    assert (n[i].chain.beta = cur.chain.logical) "chain applied a beta it does not own";
+    if cur.chain.epoch = EPOCH_MODULUS+1 then
+      n[i].chain.epoch := 2;
+    else
+      n[i].chain.epoch := cur.chain.epoch + 1;
     end;
+    n[i].chain.phase   := CHAIN_STEP;
+    undefine n[i].chain.draw;
+    n[i].chain.swapped := false;
   end;
+  n[i].go      := false;
+  n[i].go_swap := false;
+  undefine n[i].go_beta;
+
+  live := cur.run & cur.chain.phase != CHAIN_IDLE;
 
   -- Barrier
   switch cur.epoch_state
   case EPOCH_WAIT:
-    if all_ready then
-      n.epoch_state  := EPOCH_EXCHANGE;
-      n.odd          := cur.chain[0].epoch % 2 = 1;
-      n.epoch_valid  := true;
-      n.held_current := true;
-      for c : chain_t do
-        if member(i, c) then
-          n.held[c].draw   := cur.chain[c].draw;
-          n.held[c].beta   := cur.chain[c].beta;
-          n.held[c].epoch  := cur.chain[c].epoch;
+    if cur.chain.phase = CHAIN_READY then
+      n[i].epoch_state  := EPOCH_EXCHANGE;
+      n[i].epoch_valid  := true;
+      n[i].held_current := true;
+      n[i].held.draw    := cur.chain.draw;
+      n[i].held.beta    := cur.chain.beta;
+      n[i].held.epoch   := cur.chain.epoch;
+      n[i].held.first   := first_boundary(cur.chain);
+      n[i].east_swap    := false;
+      n[i].west_swap    := false;
+      if !first_boundary(cur.chain) then
+        if initiator_role(cur) then
+          n[i].east_pending := true;
+        else
+          n[i].west_pending := true;
         end;
-      end;
-      n.internal_swap := false;
-      n.east_swap     := false;
-      n.west_swap     := false;
-      if n.odd then
-        n.internal_state := INTERNAL_DONE;
-        n.east_pending   := member(i, last);
-        n.west_pending   := true;
-      elsif member(i, last) then
-        n.internal_state := INTERNAL_DECIDE;
-      else
-        n.internal_state := INTERNAL_DONE;
       end;
     end;
 
   case EPOCH_EXCHANGE:
     -- A START during the exchange voids the epoch. The link handshakes still
-    -- run to their end, but no chain takes the result.
-    n.epoch_valid := cur.epoch_valid & all_ready;
-    if cur.internal_state = INTERNAL_DONE & !cur.east_pending & !cur.west_pending then
-      n.epoch_state      := EPOCH_GO;
-      n.go               := cur.epoch_valid & all_ready;
-      n.go_swap[0]       := cur.internal_swap | cur.west_swap;
-      n.go_swap[last]    := member(i, last) & (cur.internal_swap | cur.east_swap);
-      if cur.internal_swap then
-        n.go_beta[0]     := cur.held[last].beta;
-        n.go_beta[last]  := cur.held[0].beta;
-      else
-        if cur.west_swap then n.go_beta[0] := cur.west_partner.beta; end;
-        if cur.east_swap then n.go_beta[last] := cur.east_partner.beta; end;
+    -- run to their end, but the chain does not take the result.
+    n[i].epoch_valid := cur.epoch_valid & cur.chain.phase = CHAIN_READY;
+    if !cur.east_pending & !cur.west_pending then
+      n[i].epoch_state := EPOCH_GO;
+      n[i].go          := cur.epoch_valid & cur.chain.phase = CHAIN_READY;
+      n[i].go_swap     := cur.east_swap | cur.west_swap;
+      if cur.west_swap then
+        n[i].go_beta := cur.west_partner.beta;
+      elsif cur.east_swap then
+        n[i].go_beta := cur.east_partner.beta;
       end;
     end;
 
   case EPOCH_GO:
-    n.epoch_state      := EPOCH_WAIT;
-    n.odd              := false;
-    n.internal_state   := INTERNAL_IDLE;
-    n.internal_swap    := false;
-    n.east_swap        := false;
-    n.west_swap        := false;
-    n.epoch_valid      := false;
-    n.held_current     := false;
-    undefine n.held;
-    undefine n.east_partner;
-    undefine n.west_partner;
-  end;
-
-  -- Internal pair: chain 0 initiates, chain 1 responds
-  if cur.internal_state = INTERNAL_DECIDE & decided then
-    n.internal_state := INTERNAL_DONE;
-    n.internal_swap  := decide(cur.held[0], cur.held[last]);
-    if n.internal_swap & cur.held_current then
-      assert (!cur.chain[0].swapped & !cur.chain[last].swapped) "second exchange in one epoch";
-      n.chain[0].logical    := cur.held[last].beta;
-      n.chain[last].logical := cur.held[0].beta;
-      n.chain[0].swapped    := true;
-      n.chain[last].swapped := true;
-    end;
+    n[i].epoch_state  := EPOCH_WAIT;
+    n[i].east_swap    := false;
+    n[i].west_swap    := false;
+    n[i].epoch_valid  := false;
+    n[i].held_current := false;
+    undefine n[i].held;
+    undefine n[i].east_partner;
+    undefine n[i].west_partner;
   end;
 
   -- East initiator
@@ -398,126 +423,132 @@ begin
   case EAST_IDLE:
     if cur.east_pending & cur.epoch_state = EPOCH_EXCHANGE then
       if !cur.east_enable | !cur.xe_in_live then
-        n.east_pending := false;
+        n[i].east_pending := false;
       elsif !cur.xe_in_ack then
-        n.east_state    := EAST_OFFER;
-        n.xe_out_req    := true;
-        n.xe_out        := cur.held[last];
-        n.offer_current := cur.held_current;
+        n[i].east_state    := EAST_OFFER;
+        n[i].ack_stale     := false;
+        n[i].xe_out_req    := true;
+        n[i].xe_out        := cur.held;
+        n[i].offer_current := cur.held_current;
       end;
     end;
 
   case EAST_OFFER:
     if cur.xe_in_ack then
-      assert (commit.valid) "acknowledge without a responder decision";
-      assert (same_values(commit.initiator, cur.xe_out)) "responder decided on other initiator values";
-      assert (link_values(commit.responder, cur.xe_in)) "acknowledge carries other responder values";
-      n.east_state    := EAST_DECIDE;
-      n.east_partner  := cur.xe_in;
-      n.xe_out_req    := false;
-      undefine n.xe_out;
-      n.offer_current := false;
+      assert (commit[i].valid) "acknowledge without a responder decision";
+      assert (same_values(commit[i].initiator, cur.xe_out)) "responder decided on other initiator values";
+      assert (link_values(commit[i].responder, cur.xe_in)) "acknowledge carries other responder values";
+      n[i].east_state    := EAST_DECIDE;
+      n[i].east_partner  := cur.xe_in;
+      n[i].xe_out_req    := false;
+      undefine n[i].xe_out;
+      n[i].offer_current := false;
     elsif !cur.xe_in_live then
-      n.east_state    := EAST_IDLE;
-      n.east_pending  := false;
-      n.xe_out_req    := false;
-      undefine n.xe_out;
-      n.offer_current := false;
+      n[i].east_state    := EAST_IDLE;
+      n[i].east_pending  := false;
+      n[i].xe_out_req    := false;
+      undefine n[i].xe_out;
+      n[i].offer_current := false;
     end;
 
   case EAST_DECIDE:
-    if decided then
-      n.east_state   := EAST_IDLE;
-      n.east_pending := false;
-      n.east_swap    := decide(cur.held[last], cur.east_partner);
-      assert (n.east_swap = commit.swap) "initiator and responder decided differently";
-      undefine commit;
-      commit.valid   := false;
-    end;
+    n[i].east_state   := EAST_IDLE;
+    n[i].east_pending := false;
+    n[i].east_swap    := decide(cur.held, cur.east_partner);
+    assert (n[i].east_swap = commit[i].swap) "initiator and responder decided differently";
+    clear_commit(commit[i]);
   end;
 
-  -- The initiator is live while its east link is enabled and the last chain
-  -- is started, and also while its handshake is open (from the raised
-  -- request until the acknowledge is seen low), whatever RUN and the enables
-  -- do.
-  n.east_open   := n.xe_out_req | (cur.east_open & cur.xe_in_ack);
-  n.xe_out_live := (cur.east_enable & member(i, last) & cur.chain[last].phase != CHAIN_IDLE) | n.east_open;
+  -- The east end's outputs reach nothing and are left at 0 to save states.
+  if i < POSITIONS-1 then
+    n[i].east_open   := n[i].xe_out_req | (cur.east_open & cur.xe_in_ack);
+    n[i].xe_out_live := (cur.east_enable & cur.chain.phase != CHAIN_IDLE) | n[i].east_open;
+  end;
 
   -- West responder
   switch cur.west_state
   case WEST_IDLE:
     if cur.west_pending & cur.epoch_state = EPOCH_EXCHANGE then
       if cur.west_enable & cur.xw_in_live then
-        n.west_state := WEST_WAIT;
+        n[i].west_state := WEST_WAIT;
       else
-        n.west_pending := false;
+        n[i].west_pending := false;
       end;
     end;
 
   case WEST_WAIT:
     if !cur.west_enable then
-      n.west_state   := WEST_IDLE;
-      n.west_pending := false;
+      n[i].west_state   := WEST_IDLE;
+      n[i].west_pending := false;
     elsif cur.armed & cur.xw_in_req & cur.xw_out_live then
-      n.west_state   := WEST_DECIDE;
-      n.west_partner := cur.xw_in;
+      n[i].west_state   := WEST_DECIDE;
+      n[i].west_partner := cur.xw_in;
     elsif !cur.xw_in_live then
-      n.west_state   := WEST_IDLE;
-      n.west_pending := false;
+      n[i].west_state   := WEST_IDLE;
+      n[i].west_pending := false;
     end;
 
   case WEST_DECIDE:
     if !cur.xw_in_req then
-      n.west_state   := WEST_IDLE;
-      n.west_pending := false;
-    elsif decided then
-      n.west_state   := WEST_ACK;
-      n.west_pending := false;
-      n.west_swap    := decide(cur.west_partner, cur.held[0]);
-      n.xw_out_ack   := true;
-      n.xw_out       := cur.held[0];
-      undefine n.xw_out.draw;
+      n[i].west_state   := WEST_IDLE;
+      n[i].west_pending := false;
+    else
+      n[i].west_state   := WEST_ACK;
+      n[i].west_pending := false;
+      n[i].west_swap    := decide(cur.west_partner, cur.held);
+      n[i].xw_out_ack   := true;
+      n[i].xw_out       := cur.held;
+      undefine n[i].xw_out.draw;
 
       -- Checker: the exchange takes effect here for both sides.
-      assert (cur.west_partner.epoch % 2 = 1 & cur.held[0].epoch % 2 = 1) "link exchange in an even epoch";
-      commit.valid     := true;
-      commit.initiator := cur.west_partner;
-      commit.responder := cur.held[0];
-      undefine commit.responder.draw;
-      commit.swap      := n.west_swap;
-      if n.west_swap then
+      assert (cur.west_partner.epoch % 2 = (i-1) % 2 & cur.held.epoch % 2 = (i-1) % 2) "link exchange at the wrong parity";
+      assert (!cur.west_partner.first & !cur.held.first) "link exchange at boundary 0";
+      if cur.aligned & inst[i-1].aligned then
+        assert (cur.west_partner.epoch % EPOCH_MODULUS = cur.held.epoch % EPOCH_MODULUS) "partners decided on different epochs";
+      end;
+      -- The request was sampled an edge ago, so the initiator can already
+      -- have been reset. It then sees the acknowledge as stale, and no record
+      -- is kept for it.
+      if !inst[i-1].reset & inst[i-1].east_state = EAST_OFFER then
+        commit[i-1].valid     := true;
+        commit[i-1].initiator := cur.west_partner;
+        commit[i-1].responder := cur.held;
+        undefine commit[i-1].responder.draw;
+        commit[i-1].swap      := n[i].west_swap;
+      end;
+      if n[i].west_swap then
         if cur.held_current then
-          assert (!cur.chain[0].swapped) "second exchange in one epoch";
-          n.chain[0].logical := cur.west_partner.beta;
-          n.chain[0].swapped := true;
+          assert (!cur.chain.swapped) "second exchange in one epoch";
+          n[i].chain.logical := cur.west_partner.beta;
+          n[i].chain.swapped := true;
         end;
-        if inst[0].offer_current then
-          assert (!inst[0].chain[last].swapped) "second exchange in one epoch";
-          n_other.chain[last].logical := cur.held[0].beta;
-          n_other.chain[last].swapped := true;
+        if inst[i-1].offer_current & !inst[i-1].reset then
+          assert (!inst[i-1].chain.swapped) "second exchange in one epoch";
+          n[i-1].chain.logical := cur.held.beta;
+          n[i-1].chain.swapped := true;
         end;
       end;
     end;
 
   case WEST_ACK:
     if !cur.xw_in_req then
-      n.west_state := WEST_IDLE;
-      n.xw_out_ack := false;
-      undefine n.xw_out;
+      n[i].west_state := WEST_IDLE;
+      n[i].xw_out_ack := false;
+      undefine n[i].xw_out;
     end;
   end;
 
-  -- The west outputs of instance 0 face the row end and reach nothing, so
-  -- they are left at 0 to save states.
-  if i = 1 then
+  -- The west end's outputs reach nothing and are left at 0 to save states.
+  if i > 0 then
     -- A request counts only if it rose while live was high.
-    n.armed := cur.xw_out_live & (cur.armed | !cur.xw_in_req) & !(cur.west_state = WEST_WAIT & n.west_state = WEST_DECIDE);
+    n[i].armed := cur.xw_out_live & (cur.armed | !cur.xw_in_req) &
+                  !(cur.west_state = WEST_WAIT & n[i].west_state = WEST_DECIDE);
 
-    -- Once a request is accepted, live stays up until the acknowledge
+    -- Once a request is taken, live stays up until the acknowledge falls
     -- whatever RUN and the link enable do, because the initiator would
     -- withdraw while this side commits.
-    n.xw_out_live := (cur.west_enable & (all_live | n.west_pending | (cur.armed & cur.xw_in_req))) |
-                     n.west_state = WEST_DECIDE | n.west_state = WEST_ACK;
+    n[i].xw_out_live := (cur.west_enable & (live | n[i].west_pending | (cur.armed & cur.xw_in_req))) |
+                        n[i].west_state = WEST_DECIDE | n[i].west_state = WEST_ACK;
   end;
 end;
 
@@ -525,42 +556,64 @@ end;
 -- Start state
 -- --------------------------------------------------------------------------
 
-startstate "both instances out of reset, not started"
-  for i : instance_t do
-    inst[i].reset         := false;
-    inst[i].reset_applied := false;
+startstate "row in reset"
+  for i : position_t do
+    inst[i].reset         := true;
+    inst[i].reset_applied := true;
+    inst[i].aligned       := false;
     inst[i].run           := false;
-    inst[i].west_enable := i = 1;
-    inst[i].east_enable := true;
-    clear_chains(inst[i]);
+    inst[i].west_enable   := false;
+    inst[i].east_enable   := false;
+    inst[i].odd_pin       := false;
+    clear_chain(inst[i]);
     clear_exchange(inst[i]);
   end;
-  undefine commit;
-  commit.valid := false;
-  resets_left  := RESET_EVENTS;
-  stops_left   := STOP_EVENTS;
-  enables_left := ENABLE_EVENTS;
-  restarts_left:= RESTART_EVENTS;
-  host_done    := false;
+  for l : link_t do
+    clear_commit(commit[l]);
+  end;
+  settle        := 0;
+  since_start   := START_MARGIN;
+  pause_step    := 0;
+  spacing       := SPACING_LIMIT;
+  resets_left   := RESET_EVENTS;
+  stops_left    := STOP_EVENTS;
+  enables_left  := ENABLE_EVENTS;
+  restarts_left := RESTART_EVENTS;
+  rounds_left   := PAUSE_ROUNDS;
 end;
 
 -- --------------------------------------------------------------------------
 -- Clock
 -- --------------------------------------------------------------------------
 
-ruleset decided_0 : boolean; decided_1 : boolean do
-  rule "clock"
-    true
-  ==>
-  var
-    n : array [instance_t] of instance_rec;
-  begin
-    n := inst;
-    n[0].fresh := false;
-    n[1].fresh := false;
-    clock_instance(0, decided_0, n[0], n[1]);
-    clock_instance(1, decided_1, n[1], n[0]);
-    inst := n;
+rule "clock"
+  true
+==>
+var
+  n         : row_t;
+  any_reset : boolean;
+begin
+  n := inst;
+  any_reset := false;
+  for i : position_t do
+    n[i].fresh := false;
+    any_reset  := any_reset | inst[i].reset;
+  end;
+  for i : position_t do
+    clock_instance(i, n);
+  end;
+  inst := n;
+
+  if any_reset then
+    settle := 0;
+  elsif settle < SETTLE_EDGES then
+    settle := settle + 1;
+  end;
+  if since_start < START_MARGIN then
+    since_start := since_start + 1;
+  end;
+  if spacing < SPACING_LIMIT then
+    spacing := spacing + 1;
   end;
 end;
 
@@ -568,18 +621,26 @@ end;
 -- Chains
 -- --------------------------------------------------------------------------
 
-ruleset i : instance_t; c : chain_t; d : draw_t do
-  -- A started chain sweeps and steps for hundreds of cycles before its first
-  -- boundary, so it cannot reach one in the cycle of START or of boundary_go.
-  -- Only the initiator of the epoch's exchange draws (chain 0 of instance 0
-  -- in even epochs, its last chain in odd ones). No other draw is ever used,
-  -- so it is fixed at 0 to save states.
+-- An epoch of at least 256 steps outlasts every bounded part of the link, so
+-- a chain reaches its next boundary only after its own decision, acknowledge
+-- and boundary_go have completed, and never in the cycle of START. An offer
+-- or a wait that depends on a partner can still be open at that point after
+-- a START during boundary work. Chains started within one epoch of each
+-- other are at least a sweep apart from the other's boundary 1, so no chain
+-- reaches its boundary 1 within START_MARGIN edges of an aligned START. An
+-- initiator draws 1, so every exchange is accepted, which is the case that
+-- moves tokens. Every other draw is 0.
+ruleset i : position_t; d : draw_t do
   rule "chain reaches an epoch boundary"
-    !inst[i].reset & inst[i].run & inst[i].chain[c].phase = CHAIN_STEP & !inst[i].fresh & !inst[i].go &
-    (d = 0 | (i = 0 & inst[i].chain[c].epoch % 2 = c))
+    !inst[i].reset & inst[i].run & inst[i].chain.phase = CHAIN_STEP & !inst[i].fresh & !inst[i].go &
+    inst[i].epoch_state != EPOCH_GO & inst[i].east_state != EAST_DECIDE &
+    inst[i].west_state != WEST_DECIDE & inst[i].west_state != WEST_ACK &
+    (inst[i].xe_out_req | !inst[i].east_open) &
+    (since_start = START_MARGIN | inst[i].chain.epoch != 1) &
+    (d = 1) = (initiator_role(inst[i]) & !first_boundary(inst[i].chain))
   ==>
-    inst[i].chain[c].phase := CHAIN_READY;
-    inst[i].chain[c].draw  := d;
+    inst[i].chain.phase := CHAIN_READY;
+    inst[i].chain.draw  := d;
   end;
 end;
 
@@ -587,81 +648,91 @@ end;
 -- Host
 -- --------------------------------------------------------------------------
 
--- START reloads the start betas, which are new tokens. The host rewrites the
--- row's link enables with it, because a reset clears them. The west link of
--- instance 0 faces the row end and is written as 1 or 0.
-ruleset i : instance_t; t0 : token_t; t1 : token_t; row_end : boolean do
+-- START reloads the start beta, which is a new token, and rewrites both link
+-- enables, because a reset clears them. It reaches a core only after the
+-- strap of the whole row has settled. The first START of an instance also
+-- sets RUN. A second START of a started instance is a restart while RUN is 0
+-- and leaves the row's pairing.
+ruleset i : position_t; t : token_t; with_run : boolean do
   rule "START"
-    !inst[i].reset & !inst[i].run & !host_done & t0 != t1 & !token_in_use(t0) & !token_in_use(t1) &
-    (inst[i].chain[0].phase = CHAIN_IDLE | restarts_left > 0) & (i = 0 | !row_end)
+    !inst[i].reset & !inst[i].run & settle = SETTLE_EDGES & !token_in_use(t) &
+    ((inst[i].chain.phase = CHAIN_IDLE & with_run & pause_step = 0) |
+     (inst[i].chain.phase != CHAIN_IDLE & restarts_left > 0))
   ==>
-    if inst[i].chain[0].phase != CHAIN_IDLE then
-      restarts_left := restarts_left - 1;
+    if inst[i].chain.phase = CHAIN_IDLE then
+      inst[i].aligned := start_window(i);
+      since_start     := 0;
+    else
+      inst[i].aligned := false;
+      restarts_left   := restarts_left - 1;
     end;
-    for c : chain_t do
-      if member(i, c) then
-        inst[i].chain[c].phase   := CHAIN_STEP;
-        inst[i].chain[c].epoch   := 0;
-        undefine inst[i].chain[c].draw;
-        inst[i].chain[c].swapped := false;
-      end;
-    end;
-    inst[i].chain[0].beta    := t0;
-    inst[i].chain[0].logical := t0;
-    if member(i, 1) then
-      inst[i].chain[1].beta    := t1;
-      inst[i].chain[1].logical := t1;
-    end;
-    inst[i].held_current     := false;
-    inst[i].offer_current    := false;
-    inst[i].fresh            := true;
-    inst[i].west_enable      := i = 1 | row_end;
-    inst[i].east_enable      := true;
+    inst[i].chain.phase   := CHAIN_STEP;
+    inst[i].chain.epoch   := 0;
+    inst[i].chain.odd     := inst[i].odd_pin;
+    undefine inst[i].chain.draw;
+    inst[i].chain.beta    := t;
+    inst[i].chain.logical := t;
+    inst[i].chain.swapped := false;
+    inst[i].held_current  := false;
+    inst[i].offer_current := false;
+    inst[i].fresh         := true;
+    inst[i].run           := with_run;
+    inst[i].west_enable   := true;
+    inst[i].east_enable   := true;
   end;
 end;
 
--- Once instance 0 will never ask again (not started, reset, or its east link
--- disabled), the host can make its last write. From then on it only resumes
--- paused instances, so an idle instance stays idle and a disabled link stays
--- disabled, and the liveness properties below must hold without its help.
-rule "host makes its last write"
-  !host_done & (inst[0].chain[1].phase = CHAIN_IDLE | !inst[0].east_enable)
+-- Row pause and resume
+--
+-- The host pauses a started row from west to east and resumes it from east
+-- to west, one CONTROL write per instance, each at least PAUSE_SPACING or
+-- RESUME_SPACING edges after the previous one. A write to an instance that
+-- is idle or in reset changes nothing.
+rule "pause write"
+  pause_step < POSITIONS & (pause_step = 0 | spacing >= PAUSE_SPACING) &
+  (pause_step > 0 | (rounds_left > 0 & forall j : position_t do inst[j].chain.phase != CHAIN_IDLE end))
 ==>
-  host_done     := true;
-  resets_left   := 0;
-  stops_left    := 0;
-  enables_left  := 0;
-  restarts_left := 0;
+  if pause_step = 0 then
+    rounds_left := rounds_left - 1;
+  end;
+  if !inst[pause_step].reset & inst[pause_step].chain.phase != CHAIN_IDLE then
+    inst[pause_step].run := false;
+  end;
+  pause_step := pause_step + 1;
+  spacing    := 0;
 end;
 
-ruleset i : instance_t do
+rule "resume write"
+  pause_step >= POSITIONS & (pause_step = POSITIONS | spacing >= RESUME_SPACING)
+==>
+  if !inst[2*POSITIONS-1-pause_step].reset & inst[2*POSITIONS-1-pause_step].chain.phase != CHAIN_IDLE then
+    inst[2*POSITIONS-1-pause_step].run := true;
+  end;
+  pause_step := (pause_step + 1) % (2*POSITIONS);
+  if pause_step = 0 then
+    spacing := SPACING_LIMIT;
+  else
+    spacing := 0;
+  end;
+end;
+
+-- Writes outside the row pause leave the pairing of that instance.
+ruleset i : position_t do
   rule "RUN set"
-    !inst[i].reset & !inst[i].run & inst[i].chain[0].phase != CHAIN_IDLE
+    !inst[i].reset & !inst[i].run & inst[i].chain.phase != CHAIN_IDLE & !inst[i].aligned
   ==>
-    inst[i].run := true;
+    inst[i].run     := true;
+    inst[i].aligned := false;
   end;
 
   rule "RUN cleared"
     !inst[i].reset & inst[i].run & stops_left > 0
   ==>
-    inst[i].run := false;
-    stops_left  := stops_left - 1;
+    inst[i].run     := false;
+    inst[i].aligned := false;
+    stops_left      := stops_left - 1;
   end;
 
-  -- EXCHANGE_ENABLE can only be written while RUN is 0.
-  rule "link enable toggled"
-    !inst[i].reset & !inst[i].run & enables_left > 0
-  ==>
-    if i = 0 then
-      inst[i].east_enable := !inst[i].east_enable;
-    else
-      inst[i].west_enable := !inst[i].west_enable;
-    end;
-    enables_left := enables_left - 1;
-  end;
-
-  -- reset_n falls between two edges and acts at the next one. It also clears
-  -- RUN and EXCHANGE_ENABLE there.
   rule "reset asserted"
     !inst[i].reset & resets_left > 0
   ==>
@@ -677,41 +748,66 @@ ruleset i : instance_t do
   end;
 end;
 
+-- EXCHANGE_ENABLE can only be written while RUN is 0.
+ruleset i : position_t; east : boolean do
+  rule "link enable toggled"
+    !inst[i].reset & !inst[i].run & enables_left > 0
+  ==>
+    if east then
+      inst[i].east_enable := !inst[i].east_enable;
+    else
+      inst[i].west_enable := !inst[i].west_enable;
+    end;
+    inst[i].aligned := false;
+    enables_left    := enables_left - 1;
+  end;
+end;
+
 -- --------------------------------------------------------------------------
 -- Properties
 -- --------------------------------------------------------------------------
 
 invariant "every beta held by exactly one chain"
-  forall i : instance_t do forall c : chain_t do
-  forall j : instance_t do forall k : chain_t do
-    (inst[i].chain[c].phase != CHAIN_IDLE & inst[j].chain[k].phase != CHAIN_IDLE & (i != j | c != k))
-      -> inst[i].chain[c].logical != inst[j].chain[k].logical
-  end end end end;
-
-invariant "a stepping chain holds its own beta"
-  forall i : instance_t do forall c : chain_t do
-    inst[i].chain[c].phase = CHAIN_STEP -> inst[i].chain[c].beta = inst[i].chain[c].logical
+  forall i : position_t do forall j : position_t do
+    (i != j & inst[i].chain.phase != CHAIN_IDLE & inst[j].chain.phase != CHAIN_IDLE)
+      -> inst[i].chain.logical != inst[j].chain.logical
   end end;
 
+invariant "a stepping chain holds its own beta"
+  forall i : position_t do
+    inst[i].chain.phase = CHAIN_STEP -> inst[i].chain.beta = inst[i].chain.logical
+  end;
+
+invariant "a free token for START"
+  exists t : token_t do !token_in_use(t) end;
+
 invariant "link outputs low in reset"
-  forall i : instance_t do
+  forall i : position_t do
     (inst[i].reset & inst[i].reset_applied) ->
-      (!inst[i].xw_out_live & !inst[i].xw_out_ack & !inst[i].xe_out_live & !inst[i].xe_out_req)
+      (!inst[i].xw_out_live & !inst[i].xw_out_ack & !inst[i].xe_out_live & !inst[i].xe_out_req &
+       !inst[i].xe_out_odd)
   end;
 
 invariant "initiator live while it requests"
-  forall i : instance_t do
+  forall i : position_t do
     inst[i].xe_out_req -> inst[i].xe_out_live
   end;
 
--- Existential: from every state some continuation frees the initiator and
--- both responders. A state in which the host has made its last write has
--- only continuations without its help.
-liveness "the initiator leaves its offer"
+invariant "row ends never wait"
+  inst[0].west_state != WEST_WAIT & inst[POSITIONS-1].east_state != EAST_OFFER;
+
+-- Existential: from every state some continuation frees each initiator and
+-- each responder. The reset event can also be spent on an idle instance
+-- before the first START, so every state is reachable with no reset left and
+-- the check does not rely on one.
+liveness "initiator 0 leaves its offer"
   inst[0].east_state != EAST_OFFER;
 
-liveness "the responder leaves its wait"
+liveness "initiator 1 leaves its offer"
+  inst[1].east_state != EAST_OFFER;
+
+liveness "responder 1 leaves its wait"
   inst[1].west_state != WEST_WAIT;
 
-liveness "the row-end responder leaves its wait"
-  inst[0].west_state != WEST_WAIT;
+liveness "responder 2 leaves its wait"
+  inst[2].west_state != WEST_WAIT;
