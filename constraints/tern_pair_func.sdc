@@ -24,6 +24,17 @@ set fabric_reset_ports {hresetn0 hresetn1}
 
 source constraints/tern_common.sdc
 
+# The outputs without a budget come from registers inside the instances,
+# whose clock-to-output arcs in the views hold the instance's own clock
+# latency. -ignore_clock_latency can take off only the top's part of it
+# there, while flat timing takes off all of it: at instance1's scan outputs
+# the two read up to 291.8 ps apart in T7. These outputs are therefore
+# bounded from the clock edge at the port, latency included, to half the
+# core period plus the insertion delay that the views may carry, at most
+# 350 ps (Tern-SA integration notes, section 4). This replaces the bound
+# that tern_common.sdc sets on them.
+set_max_delay [expr {0.50 * $core_period + 350}] -to $unbudgeted_outputs
+
 # The cells' Liberty limits reach no pin of the tern_sa views, so the links
 # between the instances' south-edge scan pins, top wires of about 54 fF,
 # were left unbuffered in T4: 604 ps of slew at instance1's scan input in

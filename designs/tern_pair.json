@@ -9,6 +9,7 @@
     "rtl/tern_sram_variable.sv",
     "rtl/tern_sram_tree.sv",
     "rtl/tern_random.sv",
+    "rtl/tern_carry_save.sv",
     "rtl/tern_weight_lane.sv",
     "rtl/tern_weight.sv",
     "rtl/tern_tree.sv",
@@ -75,10 +76,14 @@
     ],
     "inc": [],
     "data": [],
+    "defines": [
+      "TERN_SYNC_LATEST"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=load +seed=1",
       "+test=ladder +seed=2",
+      "+test=skew +seed=11",
       "+test=linkreset +seed=3",
       "+test=shift +seed=4",
       "+test=live +seed=5",

@@ -9,6 +9,7 @@
     "rtl/tern_sram_variable.sv",
     "rtl/tern_sram_tree.sv",
     "rtl/tern_random.sv",
+    "rtl/tern_carry_save.sv",
     "rtl/tern_weight_lane.sv",
     "rtl/tern_weight.sv",
     "rtl/tern_tree.sv",
@@ -64,9 +65,12 @@
     ],
     "inc": [],
     "data": [],
+    "defines": [
+      "TERN_SYNC_LATEST"
+    ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +seed=1",
+      "+test=workload +seed=1 +odd=1",
       "+test=reweight +seed=2",
       "+test=ahb +seed=3",
       "+test=load +seed=4",
@@ -76,7 +80,8 @@
       "+test=linkreset +seed=8",
       "+test=fabricreset +seed=9",
       "+test=corereset +seed=10",
-      "+test=threshold +seed=11"
+      "+test=threshold +seed=11",
+      "+test=pairing +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

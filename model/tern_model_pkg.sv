@@ -763,9 +763,10 @@ package tern_model_pkg;
   // Link partner
   // ==========================================================================
 
-  // The neighbor instance as the testbench plays it, asked once per odd
-  // epoch for each enabled link. The defaults behave as the ends of a row,
-  // whose tied-off inputs show neither live nor a request.
+  // The neighbor instance as the testbench plays it, asked at every
+  // boundary at which the instance takes that side's role with the link
+  // enabled. The defaults behave as the ends of a row, whose tied-off inputs
+  // show neither live nor a request.
   class tern_link_partner;
     // West request (valid = a live initiator's xw_in_req), given chain 0's
     // answer for the decision
@@ -784,14 +785,19 @@ package tern_model_pkg;
   // ==========================================================================
 
   // CHAINS chains with the epoch barrier and the exchange. boundary() does a
-  // whole boundary with the link partner; a testbench that models two
-  // instances calls prepare_boundary(), east_offer(), west_answer(),
-  // exchange() and finish_boundary() on both in turn instead.
+  // whole boundary with the link partner; a row of instances is modelled by
+  // tern_row_model instead.
+  //
+  // With one chain the instance's ladder position decides its role: at the
+  // boundary of epoch e it initiates over the east link when e[0] equals
+  // the position strap copied at START, and otherwise responds over the
+  // west link. Boundary 0 has no link exchange on either side.
   class tern_instance_model;
     int               chains;
     tern_chain_model  chain [];
     bit [2:0]         chain_enable;
     bit [2:0]         exchange_enable;
+    bit               position_odd;
     tern_link_partner link;
 
     function new(int chains = 2);
@@ -801,6 +807,7 @@ package tern_model_pkg;
         chain[c] = new();
       chain_enable    = 3'((1 << chains) - 1);
       exchange_enable = '0;
+      position_odd    = 1'b0;
       link            = new();
     endfunction
 
@@ -808,13 +815,15 @@ package tern_model_pkg;
       chain[c].configure(start_beta, seed);
     endfunction
 
-    // START with CONTROL.CHAIN_ENABLE. A chain that is not enabled keeps its
-    // state and takes no part in the barrier.
+    // START with CONTROL.CHAIN_ENABLE and the settled xw_in_odd. A chain
+    // that is not enabled keeps its state and takes no part in the barrier.
     function void start(tern_problem problem, bit [2:0] chain_enable, bit [2:0] exchange_enable,
                         logic [15:0] epoch_length, logic [15:0] beta_step,
-                        logic [31:0] schedule_period, logic [15:0] schedule_steps);
+                        logic [31:0] schedule_period, logic [15:0] schedule_steps,
+                        bit position_odd = 1'b0);
       this.chain_enable    = chain_enable;
       this.exchange_enable = exchange_enable;
+      this.position_odd    = position_odd;
       foreach (chain[c])
         if (chain_enable[c])
           chain[c].start(problem, epoch_length, beta_step, schedule_period, schedule_steps);
@@ -847,18 +856,35 @@ package tern_model_pkg;
     // Boundary
     // ------------------------------------------------------------------------
 
+    // Roles at the boundary of epoch e
+    function bit east_epoch(logic [31:0] e);
+      if (chains == 1)
+        return e != 0 && e[0] == position_odd;
+      return e[0];
+    endfunction
+
+    function bit west_epoch(logic [31:0] e);
+      if (chains == 1)
+        return e != 0 && e[0] != position_odd;
+      return e[0];
+    endfunction
+
+    function bit internal_epoch(logic [31:0] e);
+      return chains > 1 && !e[0];
+    endfunction
+
     function void prepare_boundary();
       foreach (chain[c])
         if (participating(c))
           chain[c].boundary_schedule_and_draw();
     endfunction
 
-    // Last chain's east request, valid when it would offer in an odd epoch
+    // Last chain's east request, valid when it offers at this boundary
     function tern_link_t east_offer();
       tern_link_t offer;
       int         last;
       last               = chains - 1;
-      offer.valid        = chains > 1 && exchange_enable[2] && participating(last);
+      offer.valid        = east_epoch(epoch()) && exchange_enable[2] && participating(last);
       offer.energy       = chain[last].energy;
       offer.beta         = chain[last].beta;
       offer.random_value = chain[last].exchange_rand;
@@ -866,10 +892,10 @@ package tern_model_pkg;
       return offer;
     endfunction
 
-    // Chain 0's west answer, valid when it is live on the west link
+    // Chain 0's west answer, valid when it responds at this boundary
     function tern_link_t west_answer();
       tern_link_t answer;
-      answer.valid        = chains > 1 && exchange_enable[1] && participating(0);
+      answer.valid        = west_epoch(epoch()) && exchange_enable[1] && participating(0);
       answer.energy       = chain[0].energy;
       answer.beta         = chain[0].beta;
       answer.random_value = '0;
@@ -877,8 +903,8 @@ package tern_model_pkg;
       return answer;
     endfunction
 
-    // Exchange of one boundary, after prepare_boundary(). Internal pairs in
-    // even epochs, the two links in odd epochs.
+    // Exchange of one boundary, after prepare_boundary(), with the partners'
+    // values for the links that this boundary uses
     function void exchange(tern_link_t west_request, tern_link_t east_answer);
       bit          swap     [MAX_CHAINS];
       logic [15:0] new_beta [MAX_CHAINS];
@@ -894,7 +920,7 @@ package tern_model_pkg;
       epoch_index = epoch();
       last        = chains - 1;
 
-      if (chains > 1 && !epoch_index[0] && exchange_enable[0]) begin
+      if (internal_epoch(epoch_index) && exchange_enable[0]) begin
         // Internal pairs
         for (int c = 0; c + 1 < chains; c += 2)
           if (participating(c) && participating(c + 1)
@@ -908,9 +934,9 @@ package tern_model_pkg;
             new_step[c + 1] = chain[c].steps_done;
           end
       end
-      else if (chains > 1 && epoch_index[0]) begin
+      else begin
         // East link, last chain initiates
-        if (exchange_enable[2] && participating(last) && east_answer.valid
+        if (east_epoch(epoch_index) && exchange_enable[2] && participating(last) && east_answer.valid
             && exchange_accept(chain[last].beta, east_answer.beta,
                                chain[last].energy, east_answer.energy, chain[last].exchange_rand)) begin
           swap[last]     = 1'b1;
@@ -919,7 +945,7 @@ package tern_model_pkg;
         end
 
         // West link, chain 0 responds to a live initiator's request
-        if (exchange_enable[1] && participating(0) && west_request.valid
+        if (west_epoch(epoch_index) && exchange_enable[1] && participating(0) && west_request.valid
             && exchange_accept(west_request.beta, chain[0].beta,
                                west_request.energy, chain[0].energy, west_request.random_value)) begin
           swap[0]     = 1'b1;
@@ -939,7 +965,7 @@ package tern_model_pkg;
           chain[c].finish_boundary();
     endfunction
 
-    // Whole boundary, with the link partner in odd epochs
+    // Whole boundary, with the link partner on each side that takes part
     function void boundary();
       tern_link_t  west_request;
       tern_link_t  east_answer;
@@ -949,12 +975,10 @@ package tern_model_pkg;
       west_request = '0;
       east_answer  = '0;
       epoch_index  = epoch();
-      if (chains > 1 && epoch_index[0]) begin
-        if (west_answer().valid)
-          west_request = link.west_request(epoch_index, west_answer());
-        if (east_offer().valid)
-          east_answer = link.east_answer(epoch_index, east_offer());
-      end
+      if (west_answer().valid)
+        west_request = link.west_request(epoch_index, west_answer());
+      if (east_offer().valid)
+        east_answer = link.east_answer(epoch_index, east_offer());
       exchange(west_request, east_answer);
       finish_boundary();
     endfunction
@@ -1008,6 +1032,174 @@ package tern_model_pkg;
           if (message != "")
             return $sformatf("chain %0d: %s", c, message);
         end
+      return "";
+    endfunction
+  endclass
+
+  // ==========================================================================
+  // Row
+  // ==========================================================================
+
+  // Instances abutted west to east, unit 0 at the west end. Each unit's
+  // position strap is the parity of its index, as the xw_in_odd and
+  // xe_out_odd chain sets it. west_end and east_end play the neighbors
+  // beyond the row's ends. A unit's boundary is its own when it uses no
+  // link between units, and is taken together with its partner otherwise.
+  class tern_row_model;
+    tern_instance_model unit [];
+    tern_link_partner   west_end;
+    tern_link_partner   east_end;
+
+    // First exchange round between units that changed the set of betas
+    string              ladder_error;
+
+    function new(int units, int chains = 1);
+      unit = new[units];
+      foreach (unit[k])
+        unit[k] = new(chains);
+      west_end = new();
+      east_end = new();
+      ladder_error = "";
+    endfunction
+
+    // The strap that unit k sees once the row has settled, with unit 0
+    // driven by first_odd
+    function bit strap(int k, bit first_odd);
+      return first_odd ^ k[0];
+    endfunction
+
+    // Unit k offers east to unit k + 1 at the boundary of epoch e
+    function bit joined_east(int k, logic [31:0] e);
+      return k + 1 < unit.size() && unit[k].east_epoch(e);
+    endfunction
+
+    function bit joined_west(int k, logic [31:0] e);
+      return k > 0 && unit[k].west_epoch(e);
+    endfunction
+
+    function bit joined(int k, logic [31:0] e);
+      return joined_east(k, e) || joined_west(k, e);
+    endfunction
+
+    // Boundary of one unit whose links to other units are idle at it
+    function void own_boundary(int k);
+      tern_link_t  west_request;
+      tern_link_t  east_answer;
+      logic [31:0] epoch_index;
+
+      unit[k].prepare_boundary();
+      west_request = '0;
+      east_answer  = '0;
+      epoch_index  = unit[k].epoch();
+      if (k == 0 && unit[k].west_answer().valid)
+        west_request = west_end.west_request(epoch_index, unit[k].west_answer());
+      if (k + 1 == unit.size() && unit[k].east_offer().valid)
+        east_answer = east_end.east_answer(epoch_index, unit[k].east_offer());
+      unit[k].exchange(west_request, east_answer);
+      unit[k].finish_boundary();
+    endfunction
+
+    // Boundary of unit k and unit k + 1 together over the link between them.
+    // The initiator offers only to a live responder and the responder
+    // answers only a live initiator, so both need their link enabled and
+    // their chain started.
+    function void link_boundary(int k);
+      tern_link_t offer;
+      tern_link_t answer;
+      tern_link_t west_request;
+      tern_link_t east_answer;
+      string      ladder_before;
+
+      unit[k].prepare_boundary();
+      unit[k + 1].prepare_boundary();
+      ladder_before = ladder();
+      offer  = unit[k].east_offer();
+      answer = unit[k + 1].west_answer();
+      offer.valid  = offer.valid && answer.valid;
+      answer.valid = offer.valid;
+
+      west_request = '0;
+      if (k == 0 && unit[k].west_answer().valid)
+        west_request = west_end.west_request(unit[k].epoch(), unit[k].west_answer());
+      east_answer = '0;
+      if (k + 2 == unit.size() && unit[k + 1].east_offer().valid)
+        east_answer = east_end.east_answer(unit[k + 1].epoch(), unit[k + 1].east_offer());
+
+      unit[k].exchange(west_request, answer);
+      unit[k + 1].exchange(offer, east_answer);
+      if (!west_request.valid && !east_answer.valid && ladder() != ladder_before && ladder_error == "")
+        ladder_error = $sformatf("ladder changed at boundary %0d of units %0d and %0d:%s to%s", unit[k].epoch(), k,
+                                 k + 1, ladder_before, ladder());
+      unit[k].finish_boundary();
+      unit[k + 1].finish_boundary();
+    endfunction
+
+    // The multiset of betas on the ladder, as a sorted list
+    function string ladder();
+      int    values [$];
+      string text;
+      foreach (unit[k])
+        foreach (unit[k].chain[c])
+          if (unit[k].participating(c))
+            values.push_back(int'(unit[k].chain[c].beta));
+      values.sort();
+      text = "";
+      foreach (values[index])
+        text = {text, $sformatf(" %h", values[index])};
+      return text;
+    endfunction
+
+    // Brings every unit to the flips and epochs read back. A joined boundary
+    // e of a unit pairs with boundary e - shift of its east partner, and the
+    // unit makes its joined boundaries below shift alone, which is how a
+    // broken pause order shows.
+    function string run_to(logic [47:0] flips [][], logic [31:0] epochs [][], int shift = 0);
+      bit          moved;
+      bit          behind [];
+      logic [31:0] epoch_index [];
+
+      behind      = new[unit.size()];
+      epoch_index = new[unit.size()];
+      forever begin
+        foreach (unit[k])
+          foreach (unit[k].chain[c])
+            if (unit[k].participating(c))
+              while (unit[k].chain[c].flips < flips[k][c] && !unit[k].chain[c].at_boundary())
+                void'(unit[k].chain[c].step());
+
+        foreach (unit[k]) begin
+          behind[k] = 1'b1;
+          foreach (unit[k].chain[c])
+            if (unit[k].participating(c)
+                && !(unit[k].chain[c].at_boundary() && unit[k].chain[c].epoch_count < epochs[k][c]))
+              behind[k] = 1'b0;
+          epoch_index[k] = unit[k].epoch();
+        end
+
+        moved = 1'b0;
+        foreach (unit[k])
+          if (!moved && behind[k] && (!joined(k, epoch_index[k])
+                                      || (joined_east(k, epoch_index[k]) && epoch_index[k] < 32'(shift)))) begin
+            own_boundary(k);
+            moved = 1'b1;
+          end
+        foreach (unit[k])
+          if (!moved && behind[k] && joined_east(k, epoch_index[k]) && behind[k + 1]
+              && epoch_index[k] == epoch_index[k + 1] + 32'(shift)) begin
+            link_boundary(k);
+            moved = 1'b1;
+          end
+        if (!moved)
+          break;
+      end
+
+      foreach (unit[k])
+        foreach (unit[k].chain[c])
+          if (unit[k].participating(c)
+              && (unit[k].chain[c].flips != flips[k][c] || unit[k].chain[c].epoch_count != epochs[k][c]))
+            return $sformatf("unit %0d chain %0d at flips %0d epochs %0d, readback flips %0d epochs %0d",
+                             k, c, unit[k].chain[c].flips, unit[k].chain[c].epoch_count,
+                             flips[k][c], epochs[k][c]);
       return "";
     endfunction
   endclass

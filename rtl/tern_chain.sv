@@ -393,4 +393,27 @@ module tern_chain #(parameter int INDEX = 0) (
     endcase
   end
 
+  // ==========================================================================
+  // Step length
+  // ==========================================================================
+
+  // Every step ends within 32 cycles of its choice, at the next choice or
+  // when the chain leaves RUN for a boundary or a pause, which it does only
+  // once the step is complete. A step of 33 cycles or more holds in_step for
+  // 32 cycles in a row.
+  logic in_step;
+
+  assign in_step = state == RUN && !step_go;
+
+  step_within_32 : assert property (@(posedge clk) disable iff (!reset_n)
+    !(
+      in_step && $past(in_step, 1) && $past(in_step, 2) && $past(in_step, 3) &&
+      $past(in_step, 4) && $past(in_step, 5) && $past(in_step, 6) && $past(in_step, 7) &&
+      $past(in_step, 8) && $past(in_step, 9) && $past(in_step, 10) && $past(in_step, 11) &&
+      $past(in_step, 12) && $past(in_step, 13) && $past(in_step, 14) && $past(in_step, 15) &&
+      $past(in_step, 16) && $past(in_step, 17) && $past(in_step, 18) && $past(in_step, 19) &&
+      $past(in_step, 20) && $past(in_step, 21) && $past(in_step, 22) && $past(in_step, 23) &&
+      $past(in_step, 24) && $past(in_step, 25) && $past(in_step, 26) && $past(in_step, 27) &&
+      $past(in_step, 28) && $past(in_step, 29) && $past(in_step, 30) && $past(in_step, 31)));
+
 endmodule

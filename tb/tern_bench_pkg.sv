@@ -181,6 +181,9 @@ package tern_bench_pkg;
     tern_link_t  west_answers  [int];
     tern_link_t  east_offers   [int];
 
+    // Boundaries whose west request is the certain one of rand 4095
+    bit          certain       [int];
+
     function new(logic [63:0] salt, bit east_live);
       this.salt      = salt;
       this.east_live = east_live;
@@ -197,6 +200,8 @@ package tern_bench_pkg;
       logic [15:0] beta_delta;
 
       draw               = mix64(salt ^ 64'(epoch));
+      if (certain.exists(int'(epoch)))
+        draw[17:16] = 2'd1;
       request.valid      = 1'b1;
       request.energy     = answer.energy;
       request.beta       = answer.beta;

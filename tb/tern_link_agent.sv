@@ -45,6 +45,15 @@ module tern_link_agent
   bit                west_enable = 1'b0;
   bit                east_enable = 1'b0;
 
+  // Position strap copied at START. Handshake k on the west belongs to
+  // boundary 2k + 1 at an even position and 2k + 2 at an odd one, and on
+  // the east the other way round, because boundary 0 has no exchange.
+  bit                position_odd = 1'b0;
+
+  // With east_predicted set, every east offer must be one that the model
+  // made ahead of the instance
+  bit                east_predicted = 1'b0;
+
   // Neighbour resets: in an east epoch listed here the responder resets
   // with the request up and no answer (1), right after its answer (2), or
   // after the request fell with its answer still up (3). In a west epoch
@@ -109,6 +118,18 @@ module tern_link_agent
     return west_go || west_state != LINK_IDLE;
   endfunction
 
+  function automatic bit east_busy();
+    return east_state != LINK_IDLE;
+  endfunction
+
+  function automatic int west_boundary(int count);
+    return 2 * count + (position_odd ? 2 : 1);
+  endfunction
+
+  function automatic int east_boundary(int count);
+    return 2 * count + (position_odd ? 1 : 2);
+  endfunction
+
   // Called at START, with both sides idle
   function automatic void restart();
     west_count = 0;
@@ -135,8 +156,8 @@ module tern_link_agent
   // West initiator
   // ==========================================================================
 
-  // Handshake k belongs to odd epoch 2k + 1, and its values come from the
-  // model run ahead of the instance. The initiator shows live while it is
+  // Handshake k belongs to boundary west_boundary(k), and its values come
+  // from the model run ahead of the instance. The initiator shows live while it is
   // enabled (a started neighbour with its east link on) and throughout its
   // own handshake, and drops it in its resets.
   always @(posedge clk) begin
@@ -152,7 +173,7 @@ module tern_link_agent
         if (west_enable && xw_out_live === 1'b1 && out_of_reset() && (!west_manual || west_go)) begin
           west_go    = 1'b0;
           west_acked = 1'b0;
-          west_epoch = west_manual ? west_manual_epoch : 2 * west_count + 1;
+          west_epoch = west_manual ? west_manual_epoch : west_boundary(west_count);
           if (partner == null || !partner.west_log.exists(west_epoch))
             fail($sformatf("west link: no predicted request for epoch %0d", west_epoch));
           else begin
@@ -247,8 +268,11 @@ module tern_link_agent
           offer.beta         = xe_out_beta;
           offer.random_value = xe_out_rand;
           offer.step         = xe_out_step;
-          east_epoch         = 2 * east_count + 1;
+          east_epoch         = east_boundary(east_count);
           east_log[east_epoch] = offer;
+          if (east_predicted && !partner.east_offers.exists(east_epoch))
+            fail($sformatf("east link: offer %0h for boundary %0d, where the model makes none",
+                           {offer.energy, offer.beta, offer.random_value, offer.step}, east_epoch));
           if (partner.east_offers.exists(east_epoch)) begin
             check_value($sformatf("east offer energy, epoch %0d", east_epoch),
                         partner.east_offers[east_epoch].energy, offer.energy);

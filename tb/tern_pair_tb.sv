@@ -87,6 +87,8 @@ module tern_pair_tb;
   logic [23:0]  xe_in_energy;
   logic [15:0]  xe_in_beta;
   logic [15:0]  xe_in_step;
+  logic         xw_in_odd = 1'b0;
+  logic         xe_out_odd;
 
   logic         hsel      [2];
   logic [11:0]  haddr     [2];
@@ -133,6 +135,8 @@ module tern_pair_tb;
     .xe_in_energy   (xe_in_energy),
     .xe_in_beta     (xe_in_beta),
     .xe_in_step     (xe_in_step),
+    .xw_in_odd      (xw_in_odd),
+    .xe_out_odd     (xe_out_odd),
     .ahb0_hsel      (hsel[0]),
     .ahb0_haddr     (haddr[0]),
     .ahb0_htrans    (htrans[0]),
@@ -215,9 +219,13 @@ module tern_pair_tb;
     .hrdata  (hrdata[1])
   );
 
-  // The stream agent judges reset values only with both instances in reset
+  // The stream agent judges reset values only with both instances in reset.
+  // The row ends wait for both resets, except while a case holds instance 0
+  // in reset and needs the east end to keep answering instance 1.
+  bit ends_east_only = 1'b0;
+
   assign stream_reset_n = rst_n[0] || rst_n[1];
-  assign ends_reset_n   = rst_n[0] && rst_n[1];
+  assign ends_reset_n   = ends_east_only ? rst_n[1] : rst_n[0] && rst_n[1];
 
   tern_load_agent #(.NAME("pair load")) load (
     .clk       (clk),
@@ -421,10 +429,31 @@ module tern_pair_tb;
     for (int c = 0; c < chains; c++)
       model[unit].configure(c, settings[unit].start_beta[c], settings[unit].seed[c]);
     model[unit].start(problem[unit], 3'(enable_mask()), settings[unit].exchange_enable, 16'd256,
-                      settings[unit].beta_step, settings[unit].schedule_period, settings[unit].schedule_steps);
+                      settings[unit].beta_step, settings[unit].schedule_period, settings[unit].schedule_steps,
+                      position(unit));
     if (unit == 1 && east_end_live)
       model[1].link = east_partner;
+    if (unit == 0 && west_end_live)
+      model[0].link = west_partner;
   endfunction
+
+  // Strap of each instance once the pair has settled
+  function automatic bit position(int unit);
+    return xw_in_odd ^ unit[0];
+  endfunction
+
+  // First boundary with an exchange between the two instances
+  function automatic int first_link();
+    return xw_in_odd ? 1 : 2;
+  endfunction
+
+  // Strap driven at the top, settled through instance 0 to instance 1
+  task automatic set_strap(bit odd);
+    xw_in_odd = odd;
+    ends.position_odd = !odd;
+    repeat (8) @(posedge clk);
+    check_value($sformatf("xe_out_odd with xw_in_odd at %0d", odd), odd, xe_out_odd);
+  endtask
 
   task automatic control(int unit, bit run, bit start);
     write_reg(unit, REG_CONTROL, (enable_mask() << 8) | {30'd0, start, run});
@@ -505,112 +534,46 @@ module tern_pair_tb;
   // Model of the pair
   // ==========================================================================
 
-  function automatic bit unit_behind(int unit, logic [31:0] epochs [2][]);
-    for (int c = 0; c < chains; c++)
-      if (!(model[unit].chain[c].at_boundary() && model[unit].chain[c].epoch_count < epochs[unit][c]))
-        return 1'b0;
-    return 1'b1;
+  // The pair as a row of two. An exchange round between the instances must
+  // leave the set of betas on the ladder as it was.
+  tern_row_model row;
+
+  function automatic void row_from_models();
+    row = new(2, chains);
+    row.unit[0] = model[0];
+    row.unit[1] = model[1];
+    if (west_end_live)
+      row.west_end = west_partner;
+    if (east_end_live)
+      row.east_end = east_partner;
   endfunction
 
-  // The multiset of betas on the ladder, as a sorted list
-  function automatic string ladder(tern_instance_model units [2]);
-    int    values [$];
-    string text;
-    foreach (units[unit])
-      for (int c = 0; c < chains; c++)
-        values.push_back(int'(units[unit].chain[c].beta));
-    values.sort();
-    text = "";
-    foreach (values[index])
-      text = {text, $sformatf(" %h", values[index])};
-    return text;
+  function automatic void check_row_ladder(string tag);
+    if (row.ladder_error != "")
+      fail($sformatf("%s: %s", tag, row.ladder_error));
   endfunction
 
-  // Odd boundary of both instances with the link between them: instance 0's
-  // last chain offers to instance 1's chain 0. The responder skips when its
-  // initiator is not live, and the row ends take part only when a test plays
-  // them as live neighbours.
-  function automatic void link_boundary(tern_instance_model units [2]);
-    tern_link_t offer;
-    tern_link_t answer;
-    tern_link_t end_answer;
-    tern_link_t end_request;
-    string      before_text;
-
-    before_text = ladder(units);
-    units[0].prepare_boundary();
-    units[1].prepare_boundary();
-    offer  = units[0].east_offer();
-    answer = units[1].west_answer();
-    offer.valid = offer.valid && answer.valid;
-    end_answer  = '0;
-    end_request = '0;
-    if (east_end_live && units[1].east_offer().valid)
-      end_answer = east_partner.east_answer(units[1].epoch(), units[1].east_offer());
-    if (west_end_live && units[0].west_answer().valid)
-      end_request = west_partner.west_request(units[0].epoch(), units[0].west_answer());
-    units[0].exchange(end_request, answer);
-    units[1].exchange(offer, end_answer);
-    units[0].finish_boundary();
-    units[1].finish_boundary();
-    if (ladder_fixed)
-      check_true($sformatf("model ladder changed at a link boundary:%s to%s", before_text, ladder(units)),
-                 before_text == ladder(units));
-  endfunction
-
-  function automatic void pair_boundary();
-    link_boundary(model);
-  endfunction
-
-  // Odd boundary e of instance 0 pairs with odd boundary e - pair_shift of
-  // instance 1, and instance 0 skips the odd boundaries below pair_shift.
+  // A joined boundary e of instance 0 pairs with boundary e - pair_shift of
+  // instance 1, and instance 0 makes its joined boundaries below pair_shift
+  // alone.
   int pair_shift = 0;
 
-  // Brings both models to the flips and epochs read back. Even boundaries
-  // are each instance's own, and odd ones are taken together.
+  // Brings both models to the flips and epochs read back
   function automatic string pair_run_to(logic [47:0] flips [2][], logic [31:0] epochs [2][]);
-    bit          moved;
-    string       before_text;
-    logic [31:0] epoch_index [2];
+    logic [47:0] row_flips  [][];
+    logic [31:0] row_epochs [][];
+    string       message;
 
-    forever begin
-      for (int unit = 0; unit < 2; unit++)
-        for (int c = 0; c < chains; c++)
-          while (model[unit].chain[c].flips < flips[unit][c] && !model[unit].chain[c].at_boundary())
-            void'(model[unit].chain[c].step());
-
-      moved = 1'b0;
-      epoch_index[0] = model[0].epoch();
-      epoch_index[1] = model[1].epoch();
-      for (int unit = 0; unit < 2; unit++)
-        if (unit_behind(unit, epochs) && !epoch_index[unit][0]) begin
-          before_text = ladder(model);
-          model[unit].boundary();
-          if (ladder_fixed)
-            check_true($sformatf("model ladder changed at an internal boundary:%s to%s", before_text, ladder(model)),
-                       before_text == ladder(model));
-          moved = 1'b1;
-        end
-      if (!moved && unit_behind(0, epochs) && epoch_index[0][0] && epoch_index[0] < 32'(pair_shift)) begin
-        model[0].boundary();
-        moved = 1'b1;
-      end
-      if (!moved && unit_behind(0, epochs) && unit_behind(1, epochs)
-          && epoch_index[0][0] && epoch_index[0] == epoch_index[1] + 32'(pair_shift)) begin
-        pair_boundary();
-        moved = 1'b1;
-      end
-      if (!moved)
-        break;
+    row_flips  = new[2];
+    row_epochs = new[2];
+    for (int unit = 0; unit < 2; unit++) begin
+      row_flips[unit]  = flips[unit];
+      row_epochs[unit] = epochs[unit];
     end
-
-    for (int unit = 0; unit < 2; unit++)
-      for (int c = 0; c < chains; c++)
-        if (model[unit].chain[c].flips != flips[unit][c] || model[unit].chain[c].epoch_count != epochs[unit][c])
-          return $sformatf("instance %0d chain %0d at flips %0d epochs %0d, readback flips %0d epochs %0d",
-                           unit, c, model[unit].chain[c].flips, model[unit].chain[c].epoch_count,
-                           flips[unit][c], epochs[unit][c]);
-    return "";
+    row_from_models();
+    message = row.run_to(row_flips, row_epochs, pair_shift);
+    check_row_ladder("pair model");
+    return message;
   endfunction
 
   // After a pause: both models to the readback, every register compared,
@@ -773,8 +736,11 @@ module tern_pair_tb;
       end
   endtask
 
+  // Two runs of one problem and seed set with start skews within one epoch,
+  // at each strap value. At 0 the instances exchange at the even boundaries
+  // from 2 and at 1 at the odd ones.
   task automatic test_ladder();
-    int          targets [] = '{2, 3, 4};
+    int          targets [] = '{2, 4};
     logic [31:0] betas_first  [][2][3];
     logic [31:0] epochs_first [][2][3];
     logic [31:0] betas_second  [][2][3];
@@ -782,22 +748,73 @@ module tern_pair_tb;
     int          compared;
 
     prepare_ladder();
-    ladder_run("small skew", 0, targets, betas_first, epochs_first);
-    ladder_run("instance 1 first", -4000, targets, betas_second, epochs_second);
+    for (int odd = 0; odd < 2; odd++) begin
+      set_strap(odd[0]);
+      targets = odd ? '{2, 4} : '{3, 5};
+      ladder_run($sformatf("strap %0d, small skew", odd), 0, targets, betas_first, epochs_first);
+      ladder_run($sformatf("strap %0d, instance 1 first", odd), -4000, targets, betas_second, epochs_second);
 
-    // Where both runs paused at one epoch count, betas must agree
-    compared = 0;
-    foreach (targets[index])
+      // Where both runs paused at one epoch count, betas must agree
+      compared = 0;
+      foreach (targets[index])
+        for (int unit = 0; unit < 2; unit++)
+          for (int c = 0; c < chains; c++)
+            if (epochs_first[index][unit][c] == epochs_second[index][unit][c]) begin
+              compared++;
+              check_value($sformatf("strap %0d: instance %0d chain %0d BETA at epoch %0d, second run against first", odd,
+                                    unit, c, epochs_first[index][unit][c]),
+                          betas_first[index][unit][c], betas_second[index][unit][c]);
+            end
+      note($sformatf("ladder, strap %0d: %0d betas compared between the two runs", odd, compared));
+      check_true($sformatf("strap %0d: the two runs never paused at one epoch count", odd), compared > 0);
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: starts nearly one epoch apart
+  // ==========================================================================
+
+  // The later instance is started when the earlier one has made 240 of the
+  // 256 steps of epoch 0, in both orders, at strap 0, where the first
+  // exchange between them would fall at boundary 0 without its skip. The
+  // row must match the model, whose boundaries pair by epoch count.
+  task automatic test_skew();
+    int          targets [] = '{3, 5};
+    logic [31:0] betas  [2][3];
+    logic [31:0] epochs [2][3];
+    logic [31:0] flips;
+    int          first;
+    int          swaps;
+
+    prepare_ladder();
+    set_strap(1'b0);
+    for (int order = 0; order < 2; order++) begin
+      first = order == 0 ? 1 : 0;
+      configure(0);
+      configure(1);
+      control(first, 1'b1, 1'b1);
+      for (int poll = 0; poll < 20000; poll++) begin
+        read_reg(first, chain_register(0, CHAIN_FLIPS_LO), flips);
+        if (flips >= 32'd240)
+          break;
+      end
+      check_true($sformatf("skew: instance %0d at flip %0d when its partner starts, expected 240 to 255", first,
+                           flips), flips >= 32'd240 && flips < 32'd256);
+      control(1 - first, 1'b1, 1'b1);
+      foreach (targets[index]) begin
+        wait_epochs(1 - first, 0, targets[index]);
+        pause_pair();
+        compare_pair($sformatf("skew, instance %0d first, epoch %0d", first, targets[index]),
+                     index == targets.size() - 1, betas, epochs);
+        resume_pair();
+      end
+      pause_pair();
+      swaps = 0;
       for (int unit = 0; unit < 2; unit++)
-        for (int c = 0; c < chains; c++)
-          if (epochs_first[index][unit][c] == epochs_second[index][unit][c]) begin
-            compared++;
-            check_value($sformatf("instance %0d chain %0d BETA at epoch %0d, second run against first", unit, c,
-                                  epochs_first[index][unit][c]),
-                        betas_first[index][unit][c], betas_second[index][unit][c]);
-          end
-    note($sformatf("ladder: %0d betas compared between the two runs", compared));
-    check_true("the two runs never paused at one epoch count", compared > 0);
+        if (betas[unit][0] != 32'(settings[unit].start_beta[0]))
+          swaps++;
+      note($sformatf("skew, instance %0d first: %0d instances hold the other's start beta", first, swaps));
+    end
   endtask
 
   // ==========================================================================
@@ -855,8 +872,8 @@ module tern_pair_tb;
     return "";
   endfunction
 
-  // One instance after its partner was reset or restarted at the first odd
-  // boundary: the exchange there was either applied (acknowledge seen) or
+  // One instance after its partner was reset or restarted at their first
+  // common boundary: the exchange there was either applied (acknowledge seen) or
   // skipped, and from then on the instance runs alone. Returns "" when one
   // of the two fits.
   function automatic string alone_after_boundary(int unit, readback_t values, output bit applied);
@@ -881,8 +898,8 @@ module tern_pair_tb;
         flips[side]  = new[chains];
         epochs[side] = new[chains];
         for (int c = 0; c < chains; c++) begin
-          flips[side][c]  = 48'd512;
-          epochs[side][c] = (variant == 0) ? 32'd2 : 32'd1;
+          flips[side][c]  = 48'(256 * (first_link() + 1));
+          epochs[side][c] = 32'(first_link() + (variant == 0 ? 1 : 0));
         end
       end
       message[variant] = pair_run_to(flips, epochs);
@@ -937,8 +954,9 @@ module tern_pair_tb;
     bit          reached;
 
     prepare_ladder();
+    set_strap(1'b0);
 
-    // Instance 1 reset while instance 0 waits at boundary 1 with its
+    // Instance 1 reset while instance 0 waits at boundary 2 with its
     // request up, then around its own arrival there
     applied_count = 0;
     for (int trial = 0; trial < 3; trial++) begin
@@ -949,16 +967,16 @@ module tern_pair_tb;
       control(1, 1'b1, 1'b1);
       // Before instance 1 arrives, as it arrives, and a little later
       if (trial == 0)
-        wait_flips(0, chains - 1, 512);
+        wait_flips(0, chains - 1, 768);
       else begin
-        wait_flips(1, 0, 512);
-        wait_flips(1, chains - 1, 512);
+        wait_flips(1, 0, 768);
+        wait_flips(1, chains - 1, 768);
         repeat (6 * (trial - 1)) @(posedge clk);
       end
       reset_unit(1);
 
-      // Instance 0 runs on past its next odd boundary
-      wait_epochs(0, 0, 4);
+      // Instance 0 runs on past its next boundary with a link exchange
+      wait_epochs(0, 0, 5);
       control(0, 1'b0, 1'b0);
       for (int poll = 0; poll < 100; poll++) begin
         read_reg(0, REG_STATUS, status);
@@ -977,21 +995,38 @@ module tern_pair_tb;
     end
     note($sformatf("linkreset: exchange applied in %0d of 3 trials", applied_count));
 
-    // Instance 0 reset while instance 1 waits at boundary 1 for its
-    // request. Instance 1 sees its initiator's live fall, skips, and runs on
-    // alone.
+    // Instance 0 reset while instance 1 waits at boundary 2 for its
+    // request, and held in reset, which holds instance 1's xw_in_odd at 0.
+    // Instance 1 sees its initiator's live fall, skips, and runs on alone
+    // at the odd position copied at START, so it offers to the live east
+    // end at the odd boundaries only.
+    east_partner           = new(mix64(64'(seed) + 64'd141), 1'b1);
+    east_partner.west_live = 1'b0;
+    east_end_live          = 1'b1;
+    ends.partner           = east_partner;
+    ends.restart();
+    ends.east_enable       = 1'b1;
+    ladder_fixed           = 1'b0;
     configure(0);
     configure(1);
     control(1, 1'b1, 1'b1);
     repeat (3000) @(posedge clk);
     control(0, 1'b1, 1'b1);
-    wait_flips(1, 0, 512);
-    wait_flips(1, chains - 1, 512);
-    reset_unit(0);
-    reach_epochs(1, 4, 60.0, reached);
-    check_true("instance 1 held at an odd boundary after its initiator was reset", reached);
+    wait_flips(1, 0, 768);
+    wait_flips(1, chains - 1, 768);
+    ends_east_only = 1'b1;
+    rst_n[0]       = 1'b0;
+    reach_epochs(1, 6, 80.0, reached);
+    check_true("instance 1 held at boundary 2 after its initiator was reset", reached);
+    check_value("instance 1 xw_in_odd seen at xe_out_odd with instance 0 in reset", 1'b1, xe_out_odd);
     pause_unit(1);
-    compare_alone(1, "instance 1 after instance 0 reset at its boundary 1");
+    compare_alone(1, "instance 1 after instance 0 reset at its boundary 2");
+    check_value("east end handshakes of instance 1 at boundaries 1, 3 and 5", 3, ends.east_count);
+    ends.east_enable = 1'b0;
+    east_end_live    = 1'b0;
+    ladder_fixed     = 1'b1;
+    reset_unit(0);
+    ends_east_only = 1'b0;
   endtask
 
   // ==========================================================================
@@ -1007,6 +1042,7 @@ module tern_pair_tb;
     logic [31:0] count;
 
     prepare_ladder();
+    set_strap(1'b1);
     configure(0);
     configure(1);
     control(0, 1'b1, 1'b1);
@@ -1066,6 +1102,7 @@ module tern_pair_tb;
     bit          reached;
 
     prepare_ladder();
+    set_strap(1'b1);
     settings[0].exchange_enable = 3'b111;
     settings[1].exchange_enable = 3'b111;
 
@@ -1074,7 +1111,7 @@ module tern_pair_tb;
     configure(1);
     control(1, 1'b1, 1'b1);
     reach_epochs(1, 4, 60.0, reached);
-    check_true("instance 1 held at an odd boundary behind an instance that was never started", reached);
+    check_true("instance 1 held at a boundary behind an instance that was never started", reached);
     pause_unit(1);
     compare_alone(1, "instance 0 never started");
 
@@ -1084,7 +1121,7 @@ module tern_pair_tb;
     control(0, 1'b1, 1'b1);
     control(1, 1'b1, 1'b1);
     reach_epochs(0, 4, 60.0, reached);
-    check_true("instance 0 held at an odd boundary at the row's west end", reached);
+    check_true("instance 0 held at a boundary at the row's west end", reached);
     pause_pair();
     compare_pair("west end with its link on", 1'b0, betas, epochs);
 
@@ -1124,21 +1161,20 @@ module tern_pair_tb;
   localparam int          STEPS_SWITCH     = 8;
   localparam int          STEPS_EPOCHS     = 14;
 
-  // Chain 0 of each instance is hot and chain 1 cold. The fraction bits
-  // [9:8] of the start betas name the rung, because a step is a whole 1.0.
-  function automatic logic [15:0] steps_start_beta(int unit, int c);
-    return (c == 0 ? 16'h4000 : 16'h6000) + 16'(2 * unit + c) * 16'h0100;
+  // Instance 0 is hot and instance 1 cold. The fraction bits [9:8] of the
+  // start betas name the rung, because a step is a whole 1.0.
+  function automatic logic [15:0] steps_start_beta(int unit);
+    return (unit == 0 ? 16'h4000 : 16'h6000) + 16'(unit) * 16'h0100;
   endfunction
 
   function automatic int steps_index(logic [15:0] beta, output int rung);
     rung = -1;
     for (int unit = 0; unit < 2; unit++)
-      for (int c = 0; c < 2; c++)
-        if (beta[11:0] == steps_start_beta(unit, c)[11:0] && beta >= steps_start_beta(unit, c)
-            && (beta - steps_start_beta(unit, c)) / STEPS_BETA_STEP <= STEPS_COUNT) begin
-          rung = 2 * unit + c;
-          return int'((beta - steps_start_beta(unit, c)) / STEPS_BETA_STEP);
-        end
+      if (beta[11:0] == steps_start_beta(unit)[11:0] && beta >= steps_start_beta(unit)
+          && (beta - steps_start_beta(unit)) / STEPS_BETA_STEP <= STEPS_COUNT) begin
+        rung = unit;
+        return int'((beta - steps_start_beta(unit)) / STEPS_BETA_STEP);
+      end
     return -1;
   endfunction
 
@@ -1148,26 +1184,32 @@ module tern_pair_tb;
     for (int c = 0; c < chains; c++)
       unit_model.configure(c, settings[unit].start_beta[c], settings[unit].seed[c]);
     unit_model.start(problem[unit], 3'(enable_mask()), exchange_enable, 16'd256, STEPS_BETA_STEP, period,
-                     period == 0 ? 16'd0 : 16'(STEPS_COUNT));
+                     period == 0 ? 16'd0 : 16'(STEPS_COUNT), position(unit));
     return unit_model;
   endfunction
 
   // Both instances, started together, through one epoch
   function automatic void row_epoch(tern_instance_model units [2]);
+    tern_row_model pair;
+    pair = new(2, chains);
+    pair.unit[0] = units[0];
+    pair.unit[1] = units[1];
     foreach (units[unit])
       for (int c = 0; c < chains; c++)
         while (!units[unit].chain[c].at_boundary())
           void'(units[unit].chain[c].step());
-    if (units[0].epoch()[0])
-      link_boundary(units);
+    if (pair.joined_east(0, units[0].epoch()))
+      pair.link_boundary(0);
     else begin
-      units[0].boundary();
-      units[1].boundary();
+      pair.own_boundary(0);
+      pair.own_boundary(1);
     end
+    if (pair.ladder_error != "")
+      fail($sformatf("steps model: %s", pair.ladder_error));
   endfunction
 
-  // Seeds and a period for which the cold chain of instance 0 takes all its
-  // steps while the hot one takes none, and the two then swap rungs
+  // Seeds and a period for which the cold instance takes all its steps
+  // while the hot one takes none, and the two then swap rungs
   function automatic bit plan_steps(output logic [31:0] period, output int swap_epoch);
     tern_instance_model units [2];
     logic [47:0]        hottest;
@@ -1179,13 +1221,12 @@ module tern_pair_tb;
         for (int c = 0; c < chains; c++)
           settings[unit].seed[c] = mix64(64'(seed) * 64'd57 + 64'(attempt * 8 + unit * 4 + c));
 
-      // Residence of the hot chains over the eight epochs without a schedule
+      // Residence of the hot chain over the eight epochs without a schedule
       for (int unit = 0; unit < 2; unit++)
         units[unit] = steps_model(unit, 3'b000, 32'd0);
       for (int epoch = 0; epoch < STEPS_SWITCH; epoch++)
         row_epoch(units);
-      hottest = units[0].chain[0].residence > units[1].chain[0].residence
-                ? units[0].chain[0].residence : units[1].chain[0].residence;
+      hottest = units[0].chain[0].residence;
       if (hottest + hottest / 4 >= 48'h0_FFFF_FFFF)
         continue;
       period = 32'(hottest + hottest / 4);
@@ -1195,18 +1236,18 @@ module tern_pair_tb;
         units[unit] = steps_model(unit, 3'b000, period);
       for (int epoch = 0; epoch < STEPS_SWITCH; epoch++)
         row_epoch(units);
-      if (units[0].chain[0].steps_done != 0 || units[0].chain[1].steps_done != 16'(STEPS_COUNT))
+      if (units[0].chain[0].steps_done != 0 || units[1].chain[0].steps_done != 16'(STEPS_COUNT))
         continue;
       units[0].exchange_enable = 3'b111;
       units[1].exchange_enable = 3'b111;
       for (int epoch = STEPS_SWITCH; epoch < STEPS_EPOCHS - 2; epoch++) begin
-        for (int c = 0; c < 2; c++) begin
-          while (!units[0].chain[c].at_boundary())
-            void'(units[0].chain[c].step());
-          index_before[c] = units[0].chain[c].steps_done;
+        for (int unit = 0; unit < 2; unit++) begin
+          while (!units[unit].chain[0].at_boundary())
+            void'(units[unit].chain[0].step());
+          index_before[unit] = units[unit].chain[0].steps_done;
         end
         row_epoch(units);
-        if (epoch % 2 == 0 && index_before[0] == 16'd0 && index_before[1] == 16'(STEPS_COUNT)
+        if (units[0].east_epoch(32'(epoch)) && index_before[0] == 16'd0 && index_before[1] == 16'(STEPS_COUNT)
             && units[0].chain[0].steps_done == 16'(STEPS_COUNT)) begin
           swap_epoch = epoch;
           return 1'b1;
@@ -1227,10 +1268,11 @@ module tern_pair_tb;
     int          rung;
     bit          reached;
 
-    if (chains != 2) begin
-      fail($sformatf("steps: the case is built for two chains per instance, found %0d", chains));
+    if (chains != 1) begin
+      fail($sformatf("steps: the case is built for one chain per instance, found %0d", chains));
       return;
     end
+    set_strap(1'b0);
 
     // Bias +2 on every variable and no coupling, so that the cold chain's
     // root is a few hundred and the hot chain's many thousands
@@ -1245,7 +1287,7 @@ module tern_pair_tb;
       settings[unit].schedule_steps  = 16'(STEPS_COUNT);
       settings[unit].beta_step       = STEPS_BETA_STEP;
       for (int c = 0; c < 3; c++)
-        settings[unit].start_beta[c] = steps_start_beta(unit, c);
+        settings[unit].start_beta[c] = steps_start_beta(unit);
       problem[unit].set_size(STEPS_SIZE);
     end
     ladder_fixed = 1'b0;
@@ -1257,7 +1299,7 @@ module tern_pair_tb;
                    swap_epoch));
     for (int unit = 0; unit < 2; unit++)
       settings[unit].schedule_period = period;
-    bound = steps_start_beta(1, 1) + 16'(STEPS_COUNT) * STEPS_BETA_STEP;
+    bound = steps_start_beta(1) + 16'(STEPS_COUNT) * STEPS_BETA_STEP;
 
     ladder_fixed = 1'b0;
     configure(0);
@@ -1309,19 +1351,23 @@ module tern_pair_tb;
   // Test: initiator reset with its request pending
   // ==========================================================================
 
-  // Instance 0 waits at boundary 1 with its request up, and is reset around
-  // the cycle in which instance 1 reaches its own boundary 1. Instance 1's
-  // arrival shows as its east request towards the live east end. Instance 1
-  // must apply only a rung that the row held there, and match the model with
-  // the exchange applied or skipped.
-  realtime east_request_times [$];
-  logic    east_request_before = 1'b0;
-
-  always @(posedge clk) begin
-    if (xe_out_req === 1'b1 && !east_request_before)
-      east_request_times.push_back($realtime);
-    east_request_before = xe_out_req === 1'b1;
-  end
+  // At strap 1, instance 0 waits at boundary 1 with its request up, and is
+  // reset around the cycle in which instance 1 reaches its own boundary 1.
+  // No port shows that arrival, so the reference run finds it by polling
+  // instance 1's flip count, to within one read, and the trials spread
+  // their resets around it. Instance 1 must apply only a rung that the row
+  // held there, and match the model with the exchange applied or skipped.
+  task automatic poll_arrival(int target, output realtime when);
+    logic [31:0] low;
+    when = 0.0;
+    for (int poll = 0; poll < 20000; poll++) begin
+      read_reg(1, chain_register(0, CHAIN_FLIPS_LO), low);
+      if (low >= 32'(target)) begin
+        when = $realtime;
+        return;
+      end
+    end
+  endtask
 
   task automatic reset_row();
     logic [31:0] data;
@@ -1351,7 +1397,6 @@ module tern_pair_tb;
     ends.restart();
     configure(0);
     configure(1);
-    east_request_times.delete();
     control(0, 1'b1, 1'b1);
     repeat (3000) @(posedge clk);
     @(negedge hclk);
@@ -1389,8 +1434,10 @@ module tern_pair_tb;
     for (int unit = 0; unit < 2; unit++)
       for (int c = 0; c < chains; c++)
         rungs.push_back({model[unit].chain[c].beta, model[unit].chain[c].steps_done});
-    answer = east_partner.east_values(model[1].east_offer());
-    rungs.push_back({answer.beta, answer.step});
+    if (model[1].east_offer().valid) begin
+      answer = east_partner.east_values(model[1].east_offer());
+      rungs.push_back({answer.beta, answer.step});
+    end
     offer    = model[0].east_offer();
     answer   = model[1].west_answer();
     accepted = exchange_accept(offer.beta, answer.beta, offer.energy, answer.energy, offer.random_value);
@@ -1410,7 +1457,7 @@ module tern_pair_tb;
   endtask
 
   task automatic test_initreset();
-    int          offsets [] = '{-2000, 1, 3, 4, 5, 7, 80};
+    int          offsets [] = '{-2000, -18, -10, -4, 2, 8, 80};
     real         phases  [] = '{0.2, 0.9, 0.3, 0.7, 0.1, 0.6, 0.55};
     realtime     started;
     realtime     arrival;
@@ -1428,6 +1475,7 @@ module tern_pair_tb;
     logic [15:0] upper_beta;
 
     prepare_ladder();
+    set_strap(1'b1);
     for (int unit = 0; unit < 2; unit++) begin
       settings[unit].schedule_steps  = 16'd4;
       settings[unit].beta_step       = 16'h0400;
@@ -1460,11 +1508,12 @@ module tern_pair_tb;
 
     // Reference: instance 1's arrival at boundary 1 after its START
     start_ahead(started);
+    poll_arrival(512, arrival);
     reach_epochs(1, 2, 60.0, reached);
-    check_true("initreset reference: instance 1 did not pass boundary 1", reached && east_request_times.size() > 0);
-    if (!reached || east_request_times.size() == 0)
+    check_true("initreset reference: instance 1 did not pass boundary 1", reached && arrival > 0.0);
+    if (!reached || arrival == 0.0)
       return;
-    arrival = east_request_times[0] - started;
+    arrival = arrival - started;
     note($sformatf("initreset: instance 1 reaches boundary 1 %.1f ns after its START", arrival));
     rungs_at_boundary1(rungs, accepted);
 
@@ -1483,10 +1532,6 @@ module tern_pair_tb;
       // Right after boundary 1 every rung of instance 1 is one the row held
       reach_epochs(1, 2, 60.0, reached);
       check_true({tag, ": instance 1 did not pass boundary 1"}, reached);
-      if (east_request_times.size() > 0 && (east_request_times[0] - started > arrival + 0.01
-                                            || east_request_times[0] - started < arrival - 0.01))
-        note($sformatf("%s: instance 1 arrived %.1f ns after START, not %.1f", tag, east_request_times[0] - started,
-                       arrival));
       pause_unit(1);
       for (int c = 0; c < chains; c++) begin
         read_reg(1, chain_register(c, CHAIN_BETA), data);
@@ -1540,6 +1585,7 @@ module tern_pair_tb;
     bit          reached;
 
     prepare_ladder();
+    set_strap(1'b1);
     configure(0);
     configure(1);
     control(1, 1'b1, 1'b1);
@@ -1589,43 +1635,10 @@ module tern_pair_tb;
 
   // Instance 0 reaches boundary 1 well ahead of instance 1, and its west
   // initiator, played by the testbench, is live but holds its request back.
-  // The row is paused from west to east while instance 0 waits for both
-  // partners, and the west request is released during the pause. Instance
-  // 0 must keep xw_out_live up while it waits, and its offer must stay open
-  // because the paused instance 1 holds live for the request it has seen.
-
-  // Seeds of instance 0 whose internal exchange at boundary 0 turns on the
-  // boundary draw of chain 0: the draw after it gives the other outcome.
-  function automatic bit choose_draw_seeds();
-    tern_instance_model probe;
-    logic [63:0]        later;
-    bit                 taken;
-
-    for (int attempt = 0; attempt < 48; attempt++) begin
-      for (int c = 0; c < chains; c++)
-        settings[0].seed[c] = mix64(64'(seed) * 64'd53 + 64'(attempt * 4 + c));
-      probe = new(chains);
-      for (int c = 0; c < chains; c++)
-        probe.configure(c, settings[0].start_beta[c], settings[0].seed[c]);
-      probe.start(problem[0], 3'(enable_mask()), settings[0].exchange_enable, 16'd256, settings[0].beta_step,
-                  settings[0].schedule_period, settings[0].schedule_steps);
-      for (int c = 0; c < chains; c++)
-        while (!probe.chain[c].at_boundary())
-          void'(probe.chain[c].step());
-      probe.prepare_boundary();
-
-      later = xorshift_next(probe.chain[0].rng);
-      taken = exchange_accept(probe.chain[0].beta, probe.chain[1].beta, probe.chain[0].energy,
-                              probe.chain[1].energy, probe.chain[0].exchange_rand);
-      if (taken != exchange_accept(probe.chain[0].beta, probe.chain[1].beta, probe.chain[0].energy,
-                                   probe.chain[1].energy, later[63:52])) begin
-        note($sformatf("waits: seeds of attempt %0d, internal exchange at boundary 0 %s with rand %h", attempt,
-                       taken ? "accepted" : "rejected", probe.chain[0].exchange_rand));
-        return 1'b1;
-      end
-    end
-    return 1'b0;
-  endfunction
+  // The row is paused from west to east while instance 0 waits, and the
+  // west request is released during the pause. Instance 0 must keep
+  // xw_out_live up while it waits, and finish the boundary work that it has
+  // started before it pauses.
 
   task automatic test_waits();
     logic [31:0] data;
@@ -1638,14 +1651,10 @@ module tern_pair_tb;
     int          cycles;
     bit          reached;
 
-    // Chains of instance 0 close in beta, so that rand decides between them
+    // At strap 0 instance 0 answers its west neighbour at boundary 1
     prepare_ladder();
+    set_strap(1'b0);
     settings[0].exchange_enable = 3'b111;
-    settings[0].start_beta[1]   = settings[0].start_beta[0] + 16'h0004;
-    if (!choose_draw_seeds()) begin
-      fail("waits: no seeds found whose internal exchange at boundary 0 turns on the draw");
-      return;
-    end
 
     ladder_fixed     = 1'b0;
     west_end_live    = 1'b1;
@@ -1662,7 +1671,7 @@ module tern_pair_tb;
     repeat (3000) @(posedge clk);
     control(1, 1'b1, 1'b1);
 
-    // Instance 0 at boundary 1 with its offer up, then paused west to east
+    // Instance 0 waiting at boundary 1, then paused west to east
     for (int c = 0; c < chains; c++)
       wait_flips(0, c, 512);
     repeat (100) @(posedge clk);
@@ -1702,13 +1711,12 @@ module tern_pair_tb;
                !ends.west_busy() && ends.west_acked);
     ends.west_go = 1'b0;
 
-    // The offer to the paused instance 1 stays open
+    // Boundary 1 completed, then paused
     repeat (300) @(posedge clk);
-    for (int c = 0; c < chains; c++) begin
-      read_reg(0, chain_register(c, CHAIN_EPOCHS), data);
-      check_value($sformatf("waits: instance 0 chain %0d EPOCHS while its offer waits for paused instance 1", c),
-                  32'd1, data);
-    end
+    read_reg(0, chain_register(0, CHAIN_EPOCHS), data);
+    check_value("waits: instance 0 EPOCHS after the handshake during the pause", 32'd2, data);
+    read_reg(0, REG_STATUS, data);
+    check_value("waits: instance 0 state after the handshake during the pause", STATE_PAUSED, chain_state(data, 0));
 
     // Resumed east to west, both instances past boundary 1
     resume_pair();
@@ -1858,6 +1866,7 @@ module tern_pair_tb;
     case (test_name)
       "load":   test_load();
       "ladder": test_ladder();
+      "skew":   test_skew();
       "linkreset": test_linkreset();
       "shift":  test_shift();
       "live":   test_live();

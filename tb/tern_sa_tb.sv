@@ -89,6 +89,8 @@ module tern_sa_tb;
   logic [23:0]  xe_in_energy;
   logic [15:0]  xe_in_beta;
   logic [15:0]  xe_in_step;
+  logic         xw_in_odd = 1'b0;
+  logic         xe_out_odd;
 
   logic         ahb_hsel;
   logic [11:0]  ahb_haddr;
@@ -137,6 +139,8 @@ module tern_sa_tb;
     .xe_in_energy   (xe_in_energy),
     .xe_in_beta     (xe_in_beta),
     .xe_in_step     (xe_in_step),
+    .xw_in_odd      (xw_in_odd),
+    .xe_out_odd     (xe_out_odd),
     .ahb_hsel       (ahb_hsel),
     .ahb_haddr      (ahb_haddr),
     .ahb_htrans     (ahb_htrans),
@@ -229,12 +233,12 @@ module tern_sa_tb;
   always @(posedge clk) begin
     core_reset_edges = rst_n ? 0 : core_reset_edges + 1;
     if (core_reset_edges >= (test_mode ? 2 : CORE_RESET_EDGES + 1))
-      check_true($sformatf("exchange outputs in core reset: live %b %b ack %b req %b, data %h, expected all 0",
-                           xw_out_live, xe_out_live, xw_out_ack, xe_out_req,
+      check_true($sformatf("exchange outputs in core reset: live %b %b ack %b req %b odd %b, data %h, expected all 0",
+                           xw_out_live, xe_out_live, xw_out_ack, xe_out_req, xe_out_odd,
                            {xw_out_energy, xw_out_beta, xw_out_step, xe_out_energy, xe_out_beta, xe_out_rand,
                             xe_out_step}),
                  {xw_out_live, xw_out_ack, xw_out_energy, xw_out_beta, xw_out_step, xe_out_live,
-                  xe_out_req, xe_out_energy, xe_out_beta, xe_out_rand, xe_out_step} === '0);
+                  xe_out_req, xe_out_energy, xe_out_beta, xe_out_rand, xe_out_step, xe_out_odd} === '0);
     if (core_reset_edges >= CORE_RESET_EDGES)
       core_reset_acted = 1'b1;
   end
@@ -252,6 +256,22 @@ module tern_sa_tb;
         check_true($sformatf("load_in_ready %b after clk edge %0d from the rst_n release, expected 0",
                              load_in_ready, release_edges - 1), load_in_ready === 1'b0);
     end
+  end
+
+  // Position strap. xe_out_odd is the inverse of xw_in_odd through two
+  // registers, judged once both have seen a steady input out of reset.
+  int strap_steady = 0;
+  logic strap_before = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n || test_mode || !core_reset_acted || xw_in_odd !== strap_before)
+      strap_steady = 0;
+    else if (strap_steady < 8)
+      strap_steady++;
+    strap_before = xw_in_odd;
+    if (strap_steady >= 5)
+      check_true($sformatf("xe_out_odd %b with xw_in_odd %b steady, expected its inverse", xe_out_odd, xw_in_odd),
+                 xe_out_odd === !xw_in_odd);
   end
 
   // East live held while the last chain is started
@@ -373,6 +393,10 @@ module tern_sa_tb;
   // Resets
   // ==========================================================================
 
+  // Minimum lengths, or N hclk cycles less with +reset_short=N
+  realtime core_reset_ns       = CORE_RESET_NS;
+  int      fabric_reset_cycles = FABRIC_RESET_CYCLES;
+
   task automatic core_reset(realtime length);
     rst_n = 1'b0;
     #(length);
@@ -382,7 +406,7 @@ module tern_sa_tb;
   // Both resets from time 0, each at its minimum length
   task automatic reset_both();
     fork
-      core_reset(CORE_RESET_NS);
+      core_reset(core_reset_ns);
       ahb.wait_reset();
     join
     repeat (8) @(posedge hclk);
@@ -454,7 +478,7 @@ module tern_sa_tb;
     for (int c = 0; c < chains; c++)
       target.configure(c, settings.start_beta[c], settings.seed[c]);
     target.start(problem, settings.chain_enable, settings.exchange_enable, settings.epoch_length,
-                 settings.beta_step, settings.schedule_period, settings.schedule_steps);
+                 settings.beta_step, settings.schedule_period, settings.schedule_steps, xw_in_odd);
   endfunction
 
   function automatic logic [31:0] control_value(bit run, bit start);
@@ -468,6 +492,7 @@ module tern_sa_tb;
     problem.set_size(settings.size);
     config_now = settings;
     model_start(model, settings);
+    link.position_odd = xw_in_odd;
     link.restart();
 
     id = ahb.post(word_request(REG_CONTROL, 1'b1, control_value(1'b1, 1'b1)));
@@ -693,10 +718,11 @@ module tern_sa_tb;
       void'(probe.chain[0].step());
     settings.schedule_period = 32'(probe.chain[0].residence + probe.chain[0].residence / 2);
 
-    partner            = new(mix64(64'(seed) + 64'd23), 1'b1);
-    partner.step_limit = int'(settings.schedule_steps);
-    model.link         = partner;
-    link.partner       = partner;
+    partner             = new(mix64(64'(seed) + 64'd23), 1'b1);
+    partner.step_limit  = int'(settings.schedule_steps);
+    model.link          = partner;
+    link.partner        = partner;
+    link.east_predicted = 1'b1;
     predict(settings, epochs_target + 3, scheduled, swapped);
     note($sformatf("workload: %0d epochs planned, %0d schedule steps and %0d beta swaps predicted",
                    epochs_target, scheduled, swapped));
@@ -730,6 +756,7 @@ module tern_sa_tb;
     check_east_live("workload, paused initiator", 1'b1);
     east_live_held = 1'b0;
     compare_state("workload", 1'b1);
+    check_roles("workload");
 
     // Throughput over the window from START to RUN = 0
     window_cycles = cycles_between(run_started, run_paused);
@@ -791,11 +818,129 @@ module tern_sa_tb;
   endtask
 
   // ==========================================================================
+  // Test: pairing by ladder position
+  // ==========================================================================
+
+  // Handshakes completed on each link against the boundaries passed: the
+  // chain initiates east at boundary b when b[0] equals the strap copied at
+  // START, responds west at the others, and makes no exchange at boundary 0
+  task automatic check_roles(string tag);
+    int passed;
+    int west_expected;
+    int east_expected;
+
+    passed        = int'(model.chain[0].epoch_count);
+    west_expected = 0;
+    east_expected = 0;
+    for (int b = 1; b < passed; b++)
+      if (b % 2 == int'(link.position_odd))
+        east_expected++;
+      else
+        west_expected++;
+    check_value($sformatf("%s: west handshakes after %0d boundaries at position %0d", tag, passed,
+                          link.position_odd), west_expected, link.west_count);
+    check_value($sformatf("%s: east handshakes after %0d boundaries at position %0d", tag, passed,
+                          link.position_odd), east_expected, link.east_count);
+  endtask
+
+  // West requests answered so far with rand 4095 against a weight of 4095,
+  // which must be accepted
+  function automatic int certain_accepts(int passed);
+    tern_link_t         request;
+    tern_link_t         answer;
+    logic signed [41:0] decision;
+    int                 count;
+    count = 0;
+    foreach (partner.west_log[epoch]) begin
+      request = partner.west_log[epoch];
+      answer  = partner.west_answers[epoch];
+      decision = ($signed({1'b0, request.beta}) - $signed({1'b0, answer.beta}))
+                 * ($signed(request.energy) - $signed(answer.energy));
+      if (epoch < passed && request.valid && request.random_value == 12'hFFF && decision < 0
+          && exchange_accept(request.beta, answer.beta, request.energy, answer.energy, request.random_value))
+        count++;
+    end
+    return count;
+  endfunction
+
+  // Both live neighbours played by the link agent, with the strap at 0 and
+  // then at 1. In the second run the strap falls soon after START, as in a
+  // reset of the west neighbour, and the copy taken at START must hold.
+  task automatic test_pairing();
+    run_config_t        settings;
+    tern_instance_model probe;
+    int                 scheduled;
+    int                 swapped;
+    int                 epochs_target;
+    string              tag;
+
+    if (!$value$plusargs("epochs=%d", epochs_target))
+      epochs_target = 6;
+
+    problem.build_random(mix64(64'(seed) + 64'd121), 512);
+    load_lists(problem, 512);
+
+    for (int position = 0; position < 2; position++) begin
+      link.west_enable = 1'b0;
+      link.east_enable = 1'b0;
+      while (link.west_busy() || link.east_busy())
+        @(posedge clk);
+      xw_in_odd = position[0];
+      repeat (8) @(posedge clk);
+      check_value($sformatf("pairing: xe_out_odd with xw_in_odd at %0d", position), !position[0], xe_out_odd);
+
+      settings = default_config(512);
+      settings.exchange_enable = 3'b111;
+      settings.schedule_steps  = 16'd4;
+      settings.beta_step       = 16'h0200;
+      settings.seed[0]         = mix64(64'(seed) * 64'd313 + 64'(position));
+      probe = new(chains);
+      model_start(probe, settings);
+      repeat (256)
+        void'(probe.chain[0].step());
+      settings.schedule_period = 32'(probe.chain[0].residence + probe.chain[0].residence / 2);
+
+      partner             = new(mix64(64'(seed) + 64'(127 + position)), 1'b1);
+      partner.step_limit  = int'(settings.schedule_steps);
+      partner.certain[position + 1] = 1'b1;
+      model.link          = partner;
+      link.partner        = partner;
+      link.east_predicted = 1'b1;
+      predict(settings, epochs_target + 3, scheduled, swapped);
+      note($sformatf("pairing, position %0d: %0d schedule steps and %0d beta swaps predicted", position,
+                     scheduled, swapped));
+      check_true($sformatf("pairing, position %0d: no accepted exchange predicted", position), swapped > 0);
+
+      link.west_enable = 1'b1;
+      link.east_enable = 1'b1;
+      start_run(settings);
+      if (position == 1) begin
+        repeat (2000) @(posedge clk);
+        xw_in_odd = 1'b0;
+      end
+
+      for (int epoch = 1; epoch <= epochs_target; epoch++) begin
+        wait_epochs(0, epoch);
+        pause_run();
+        tag = $sformatf("pairing, position %0d, after boundary %0d", position, epoch - 1);
+        compare_state(tag, epoch == epochs_target);
+        check_roles(tag);
+        resume_run();
+      end
+      pause_run();
+      check_true($sformatf("pairing, position %0d: no west request at rand 4095 with a weight of 4095", position),
+                 certain_accepts(int'(model.chain[0].epoch_count)) > 0);
+    end
+    link.west_enable = 1'b0;
+    link.east_enable = 1'b0;
+  endtask
+
+  // ==========================================================================
   // Test: re-weighting after a change of beta
   // ==========================================================================
 
-  // Finds seeds for which the first boundary brings a schedule step and a
-  // rejected exchange and the third an accepted exchange.
+  // Finds seeds for which the first boundary brings a schedule step and no
+  // exchange and the third an accepted exchange on the east link.
   function automatic bit choose_reweight_seeds(inout run_config_t settings);
     tern_instance_model trial;
     logic [15:0]        scheduled [];
@@ -806,7 +951,8 @@ module tern_sa_tb;
     for (int attempt = 0; attempt < 64; attempt++) begin
       for (int c = 0; c < chains; c++)
         settings.seed[c] = mix64(64'(seed) * 64'd131 + 64'(attempt * 8 + c));
-      trial = new(chains);
+      trial      = new(chains);
+      trial.link = partner;
       model_start(trial, settings);
       swap0 = 1'b0;
       swap2 = 1'b0;
@@ -833,23 +979,29 @@ module tern_sa_tb;
 
   task automatic test_reweight();
     run_config_t settings;
+    int          scheduled;
+    int          swapped;
 
     problem.build_random(mix64(64'(seed) + 64'd31), 1000);
     load_lists(problem, 1000);
 
-    // Links enabled towards an east neighbour that is never live
+    // Both links on, with live neighbours played by the link agent
     settings = default_config(1000);
-    settings.exchange_enable = 3'b101;
+    settings.exchange_enable = 3'b111;
     settings.schedule_steps  = 16'd1;
     settings.beta_step       = 16'h0800;
     settings.schedule_period = 32'd1;
     settings.start_beta[0]   = 16'h1000;
     settings.start_beta[1]   = 16'h2000;
-    partner    = new(64'd0, 1'b0);
-    model.link = partner;
-    if (chains > 1)
-      check_true("no seeds found for the re-weighting case", choose_reweight_seeds(settings));
+    partner            = new(mix64(64'(seed) + 64'd33), 1'b1);
+    partner.step_limit = 1;
+    model.link         = partner;
+    link.partner       = partner;
+    check_true("no seeds found for the re-weighting case", choose_reweight_seeds(settings));
+    predict(settings, 8, scheduled, swapped);
 
+    link.west_enable = 1'b1;
+    link.east_enable = 1'b1;
     start_run(settings);
 
     // Up to the first boundary, then just after the schedule step
@@ -880,11 +1032,11 @@ module tern_sa_tb;
   // Test: schedule threshold after an exchange
   // ==========================================================================
 
-  // Equal start betas make the exchange at boundary 0 an accepted one, so
-  // both thresholds are rebuilt from the swapped step index. The period is
-  // one and a half times the residence of the first two epochs, so no
-  // schedule step is due at boundary 1, and a threshold rebuilt wrong shows
-  // as a step there or at a later boundary.
+  // The live neighbours' rungs carry step indices of their own, so every
+  // accepted exchange rebuilds the threshold from the swapped index. The
+  // period is one and a half times the residence of the first two epochs,
+  // and a threshold rebuilt wrong shows as a schedule step missing or extra
+  // at a later boundary.
   task automatic test_threshold();
     run_config_t        settings;
     tern_instance_model probe;
@@ -910,11 +1062,20 @@ module tern_sa_tb;
     end
     settings.schedule_steps  = 16'd8;
     settings.schedule_period = 32'(probe.chain[0].residence + probe.chain[0].residence / 2);
+    settings.exchange_enable = 3'b111;
 
-    predict(settings, 8, scheduled, swapped);
-    note($sformatf("threshold: %0d schedule steps and %0d beta swaps predicted in 8 epochs", scheduled, swapped));
+    partner             = new(mix64(64'(seed) + 64'd73), 1'b1);
+    partner.step_limit  = int'(settings.schedule_steps);
+    model.link          = partner;
+    link.partner        = partner;
+    link.east_predicted = 1'b1;
+    predict(settings, 11, scheduled, swapped);
+    note($sformatf("threshold: %0d schedule steps and %0d beta swaps predicted in 11 epochs", scheduled, swapped));
     check_true("threshold predicts no schedule step", scheduled > 0);
+    check_true("threshold predicts no accepted exchange", swapped > 0);
 
+    link.west_enable = 1'b1;
+    link.east_enable = 1'b1;
     start_run(settings);
     for (int epoch = 1; epoch <= 8; epoch++) begin
       wait_epochs(0, epoch);
@@ -1086,6 +1247,8 @@ module tern_sa_tb;
                  chain_register(0, 12'h300), 12'hFFC};
     if (chains < 3)
       unmapped.push_back(12'hC00);
+    if (chains < 2)
+      unmapped.push_back(12'h800);
     foreach (unmapped[index]) begin
       write_expect(unmapped[index], 32'hFFFF_FFFF, AHB_OKAY);
       read_expect(unmapped[index], 32'd0, '1, "unmapped address");
@@ -1418,9 +1581,10 @@ module tern_sa_tb;
     else
       pause_run();
 
-    // START with RUN = 0 sweeps and then pauses
+    // START with RUN = 0 sweeps and then pauses. A zero seed starts the
+    // generator from its replacement value.
     settings.chain_enable = 3'((1 << chains) - 1);
-    settings.seed[0]      = mix64(64'(seed) + 64'd67);
+    settings.seed[0]      = 64'd0;
     write_config(settings);
     config_now = settings;
     model_start(model, settings);
@@ -1529,13 +1693,13 @@ module tern_sa_tb;
       first_id = ahb.post(word_request(REG_SCHEDULE_STEPS, 1'b1, FRESH));
       fork
         if (hits_core)
-          core_reset(CORE_RESET_NS);
-        ahb.reset_fabric(FABRIC_RESET_CYCLES, 1'b1);
+          core_reset(core_reset_ns);
+        ahb.reset_fabric(fabric_reset_cycles, 1'b1);
       join
     end
     else begin
       rst_n = 1'b0;
-      #(CORE_RESET_NS);
+      #(core_reset_ns);
       ahb.wait_done(id);
       @(negedge hclk);
       first_id = ahb.post(word_request(REG_SCHEDULE_STEPS, 1'b1, FRESH));
@@ -1600,7 +1764,7 @@ module tern_sa_tb;
 
     write_reg(REG_SCHEDULE_STEPS, STEPS_OLD);
     id = ahb.post(word_request(REG_SCHEDULE_STEPS, 1'b1, FRESH));
-    ahb.reset_fabric(FABRIC_RESET_CYCLES, 1'b1);
+    ahb.reset_fabric(fabric_reset_cycles, 1'b1);
     ahb.wait_done(id);
     result = ahb.result_kind[id];
     check_value($sformatf("%s: write in the first hclk cycle after hresetn rises", tag), AHB_OKAY, result);
@@ -1676,7 +1840,7 @@ module tern_sa_tb;
     resume_run();
     read_flips(0, flips_before);
     id = ahb.post(word_request(chain_register(0, CHAIN_ENERGY), 1'b0, '0));
-    ahb.reset_fabric(FABRIC_RESET_CYCLES, 1'b0);
+    ahb.reset_fabric(fabric_reset_cycles, 1'b0);
     ahb.wait_done(id);
     read_reg(REG_STATUS, data);
     check_true($sformatf("chain 0 state %0d after a fabric reset, expected running", chain_state(data, 0)),
@@ -1697,7 +1861,7 @@ module tern_sa_tb;
     repeat (300) @(posedge clk);
     id = ahb.post(word_request(chain_register(0, CHAIN_ENERGY), 1'b0, '0));
     #(0.4);
-    core_reset(CORE_RESET_NS);
+    core_reset(core_reset_ns);
     ahb.wait_done(id);
     check_true("read across a core reset ended without a response", ahb.result_kind[id] != AHB_ABORTED);
     for (int poll = 0; poll < 20; poll++) begin
@@ -1742,7 +1906,7 @@ module tern_sa_tb;
     // Test mode bypasses the reset synchronizer
     test_mode = 1'b1;
     write_reg(REG_BETA_STEP, BYSTANDER);
-    core_reset(CORE_RESET_NS);
+    core_reset(core_reset_ns);
     for (int poll = 0; poll < 20; poll++) begin
       ahb.read(REG_ID, data, result);
       if (result == AHB_OKAY)
@@ -1769,7 +1933,7 @@ module tern_sa_tb;
   // An idle fabric reset leaves both toggles at 0, so that the next access
   // alone sets them to 1
   task automatic align_toggles();
-    ahb.reset_fabric(FABRIC_RESET_CYCLES, 1'b0);
+    ahb.reset_fabric(fabric_reset_cycles, 1'b0);
   endtask
 
   task automatic check_config(string tag, run_config_t settings, logic [31:0] control);
@@ -1813,9 +1977,9 @@ module tern_sa_tb;
 
     first_id = ahb.post(word_request(REG_CONTROL, 1'b0, '0));
     if (reset)
-      ahb.reset_fabric(FABRIC_RESET_CYCLES, 1'b1);
+      ahb.reset_fabric(fabric_reset_cycles, 1'b1);
     else
-      repeat (FABRIC_RESET_CYCLES) @(posedge hclk);
+      repeat (fabric_reset_cycles) @(posedge hclk);
     ahb.wait_done(first_id);
     check_value({tag, ": read taken in the first hclk cycle after the release"}, AHB_OKAY, ahb.result_kind[first_id]);
     if (ahb.result_kind[first_id] == AHB_OKAY)
@@ -1882,7 +2046,7 @@ module tern_sa_tb;
     end
     repeat (delay) @(posedge hclk);
     first_id = ahb.post(word_request(REG_STATUS, 1'b0, '0));
-    ahb.reset_fabric(FABRIC_RESET_CYCLES, 1'b1);
+    ahb.reset_fabric(fabric_reset_cycles, 1'b1);
     ahb.wait_done(first_id);
     check_value({tag, ": read taken in the first hclk cycle after the release"}, AHB_OKAY, ahb.result_kind[first_id]);
     check_true($sformatf("%s: LOAD_COUNT write answered %s", tag, result_name(ahb.result_kind[id])),
@@ -1983,7 +2147,7 @@ module tern_sa_tb;
   // ==========================================================================
 
   // START with RUN = 1 as the only access since the toggles were aligned,
-  // and rst_n low for CORE_RESET_NS from offset after the edge that ended
+  // and rst_n low for core_reset_ns from offset after the edge that ended
   // it. A START replayed after the release would leave RUN set or a chain
   // out of idle.
   task automatic core_start_trial(realtime offset);
@@ -2000,7 +2164,7 @@ module tern_sa_tb;
     wait_done_exact(id, end_edge);
     check_value({tag, ": START response"}, AHB_OKAY, ahb.result_kind[id]);
     #(end_edge + offset - $realtime);
-    core_reset(CORE_RESET_NS);
+    core_reset(core_reset_ns);
 
     for (int poll = 0; poll < 40; poll++) begin
       ahb.read(REG_ID, data, result);
@@ -2046,7 +2210,7 @@ module tern_sa_tb;
 
   // The east neighbour resets with the request up and no answer (the
   // instance must withdraw and skip), right after its answer, and after the
-  // request fell. The west neighbour resets twice while its request waits
+  // request fell, at boundaries 2, 4 and 6. The west neighbour resets twice while its request waits
   // and asks again, which the instance must answer at the same boundary.
   task automatic test_linkreset();
     run_config_t settings;
@@ -2062,13 +2226,16 @@ module tern_sa_tb;
     settings = default_config(1024);
     settings.exchange_enable = 3'b111;
 
+    // At position 0 the east boundaries are the even ones from 2 and the
+    // west boundaries the odd ones
     partner              = new(mix64(64'(seed) + 64'd83), 1'b1);
-    partner.east_skip[1] = 1'b1;
+    partner.east_skip[2] = 1'b1;
     model.link           = partner;
     link.partner         = partner;
-    link.east_fault[1]   = 1;
-    link.east_fault[3]   = 2;
-    link.east_fault[5]   = 3;
+    link.east_predicted  = 1'b1;
+    link.east_fault[2]   = 1;
+    link.east_fault[4]   = 2;
+    link.east_fault[6]   = 3;
     link.west_fault[3]   = 1'b1;
     link.west_fault[7]   = 1'b1;
     predict(settings, 11, scheduled, swapped);
@@ -2224,6 +2391,8 @@ module tern_sa_tb;
     logic [31:0] id_value;
     ahb_result_t id_result;
     real         watchdog_us;
+    int          odd_position;
+    int          short_cycles;
 
     $timeformat(-9, 1, " ns", 0);
     if (!$value$plusargs("test=%s", test_name))
@@ -2231,6 +2400,14 @@ module tern_sa_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($urandom(seed));
+    if ($value$plusargs("odd=%d", odd_position))
+      xw_in_odd = odd_position[0];
+    if ($value$plusargs("reset_short=%d", short_cycles)) begin
+      core_reset_ns       = CORE_RESET_NS - short_cycles * hclk_period_ns;
+      fabric_reset_cycles = FABRIC_RESET_CYCLES - short_cycles;
+      note($sformatf("resets one hclk cycle short: rst_n %.3f ns, hresetn %0d hclk cycles", core_reset_ns,
+                     fabric_reset_cycles));
+    end
 
     // Watchdog in simulated time
     watchdog_us = 1500.0;
@@ -2273,6 +2450,7 @@ module tern_sa_tb;
       "linkreset": test_linkreset();
       "fabricreset": test_fabricreset();
       "corereset": test_corereset();
+      "pairing":  test_pairing();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
 
