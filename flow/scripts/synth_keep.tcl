@@ -14,7 +14,4 @@
 # with another or removed: each keeps its own flip-flops and its name.
 
 setattr -set fsm_encoding {"none"} w:*
-# The sampled values of the assertions' $past terms are flops too, which
-# the front end names $$past. They are left free, so that they go with the
-# assertions when synthesis removes those.
-setattr -set keep 1 {t:$*dff* w:$$past* %ci1 %d}
+setattr -set keep 1 {t:$*dff*}
