@@ -215,7 +215,13 @@ They are built by ``make views`` from the routed instance.
 The setup and hold values of each input are tables over the transition at
 the input pin, from 10 to 160 ps. They are derated as at sign-off, because a
 chip-level derate reaches only the delay arcs of a model. A slower edge than
-160 ps at an input is read by extrapolation and must be avoided.
+160 ps at an input is read by extrapolation and must be avoided. The scan
+inputs are the exception. Their hold values are single numbers found without
+derates at one input transition, and the early clock-to-output of the scan
+outputs equals the late one, because the functional SDC bounds the scan ports
+by ``set_max_delay`` alone. A scan link between two instances can therefore
+read up to about 22 ps of hold slack more through the views than in flat
+timing.
 
 The SRAM timing comes from the platform's abstract views, which have a
 typical corner only. It carries a 10% derate at all corners, so any timing
