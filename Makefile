@@ -71,13 +71,17 @@ early: $(STAMPS)/place.done $(PAIR)/synth.v
 # 'make -k signoff' runs every one and lists all that failed.
 signoff: signoff_sa signoff_pair own_checks
 
+# After a change that moves the main figures, SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv from the run, which is then committed.
+SIGNOFF_FLAGS ?=
+
 signoff_sa: finish views
-	signoff run signoff/tern_sa.toml -j $(SIGNOFF_CORES) --out build/signoff/tern_sa
+	signoff run signoff/tern_sa.toml -j $(SIGNOFF_CORES) --out build/signoff/tern_sa $(SIGNOFF_FLAGS)
 
 # tern_pair's levels check reads tern_sa's report, which the order of the
 # signoff prerequisites puts first. A failed tern_sa run still lets it run.
 signoff_pair: views pair_final
-	signoff run signoff/tern_pair.toml -j $(SIGNOFF_CORES) --out build/signoff/tern_pair
+	signoff run signoff/tern_pair.toml -j $(SIGNOFF_CORES) --out build/signoff/tern_pair $(SIGNOFF_FLAGS)
 
 own_checks: checks check_floorplan check_supply flat_timing
 
