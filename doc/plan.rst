@@ -893,7 +893,10 @@ breaks, a tree store outside the bump rows of the new outline, and a link
 model of the two-chain topology. The reason and the scope of the change are
 recorded in ``runs/2026-12-24-one-chain.rst``.
 
-The RTL is open for the one-chain change. A new freeze is declared by its
-commit when the change is complete. After it, an RTL change needs a reason
-from a report, a review or a failing test, and each change is recorded in
-``runs/`` with that reason.
+The RTL is frozen again at commit b06027d, the RTL of run R10. At that
+commit the tern_sa bench, the link model, the mutants and the coverage of
+tern_sa pass at one chain, and the first full pass (runs R9 and R10) met
+setup with no violation after global routing, so it showed no cause in the
+RTL for a timing miss. After the freeze, an RTL change needs a reason from a
+report, a review or a failing test, and each change is recorded in ``runs/``
+with that reason.
