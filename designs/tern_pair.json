@@ -91,7 +91,8 @@
       "+test=initreset +seed=7",
       "+test=restart +seed=8",
       "+test=waits +seed=14",
-      "+test=regs +seed=10"
+      "+test=regs +seed=10",
+      "+test=ends +seed=15"
     ]
   },
   "spec": "doc/plan.rst",

@@ -238,33 +238,78 @@ module tern_pair_tb;
     .out_ready (load_out_ready)
   );
 
+  // Row ends driven from the testbench
+  //
+  // A case that needs a handshake the agent cannot make, such as a request
+  // raised before live or an acknowledge held for many cycles, drives that
+  // end from here. The agent then sees both directions of that end at 0, so
+  // its own checks stay quiet.
+  typedef struct packed {
+    logic        live;
+    logic        handshake;
+    logic [23:0] energy;
+    logic [15:0] beta;
+    logic [11:0] random_value;
+    logic [15:0] step;
+  } end_pins_t;
+
+  bit        west_manual_end = 1'b0;
+  bit        east_manual_end = 1'b0;
+  end_pins_t agent_west;
+  end_pins_t agent_east;
+  end_pins_t west_seen;
+  end_pins_t east_seen;
+  end_pins_t manual_west = '0;
+  end_pins_t manual_east = '0;
+  end_pins_t west_driven;
+  end_pins_t east_driven;
+
+  assign west_driven  = west_manual_end ? manual_west : agent_west;
+  assign east_driven  = east_manual_end ? manual_east : agent_east;
+  assign xw_in_live   = west_driven.live;
+  assign xw_in_req    = west_driven.handshake;
+  assign xw_in_energy = west_driven.energy;
+  assign xw_in_beta   = west_driven.beta;
+  assign xw_in_rand   = west_driven.random_value;
+  assign xw_in_step   = west_driven.step;
+  assign xe_in_live   = east_driven.live;
+  assign xe_in_ack    = east_driven.handshake;
+  assign xe_in_energy = east_driven.energy;
+  assign xe_in_beta   = east_driven.beta;
+  assign xe_in_step   = east_driven.step;
+
+  assign west_seen = west_manual_end ? '0 : '{xw_out_live, xw_out_ack, xw_out_energy, xw_out_beta, 12'd0,
+                                              xw_out_step};
+  assign east_seen = east_manual_end ? '0 : '{xe_out_live, xe_out_req, xe_out_energy, xe_out_beta, xe_out_rand,
+                                              xe_out_step};
+
   // Row ends: the west end's inputs are held at 0 (no initiator, never
   // live), and the east responder is never live unless a test enables it
   tern_link_agent ends (
     .clk           (clk),
     .rst_n         (ends_reset_n),
-    .xw_in_req     (xw_in_req),
-    .xw_in_energy  (xw_in_energy),
-    .xw_in_beta    (xw_in_beta),
-    .xw_in_rand    (xw_in_rand),
-    .xw_in_step    (xw_in_step),
-    .xw_in_live    (xw_in_live),
-    .xw_out_live   (xw_out_live),
-    .xw_out_ack    (xw_out_ack),
-    .xw_out_energy (xw_out_energy),
-    .xw_out_beta   (xw_out_beta),
-    .xw_out_step   (xw_out_step),
-    .xe_out_req    (xe_out_req),
-    .xe_out_energy (xe_out_energy),
-    .xe_out_beta   (xe_out_beta),
-    .xe_out_rand   (xe_out_rand),
-    .xe_out_step   (xe_out_step),
-    .xe_out_live   (xe_out_live),
-    .xe_in_live    (xe_in_live),
-    .xe_in_ack     (xe_in_ack),
-    .xe_in_energy  (xe_in_energy),
-    .xe_in_beta    (xe_in_beta),
-    .xe_in_step    (xe_in_step)
+    .xw_in_req     (agent_west.handshake),
+    .xw_in_energy  (agent_west.energy),
+    .xw_in_beta    (agent_west.beta),
+    .xw_in_rand    (agent_west.random_value),
+    .xw_in_step    (agent_west.step),
+    .xw_in_live    (agent_west.live),
+    .xw_out_live   (west_seen.live),
+    .xw_out_ack    (west_seen.handshake),
+    .xw_out_energy (west_seen.energy),
+    .xw_out_beta   (west_seen.beta),
+    .xw_out_step   (west_seen.step),
+    .xe_out_req    (east_seen.handshake),
+    .xe_out_energy (east_seen.energy),
+    .xe_out_beta   (east_seen.beta),
+    .xe_out_rand   (east_seen.random_value),
+    .xe_out_step   (east_seen.step),
+    .xe_out_live   (east_seen.live),
+    .xe_in_live    (agent_east.live),
+    .xe_in_ack     (agent_east.handshake),
+    .xe_in_energy  (agent_east.energy),
+    .xe_in_beta    (agent_east.beta),
+    .xe_in_step    (agent_east.step)
   );
 
   // ==========================================================================
@@ -1734,6 +1779,308 @@ module tern_pair_tb;
   endtask
 
   // ==========================================================================
+  // Test: fabric reset of one instance and row-end handshakes
+  // ==========================================================================
+
+  // hresetn of one instance alone, delay hclk edges after a read is posted
+  // on its bus, while both instances run and the other bus polls. The read
+  // in flight is lost or answered, a read taken in the first hclk cycle
+  // after the release must be served, and the row runs on undisturbed.
+  task automatic fabric_trial(int unit, int delay, logic [31:0] id_value);
+    int          lost_id;
+    int          first_id;
+    logic [31:0] data;
+    string       tag;
+    bit          polling;
+
+    tag = $sformatf("fabric reset of instance %0d, %0d hclk into a read", unit, delay);
+    polling = 1'b1;
+    fork
+      while (polling)
+        read_reg(1 - unit, chain_register(0, CHAIN_FLIPS_LO), data);
+      begin
+        @(negedge hclk);
+        if (unit == 0)
+          lost_id = ahb0.post(word_request(chain_register(0, CHAIN_ENERGY), 1'b0, '0));
+        else
+          lost_id = ahb1.post(word_request(chain_register(0, CHAIN_ENERGY), 1'b0, '0));
+        repeat (delay) @(posedge hclk);
+        if (unit == 0) begin
+          first_id = ahb0.post(word_request(REG_ID, 1'b0, '0));
+          ahb0.reset_fabric(FABRIC_RESET_CYCLES, 1'b1);
+          ahb0.wait_done(first_id);
+          check_value({tag, ": read taken in the first hclk cycle after the release"}, AHB_OKAY,
+                      ahb0.result_kind[first_id]);
+          check_value({tag, ": ID read after the release"}, id_value, ahb0.result_data[first_id]);
+          check_true($sformatf("%s: read in flight answered %s", tag, result_name(ahb0.result_kind[lost_id])),
+                     ahb0.result_kind[lost_id] inside {AHB_ABORTED, AHB_OKAY});
+        end
+        else begin
+          first_id = ahb1.post(word_request(REG_ID, 1'b0, '0));
+          ahb1.reset_fabric(FABRIC_RESET_CYCLES, 1'b1);
+          ahb1.wait_done(first_id);
+          check_value({tag, ": read taken in the first hclk cycle after the release"}, AHB_OKAY,
+                      ahb1.result_kind[first_id]);
+          check_value({tag, ": ID read after the release"}, id_value, ahb1.result_data[first_id]);
+          check_true($sformatf("%s: read in flight answered %s", tag, result_name(ahb1.result_kind[lost_id])),
+                     ahb1.result_kind[lost_id] inside {AHB_ABORTED, AHB_OKAY});
+        end
+        polling = 1'b0;
+      end
+    join
+  endtask
+
+  // One pin against its required level at every clk edge
+  task automatic hold_check(string what, ref logic pin, input logic level, input int cycles);
+    int wrong;
+    wrong = 0;
+    repeat (cycles) begin
+      @(posedge clk);
+      if (pin !== level)
+        wrong++;
+    end
+    check_value($sformatf("%s: cycles with the pin not at %b", what, level), 0, wrong);
+  endtask
+
+  task automatic wait_pin(string what, ref logic pin, input logic level, input int limit);
+    for (int cycle = 0; cycle < limit; cycle++) begin
+      if (pin === level)
+        return;
+      @(posedge clk);
+    end
+    fail($sformatf("%s: not %b within %0d clk cycles", what, level, limit));
+  endtask
+
+  // Seeds and start betas for which the link exchange between the
+  // instances at boundary 2, the first of the row at strap 0, is accepted
+  // only through the draw that instance 0 registered there. The following
+  // draw of its generator would reject it, so a rand taken late shows in
+  // the betas. Start betas a few units apart keep d small enough for the
+  // draw to matter.
+  function automatic bit plan_drawn_boundary2();
+    logic [47:0] flips  [2][];
+    logic [31:0] epochs [2][];
+    logic [15:0] base_beta;
+    logic [15:0] spread [] = '{16'd1, 16'd3, 16'd8, 16'd24};
+    logic [11:0] later_draw;
+    tern_link_t  offer;
+    tern_link_t  answer;
+    string       message;
+
+    base_beta = settings[0].start_beta[0];
+    for (int attempt = 0; attempt < 64; attempt++) begin
+      for (int unit = 0; unit < 2; unit++)
+        for (int c = 0; c < 3; c++)
+          settings[unit].seed[c] = mix64(64'(seed) * 64'd89 + 64'(attempt / 8 * 8 + unit * 4 + c));
+      settings[0].start_beta[0] = base_beta + (attempt % 2 ? spread[attempt / 2 % 4] : 16'd0);
+      settings[1].start_beta[0] = base_beta + (attempt % 2 ? 16'd0 : spread[attempt / 2 % 4]);
+      model_restart(0);
+      model_restart(1);
+      for (int unit = 0; unit < 2; unit++) begin
+        flips[unit]  = new[chains];
+        epochs[unit] = new[chains];
+        for (int c = 0; c < chains; c++) begin
+          flips[unit][c]  = 48'd768;
+          epochs[unit][c] = 32'd2;
+        end
+      end
+      message = pair_run_to(flips, epochs);
+      if (message != "")
+        continue;
+      model[0].prepare_boundary();
+      model[1].prepare_boundary();
+      offer      = model[0].east_offer();
+      answer     = model[1].west_answer();
+      later_draw = xorshift_next(model[0].chain[chains - 1].rng) >> 52;
+      if (offer.valid && answer.valid
+          && exchange_accept(offer.beta, answer.beta, offer.energy, answer.energy, offer.random_value)
+          && !exchange_accept(offer.beta, answer.beta, offer.energy, answer.energy, later_draw)) begin
+        note($sformatf("ends: attempt %0d, betas %h and %h, exchange at boundary 2 accepted at rand %0d",
+                       attempt, settings[0].start_beta[0], settings[1].start_beta[0], offer.random_value));
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic test_ends(logic [31:0] id_value);
+    logic [31:0] betas  [2][3];
+    logic [31:0] epochs [2][3];
+    logic [31:0] data;
+    logic [47:0] own_flips  [];
+    logic [31:0] own_epochs [];
+    tern_link_t  offer;
+    tern_link_t  answer;
+    tern_link_t  request;
+    string       message;
+    logic [47:0] wide;
+    bit          stale_answered;
+    bit          waited;
+    bit          reached;
+
+    // Fabric resets while the row runs
+    prepare_ladder();
+    set_strap(1'b0);
+    configure(0);
+    configure(1);
+    control(0, 1'b1, 1'b1);
+    control(1, 1'b1, 1'b1);
+    wait_flips(0, 0, 300);
+    fabric_trial(1, 0, id_value);
+    fabric_trial(1, 3, id_value);
+    fabric_trial(0, 5, id_value);
+    wait_flips(0, 0, 700);
+    fabric_trial(1, 7, id_value);
+    fabric_trial(0, 1, id_value);
+    wait_epochs(0, 0, 4);
+    pause_pair();
+    compare_pair("ends, after fabric resets", 1'b1, betas, epochs);
+
+    // Responder paused under a held request
+    // Instance 0 offers at boundary 2 well ahead of instance 1, and the row
+    // is paused before instance 1 gets there. Instance 1 must keep
+    // xw_out_live up for the request that rose while it was live, so the
+    // exchange is made after the resume. The exchange is one that only its
+    // draw accepts, so a skip or a wrong draw shows in the betas.
+    if (!plan_drawn_boundary2()) begin
+      fail("ends: no seeds found with the exchange at boundary 2 accepted by its draw alone");
+      return;
+    end
+    configure(0);
+    configure(1);
+    control(0, 1'b1, 1'b1);
+    repeat (2000) @(posedge clk);
+    control(1, 1'b1, 1'b1);
+    wait_flips(0, 0, 768);
+    repeat (50) @(posedge clk);
+    control(0, 1'b0, 1'b0);
+    control(1, 1'b0, 1'b0);
+    read_wide(1, chain_register(0, CHAIN_FLIPS_LO), wide);
+    check_true($sformatf("ends: instance 1 at flip %0d when paused, expected short of boundary 2", wide),
+               wide < 48'd740);
+    repeat (1000) @(posedge clk);
+    read_reg(0, chain_register(0, CHAIN_EPOCHS), data);
+    check_value("ends: instance 0 EPOCHS while it waits at boundary 2 for its paused responder", 32'd2, data);
+    resume_pair();
+    reach_epochs(1, 3, 40.0, reached);
+    check_true("ends: instance 1 did not pass boundary 2 after the resume", reached);
+    pause_pair();
+    compare_pair("ends, responder paused under a held request", 1'b1, betas, epochs);
+    check_true("ends: the planned exchange at boundary 2 was not applied",
+               betas[0][0] != 32'(settings[0].start_beta[0]));
+
+    // East end holds its acknowledge
+    // Instance 1 offers east at boundary 1 with its west link off. The
+    // acknowledge is held while the instance is paused and its east link
+    // disabled, and xe_out_live must stay 1 until the acknowledge falls.
+    ladder_fixed                = 1'b0;
+    east_end_live               = 1'b1;
+    east_partner                = new(mix64(64'(seed) + 64'd161), 1'b1);
+    settings[1].exchange_enable = 3'b100;
+    configure(1);
+    own_flips  = new[chains];
+    own_epochs = new[chains];
+    for (int c = 0; c < chains; c++) begin
+      own_flips[c]  = 48'd512;
+      own_epochs[c] = 32'd2;
+    end
+    message = model[1].run_to(own_flips, own_epochs);
+    if (message != "" || !east_partner.east_offers.exists(1))
+      fail($sformatf("ends: model of instance 1 makes no east offer at boundary 1 %s", message));
+    manual_east      = '0;
+    manual_east.live = 1'b1;
+    east_manual_end  = 1'b1;
+    control(1, 1'b1, 1'b1);
+    wait_pin("ends: xe_out_req at boundary 1", xe_out_req, 1'b1, 20000);
+    offer.energy       = xe_out_energy;
+    offer.beta         = xe_out_beta;
+    offer.random_value = xe_out_rand;
+    offer.step         = xe_out_step;
+    check_value("ends: east offer energy", east_partner.east_offers[1].energy, offer.energy);
+    check_value("ends: east offer beta", east_partner.east_offers[1].beta, offer.beta);
+    check_value("ends: east offer rand", east_partner.east_offers[1].random_value, offer.random_value);
+    check_value("ends: east offer step index", east_partner.east_offers[1].step, offer.step);
+    answer = east_partner.east_values(offer);
+    @(posedge clk);
+    manual_east <= '{1'b1, 1'b1, answer.energy, answer.beta, 12'd0, answer.step};
+    fork
+      hold_check("ends: xe_out_live with xe_in_ack held", xe_out_live, 1'b1, 600);
+      begin
+        wait_pin("ends: xe_out_req after the acknowledge", xe_out_req, 1'b0, 20);
+        control(1, 1'b0, 1'b0);
+        write_reg(1, REG_EXCHANGE_ENABLE, 32'd0);
+        read_reg(1, REG_EXCHANGE_ENABLE, data);
+        check_value("ends: EXCHANGE_ENABLE written with the acknowledge held", 32'd0, data);
+      end
+    join
+    check_value("ends: xe_out_req with the acknowledge held", 1'b0, xe_out_req);
+    @(posedge clk);
+    manual_east <= '{1'b1, 1'b0, 24'd0, 16'd0, 12'd0, 16'd0};
+    repeat (4) @(posedge clk);
+    hold_check("ends: xe_out_live after the acknowledge fell, east link disabled", xe_out_live, 1'b0, 100);
+    read_reg(1, chain_register(0, CHAIN_BETA), data);
+    check_true($sformatf("ends: instance 1 BETA %h after the held exchange, expected %h or %h", data,
+                         offer.beta, answer.beta), data[15:0] == offer.beta || data[15:0] == answer.beta);
+    east_manual_end = 1'b0;
+    manual_east     = '0;
+    east_end_live   = 1'b0;
+
+    // West request raised before live
+    // Instance 0 is started with its west link on and a request already
+    // high. It must not answer that request at boundary 1, only the one
+    // raised after it has fallen.
+    west_end_live               = 1'b1;
+    west_partner                = new(mix64(64'(seed) + 64'd171), 1'b0);
+    settings[0].exchange_enable = 3'b010;
+    configure(0);
+    message = model[0].run_to(own_flips, own_epochs);
+    if (message != "" || !west_partner.west_log.exists(1))
+      fail($sformatf("ends: model of instance 0 makes no west request at boundary 1 %s", message));
+    request = west_partner.west_log[1];
+    manual_west     = '{1'b1, 1'b1, request.energy, request.beta, request.random_value, request.step};
+    west_manual_end = 1'b1;
+    repeat (20) @(posedge clk);
+    control(0, 1'b1, 1'b1);
+    stale_answered = 1'b0;
+    waited         = 1'b0;
+    fork
+      begin
+        wait_flips(0, 0, 512);
+        repeat (400) @(posedge clk);
+        waited = 1'b1;
+      end
+      while (!waited) begin
+        @(posedge clk);
+        if (xw_out_ack === 1'b1)
+          stale_answered = 1'b1;
+      end
+    join
+    check_true("ends: a request high before xw_out_live rose was answered", !stale_answered);
+    check_value("ends: xw_out_live of instance 0 waiting at boundary 1", 1'b1, xw_out_live);
+    read_reg(0, chain_register(0, CHAIN_EPOCHS), data);
+    check_value("ends: instance 0 EPOCHS while it waits at boundary 1", 32'd1, data);
+
+    @(posedge clk);
+    manual_west.handshake <= 1'b0;
+    repeat (4) @(posedge clk);
+    manual_west.handshake <= 1'b1;
+    wait_pin("ends: xw_out_ack for the request raised again", xw_out_ack, 1'b1, 200);
+    check_value("ends: west answer energy", west_partner.west_answers[1].energy, xw_out_energy);
+    check_value("ends: west answer beta", west_partner.west_answers[1].beta, xw_out_beta);
+    check_value("ends: west answer step index", west_partner.west_answers[1].step, xw_out_step);
+    @(posedge clk);
+    manual_west <= '0;
+    wait_pin("ends: xw_out_ack after the request fell", xw_out_ack, 1'b0, 20);
+    reach_epochs(0, 2, 40.0, reached);
+    check_true("ends: instance 0 did not pass boundary 1", reached);
+    pause_unit(0);
+    compare_alone(0, "ends, west request raised again");
+    west_manual_end = 1'b0;
+    west_end_live   = 1'b0;
+    ladder_fixed    = 1'b1;
+  endtask
+
+  // ==========================================================================
   // Test: configuration writes
   // ==========================================================================
 
@@ -1875,6 +2222,7 @@ module tern_pair_tb;
       "restart": test_restart();
       "waits":  test_waits();
       "regs":   test_regs();
+      "ends":   test_ends(id_value);
       default:  fail($sformatf("unknown test %s", test_name));
     endcase
 
