@@ -403,8 +403,39 @@ not produce.
      - ``-``
      - ``-``
      - 2026-12-24-s2-floorplan
+   * - R9
+     - one-chain RTL to global routing, stopped at detailed routing
+     - f15c3c1
+     - ``-``
+     - ``-``
+     - ``-``
+     - 0
+     - ``-``
+     - ``-``
+     - 2026-12-25-r10
+   * - R10, E4
+     - clean checkout by make signoff, routed, ECO, full sign-off (drc fails)
+     - 95ebfce to 5f0fac0
+     - +46.1
+     - 0
+     - +8.2
+     - 0
+     - 10 (M4.AUX.3)
+     - 9,319
+     - 2026-12-25-r10
+   * - T9
+     - tern_pair, stopped in its floorplan (abutted pins 6 nm apart)
+     - 5f0fac0
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 2026-12-25-r10
 
 Area is the design area that the flow reports (standard cells and SRAMs);
+R10's is sign-off's standard-cell area;
 R4's, R5's and R7's are sign-off's cell and macro area.
 R2's to R5's, R7's, E2's and E3's slacks are sign-off's, with extracted parasitics and 5% OCV, in the
 functional mode (setup at SS, hold at FF). C4 to C7 were read for clock
