@@ -53,108 +53,108 @@ model = ["macros/fakeregfile_64x64.v"]
 [power]
 mode = "func"
 sources.VDD = [
-  ["M9", 18.766, 13.419],
-  ["M9", 18.766, 16.919],
-  ["M9", 18.766, 20.419],
-  ["M9", 18.766, 23.919],
-  ["M9", 18.766, 27.419],
-  ["M9", 18.766, 95.094],
-  ["M9", 18.766, 98.594],
-  ["M9", 18.766, 102.094],
-  ["M9", 18.766, 105.594],
-  ["M9", 18.766, 109.094],
-  ["M9", 54.698, 54.256],
-  ["M9", 54.698, 57.756],
-  ["M9", 54.698, 61.256],
-  ["M9", 54.698, 64.756],
-  ["M9", 54.698, 68.256],
-  ["M9", 54.698, 135.931],
-  ["M9", 54.698, 139.431],
-  ["M9", 54.698, 142.931],
-  ["M9", 54.698, 146.431],
-  ["M9", 54.698, 149.931],
-  ["M9", 90.630, 13.419],
-  ["M9", 90.630, 16.919],
-  ["M9", 90.630, 20.419],
-  ["M9", 90.630, 23.919],
-  ["M9", 90.630, 27.419],
-  ["M9", 90.630, 95.094],
-  ["M9", 90.630, 98.594],
-  ["M9", 90.630, 102.094],
-  ["M9", 90.630, 105.594],
-  ["M9", 90.630, 109.094],
-  ["M9", 126.562, 54.256],
-  ["M9", 126.562, 57.756],
-  ["M9", 126.562, 61.256],
-  ["M9", 126.562, 64.756],
-  ["M9", 126.562, 68.256],
-  ["M9", 126.562, 135.931],
-  ["M9", 126.562, 139.431],
-  ["M9", 126.562, 142.931],
-  ["M9", 126.562, 146.431],
-  ["M9", 126.562, 149.931],
-  ["M9", 162.494, 13.419],
-  ["M9", 162.494, 16.919],
-  ["M9", 162.494, 20.419],
-  ["M9", 162.494, 23.919],
-  ["M9", 162.494, 27.419],
-  ["M9", 162.494, 95.094],
-  ["M9", 162.494, 98.594],
-  ["M9", 162.494, 102.094],
-  ["M9", 162.494, 105.594],
-  ["M9", 162.494, 109.094],
+  ["M9", 18.771, 13.419],
+  ["M9", 18.771, 16.919],
+  ["M9", 18.771, 20.419],
+  ["M9", 18.771, 23.919],
+  ["M9", 18.771, 27.419],
+  ["M9", 18.771, 95.094],
+  ["M9", 18.771, 98.594],
+  ["M9", 18.771, 102.094],
+  ["M9", 18.771, 105.594],
+  ["M9", 18.771, 109.094],
+  ["M9", 54.715, 54.256],
+  ["M9", 54.715, 57.756],
+  ["M9", 54.715, 61.256],
+  ["M9", 54.715, 64.756],
+  ["M9", 54.715, 68.256],
+  ["M9", 54.715, 135.931],
+  ["M9", 54.715, 139.431],
+  ["M9", 54.715, 142.931],
+  ["M9", 54.715, 146.431],
+  ["M9", 54.715, 149.931],
+  ["M9", 90.659, 13.419],
+  ["M9", 90.659, 16.919],
+  ["M9", 90.659, 20.419],
+  ["M9", 90.659, 23.919],
+  ["M9", 90.659, 27.419],
+  ["M9", 90.659, 95.094],
+  ["M9", 90.659, 98.594],
+  ["M9", 90.659, 102.094],
+  ["M9", 90.659, 105.594],
+  ["M9", 90.659, 109.094],
+  ["M9", 126.603, 54.256],
+  ["M9", 126.603, 57.756],
+  ["M9", 126.603, 61.256],
+  ["M9", 126.603, 64.756],
+  ["M9", 126.603, 68.256],
+  ["M9", 126.603, 135.931],
+  ["M9", 126.603, 139.431],
+  ["M9", 126.603, 142.931],
+  ["M9", 126.603, 146.431],
+  ["M9", 126.603, 149.931],
+  ["M9", 162.547, 13.419],
+  ["M9", 162.547, 16.919],
+  ["M9", 162.547, 20.419],
+  ["M9", 162.547, 23.919],
+  ["M9", 162.547, 27.419],
+  ["M9", 162.547, 95.094],
+  ["M9", 162.547, 98.594],
+  ["M9", 162.547, 102.094],
+  ["M9", 162.547, 105.594],
+  ["M9", 162.547, 109.094],
 ]
 sources.VSS = [
-  ["M9", 15.166, 54.256],
-  ["M9", 15.166, 57.756],
-  ["M9", 15.166, 61.256],
-  ["M9", 15.166, 64.756],
-  ["M9", 15.166, 68.256],
-  ["M9", 15.166, 135.931],
-  ["M9", 15.166, 139.431],
-  ["M9", 15.166, 142.931],
-  ["M9", 15.166, 146.431],
-  ["M9", 15.166, 149.931],
-  ["M9", 51.098, 13.419],
-  ["M9", 51.098, 16.919],
-  ["M9", 51.098, 20.419],
-  ["M9", 51.098, 23.919],
-  ["M9", 51.098, 27.419],
-  ["M9", 51.098, 95.094],
-  ["M9", 51.098, 98.594],
-  ["M9", 51.098, 102.094],
-  ["M9", 51.098, 105.594],
-  ["M9", 51.098, 109.094],
-  ["M9", 87.030, 54.256],
-  ["M9", 87.030, 57.756],
-  ["M9", 87.030, 61.256],
-  ["M9", 87.030, 64.756],
-  ["M9", 87.030, 68.256],
-  ["M9", 87.030, 135.931],
-  ["M9", 87.030, 139.431],
-  ["M9", 87.030, 142.931],
-  ["M9", 87.030, 146.431],
-  ["M9", 87.030, 149.931],
-  ["M9", 122.962, 13.419],
-  ["M9", 122.962, 16.919],
-  ["M9", 122.962, 20.419],
-  ["M9", 122.962, 23.919],
-  ["M9", 122.962, 27.419],
-  ["M9", 122.962, 95.094],
-  ["M9", 122.962, 98.594],
-  ["M9", 122.962, 102.094],
-  ["M9", 122.962, 105.594],
-  ["M9", 122.962, 109.094],
-  ["M9", 158.894, 54.256],
-  ["M9", 158.894, 57.756],
-  ["M9", 158.894, 61.256],
-  ["M9", 158.894, 64.756],
-  ["M9", 158.894, 68.256],
-  ["M9", 158.894, 135.931],
-  ["M9", 158.894, 139.431],
-  ["M9", 158.894, 142.931],
-  ["M9", 158.894, 146.431],
-  ["M9", 158.894, 149.931],
+  ["M9", 15.171, 54.256],
+  ["M9", 15.171, 57.756],
+  ["M9", 15.171, 61.256],
+  ["M9", 15.171, 64.756],
+  ["M9", 15.171, 68.256],
+  ["M9", 15.171, 135.931],
+  ["M9", 15.171, 139.431],
+  ["M9", 15.171, 142.931],
+  ["M9", 15.171, 146.431],
+  ["M9", 15.171, 149.931],
+  ["M9", 51.115, 13.419],
+  ["M9", 51.115, 16.919],
+  ["M9", 51.115, 20.419],
+  ["M9", 51.115, 23.919],
+  ["M9", 51.115, 27.419],
+  ["M9", 51.115, 95.094],
+  ["M9", 51.115, 98.594],
+  ["M9", 51.115, 102.094],
+  ["M9", 51.115, 105.594],
+  ["M9", 51.115, 109.094],
+  ["M9", 87.059, 54.256],
+  ["M9", 87.059, 57.756],
+  ["M9", 87.059, 61.256],
+  ["M9", 87.059, 64.756],
+  ["M9", 87.059, 68.256],
+  ["M9", 87.059, 135.931],
+  ["M9", 87.059, 139.431],
+  ["M9", 87.059, 142.931],
+  ["M9", 87.059, 146.431],
+  ["M9", 87.059, 149.931],
+  ["M9", 123.003, 13.419],
+  ["M9", 123.003, 16.919],
+  ["M9", 123.003, 20.419],
+  ["M9", 123.003, 23.919],
+  ["M9", 123.003, 27.419],
+  ["M9", 123.003, 95.094],
+  ["M9", 123.003, 98.594],
+  ["M9", 123.003, 102.094],
+  ["M9", 123.003, 105.594],
+  ["M9", 123.003, 109.094],
+  ["M9", 158.947, 54.256],
+  ["M9", 158.947, 57.756],
+  ["M9", 158.947, 61.256],
+  ["M9", 158.947, 64.756],
+  ["M9", 158.947, 68.256],
+  ["M9", 158.947, 135.931],
+  ["M9", 158.947, 139.431],
+  ["M9", 158.947, 142.931],
+  ["M9", 158.947, 146.431],
+  ["M9", 158.947, 149.931],
 ]
 
 # ============================================================== Structure ==

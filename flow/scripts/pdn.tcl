@@ -58,7 +58,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Every SRAM has its supply on M4 stripes, which the core's M5 straps cross.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram7_256x256 fakeram_256x128} \
   -orient {R0 MY} -halo {2.0 2.0 2.0 2.0}
-add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M4 M5} -max_rows 1
 
 # The tree store draws 6 mW in 8.4 by 28 um, and the core's M5 straps cross
 # it only once or twice, so its current ran along its own M4 stripes: R3
@@ -67,7 +67,7 @@ add_pdn_connect -grid sram -layers {M4 M5}
 define_pdn_grid -name regfile -voltage_domains CORE -macro -cells {fakeregfile_64x64} \
   -orient {R0 MY} -halo {2.0 2.0 2.0 2.0}
 add_pdn_stripe -grid regfile -layer M5 -width 0.120 -spacing 0.072 -pitch 1.08 -offset 0.3
-add_pdn_connect -grid regfile -layers {M4 M5}
+add_pdn_connect -grid regfile -layers {M4 M5} -max_rows 1
 add_pdn_connect -grid regfile -layers {M5 M6}
 
 # ------------------------------------------------------- Layer resistance --

@@ -46,10 +46,12 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # ============================================================== Floorplan ==
 
 # Synthesis of the one-chain RTL (run R9): 7,652 um2 of cells and 7,225 um2
-# of SRAM. At 52% that needs 28,610 um2, so the core is 177.498 x 161.19 um
-# (3,287 sites by 597 rows, 1.10 wide) inside a 1.08 um margin.
-export DIE_AREA  ?= 0 0 179.658 163.35
-export CORE_AREA ?= 1.08 1.08 178.578 162.27
+# of SRAM. At 52% that needs 28,610 um2, so the core is 177.552 x 161.19 um
+# (3,288 sites by 597 rows, 1.10 wide) inside a 1.08 um margin. The die,
+# 179.712 um wide, is a multiple of tern_pair's 8 nm placement step, so the
+# abutted pins meet (run T9 stopped on 3,287 sites, 6 nm apart).
+export DIE_AREA  ?= 0 0 179.712 163.35
+export CORE_AREA ?= 1.08 1.08 178.632 162.27
 
 # Coupling stores in the north corners, the chain's stores at the north
 # centre (run S2 compares this with the stores around one centre channel).
