@@ -90,6 +90,19 @@ if {$mode eq "func"} {
 
   # AHB-Lite
   set_port_budget $fabric_outside $fabric_period 0.50 $ahb_inputs $ahb_outputs
+
+  # Scan ports of tern_sa. The specification gives them no budget in this
+  # mode, but they join the neighbour's scan ports, and tern_pair times
+  # those links through the views. Bounded by set_max_delay alone, they had
+  # no hold path: the views kept write_timing_model's underated hold values
+  # at the scan inputs and no early arc at the scan outputs, and flat
+  # timing of T7 read the links' hold up to 22 ps worse than the views.
+  # A budget from the registers' mean clock arrival, half the period and
+  # no less than zero, as for the exchange links, gives them both.
+  if {[info exists scan_port_share]} {
+    set_port_budget $core_outside $core_period $scan_port_share \
+      [get_ports -filter "direction == input" scan_in*] [get_ports scan_out*]
+  }
 }
 
 # ------------------------------------------------------ Unbudgeted ports --
@@ -102,22 +115,26 @@ set unbudgeted_outputs {}
 foreach port [all_inputs -no_clocks] {
   set name [get_full_name $port]
   if {$name in [concat $core_reset_ports $fabric_reset_ports {test_mode scan_en}]} continue
-  if {$mode ne "func" || [string match scan_in* $name]} {
+  if {$mode ne "func" || ([string match scan_in* $name] && ![info exists scan_port_share])} {
     lappend unbudgeted_inputs $port
   }
 }
 foreach port [all_outputs] {
-  if {$mode ne "func" || [string match scan_out* [get_full_name $port]]} {
+  if {$mode ne "func" || ([string match scan_out* [get_full_name $port]] && ![info exists scan_port_share])} {
     lappend unbudgeted_outputs $port
   }
 }
 
 # Unbudgeted inputs are bounded to half the core period inside.
-set_max_delay [expr {0.50 * $core_period}] -from $unbudgeted_inputs
+if {[llength $unbudgeted_inputs]} {
+  set_max_delay [expr {0.50 * $core_period}] -from $unbudgeted_inputs
+}
 
 # Unbudgeted outputs are bounded to half the core period inside, from the
 # launching flop's clock pin.
-set_max_delay [expr {0.50 * $core_period}] -ignore_clock_latency -to $unbudgeted_outputs
+if {[llength $unbudgeted_outputs]} {
+  set_max_delay [expr {0.50 * $core_period}] -ignore_clock_latency -to $unbudgeted_outputs
+}
 
 # -------------------------------------------------- Resets and crossings --
 

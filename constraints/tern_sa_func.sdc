@@ -16,6 +16,10 @@ if {![info exists ::env(FLOW_TEST_PINS_FREE)]} {
 set ahb_patterns        {ahb_*}
 set typical_only_cells  {*/fakeram7_256x256 */fakeram_256x128 */fakeregfile_64x64}
 
+# The scan ports get a port budget here (tern_common.sdc, scan ports);
+# tern_pair, whose budgets count from the clock port, bounds its own.
+set scan_port_share    0.50
+
 set core_reset_ports   {rst_n}
 set crossings_inside   1
 set fabric_reset_ports {hresetn}
