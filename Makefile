@@ -7,7 +7,7 @@ export TMPDIR := /tmp
 
 SIGNOFF_CORES := 8
 
-.PHONY: all ci check_supply lint model bench pair_bench early signoff signoff_sa signoff_pair own_checks clean_signoff
+.PHONY: all ci check_supply lint model bench pair_bench early signoff signoff_sa signoff_pair signoff_own_checks own_checks clean_signoff
 
 all: place tern_pair
 
@@ -67,21 +67,35 @@ early: $(STAMPS)/place.done $(PAIR)/synth.v
 
 # =============================================================== Sign-off ==
 
-# Every level is rebuilt to GDS first. A failing check stops make, so
-# 'make -k signoff' runs every one and lists all that failed.
-signoff: signoff_sa signoff_pair own_checks
+# Every level is rebuilt to GDS first. Each sign-off run leaves its exit
+# status in build/signoff/status, so that the runs after it still go ahead
+# under -j and -k: tern_pair's levels check reads tern_sa's finished report,
+# and the own checks read both runs' netlists and parasitics. The target
+# fails at the end if any run or own check did.
+SIGNOFF_STATUS := build/signoff/status
+
+signoff: signoff_sa signoff_pair signoff_own_checks
+	@status=0; for level in tern_sa tern_pair; do \
+	  code=$$(cat $(SIGNOFF_STATUS)/$$level 2>/dev/null || echo missing); \
+	  echo "signoff $$level: exit $$code"; [ "$$code" = 0 ] || status=1; \
+	done; exit $$status
 
 # After a change that moves the main figures, SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv from the run, which is then committed.
 SIGNOFF_FLAGS ?=
 
 signoff_sa: finish views
-	signoff run signoff/tern_sa.toml -j $(SIGNOFF_CORES) --out build/signoff/tern_sa $(SIGNOFF_FLAGS)
+	@mkdir -p $(SIGNOFF_STATUS)
+	signoff run signoff/tern_sa.toml -j $(SIGNOFF_CORES) --out build/signoff/tern_sa $(SIGNOFF_FLAGS); \
+	  echo $$? > $(SIGNOFF_STATUS)/tern_sa
 
-# tern_pair's levels check reads tern_sa's report, which the order of the
-# signoff prerequisites puts first. A failed tern_sa run still lets it run.
-signoff_pair: views pair_final
-	signoff run signoff/tern_pair.toml -j $(SIGNOFF_CORES) --out build/signoff/tern_pair $(SIGNOFF_FLAGS)
+signoff_pair: views pair_final signoff_sa
+	@mkdir -p $(SIGNOFF_STATUS)
+	signoff run signoff/tern_pair.toml -j $(SIGNOFF_CORES) --out build/signoff/tern_pair $(SIGNOFF_FLAGS); \
+	  echo $$? > $(SIGNOFF_STATUS)/tern_pair
+
+signoff_own_checks: signoff_pair
+	$(MAKE) -k own_checks
 
 own_checks: checks check_floorplan check_supply flat_timing
 

@@ -174,7 +174,7 @@ Total                                      2.0%    12.6 mV
 
 The instance is analyzed with the bump grid of the Tern-SA macro
 specification, section 6.2: 5 columns by 4 rows of sites over each instance
-(35.9316 by 40.8375 um), VDD and VSS alternating. The card must place its
+(35.9424 by 40.8375 um), VDD and VSS alternating. The card must place its
 instances on that grid, with each bump column between the two M9 straps of a
 pair. A card with another grid needs the analysis to be repeated.
 
@@ -216,12 +216,10 @@ The setup and hold values of each input are tables over the transition at
 the input pin, from 10 to 160 ps. They are derated as at sign-off, because a
 chip-level derate reaches only the delay arcs of a model. A slower edge than
 160 ps at an input is read by extrapolation and must be avoided. The scan
-inputs are the exception. Their hold values are single numbers found without
-derates at one input transition, and the early clock-to-output of the scan
-outputs equals the late one, because the functional SDC bounds the scan ports
-by ``set_max_delay`` alone. A scan link between two instances can therefore
-read up to about 22 ps of hold slack more through the views than in flat
-timing.
+ports carry a functional-mode budget of half the ``clk`` period in the
+views, as the exchange links do, so the scan inputs have derated hold tables
+and the scan outputs an early clock-to-output arc. The specification itself
+sets no budget on them.
 
 The SRAM timing comes from the platform's abstract views, which have a
 typical corner only. It carries a 10% derate at all corners, so any timing

@@ -544,10 +544,13 @@ Core at 52% utilization, 14,877.0 / 0.52       28,610
 
 An aspect ratio of 1.1 sits in the middle of the allowed 1.0 to 1.2. The
 height is ``sqrt(28,610 / 1.1)`` = 161.3 um and the width 177.5 um. On the
-placement grid of 0.054 um sites and 0.27 um rows this becomes 3,287 sites
-by 597 rows, a core of 177.498 x 161.19 um (28,611 um2, 52.0% utilization,
+placement grid of 0.054 um sites and 0.27 um rows this becomes 3,288 sites
+by 597 rows, a core of 177.552 x 161.19 um (28,620 um2, 52.0% utilization,
 aspect 1.10). A margin of 1.08 um on each side gives a block outline of
-179.658 x 163.35 um (29,347 um2 of die area).
+179.712 x 163.35 um (29,356 um2 of die area). The site count is rounded up
+from 3,287 so that the outline's width is a multiple of 8 nm, the step at
+which ``tern_pair`` places its instances, because the abutted link pins
+must meet exactly.
 
 A first outline from run S2 (174.42 x 158.49 um), which synthesized the
 earlier RTL at one chain with its link logic still disabled, came out 7%
@@ -569,7 +572,7 @@ south part from the west pin band to the east one.
 
 The row and the margins follow from the SRAM sizes:
 
-* The two coupling stores take 66.5 um of the 177.498 um width and the
+* The two coupling stores take 66.5 um of the 177.552 um width and the
   pair at the centre 29.08 um, which leaves two channels of 41.0 um.
 * The north row is 84 um tall, so the SRAMs end 77.2 um above the south
   edge, 17.2 um above the pin band and 7.2 um above its 10 um keep-out.
@@ -685,7 +688,7 @@ instance sees the same sites. It is given in the following table.
 ==================  ===========================================================
 Item                Value
 ==================  ===========================================================
-Pitch               35.9316 um in x and 40.8375 um in y (the outline over 5
+Pitch               35.9424 um in x and 40.8375 um in y (the outline over 5
                     columns and 4 rows)
 Sites per instance  20, centred in their cells of the grid
 Nets                VDD where the column and row numbers add up to an even
@@ -867,7 +870,7 @@ The points in the following table are open in this specification.
    * - Point
      - Status
    * - Die area
-     - The outline of section 5.1 (179.658 x 163.35 um) joins the locked
+     - The outline of section 5.1 (179.712 x 163.35 um) joins the locked
        limits as a goal at the RTL freeze.
    * - Link model
      - The model of the Tern-SA interface specification, section 6.5, does
