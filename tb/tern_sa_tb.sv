@@ -393,7 +393,8 @@ module tern_sa_tb;
   // Resets
   // ==========================================================================
 
-  // Minimum lengths, or N hclk cycles less with +reset_short=N
+  // Minimum lengths, or N hclk cycles less with +reset_short=N, or set
+  // with +core_reset_ns=T and +fabric_reset_cycles=N
   realtime core_reset_ns       = CORE_RESET_NS;
   int      fabric_reset_cycles = FABRIC_RESET_CYCLES;
 
@@ -2085,6 +2086,37 @@ module tern_sa_tb;
     check_config(tag, settings, control_value(1'b0, 1'b0));
   endtask
 
+  // LOAD_COUNT write as the only access since the toggles were aligned, so
+  // req_toggle is 1 and the write is still held when hresetn falls delay hclk
+  // edges after the load took its beats. The clear of req_toggle at the third
+  // low edge moves only a toggle at 1. Repeating an ordinary register write
+  // changes nothing, but this one would arm the load again and take the beats
+  // sent after the release.
+  task automatic fabric_held_trial(int delay, int phase);
+    localparam int COUNT = 16;
+    logic [31:0] data;
+    string       tag;
+
+    tag = $sformatf("fabric reset %0d hclk after a LOAD_COUNT write with req_toggle at 1, phase %0d", delay, phase);
+    align_toggles();
+    write_reg(REG_LOAD_COUNT, 32'(COUNT));
+    load.expect_consume(COUNT);
+    for (int index = 0; index < COUNT; index++)
+      load.send({32'(delay), 32'(phase), 32'(index), $urandom()});
+    load.wait_drained(20 * COUNT);
+
+    repeat (delay) @(posedge hclk);
+    ahb.reset_fabric(fabric_reset_cycles, 1'b0);
+
+    // Load disarmed, later beats forwarded
+    read_expect(REG_LOAD_COUNT, 32'd0, '1, {tag, ": LOAD_COUNT after the release"});
+    read_reg(REG_STATUS, data);
+    check_value({tag, ": STATUS.LOADING after the release"}, 1'b0, data[0]);
+    for (int index = 0; index < COUNT; index++)
+      load.send({32'(delay), 32'(phase), 32'(COUNT + index), $urandom()});
+    load.wait_drained(20 * COUNT);
+  endtask
+
   task automatic test_fabricreset();
     run_config_t settings;
     logic [31:0] reference_flips;
@@ -2140,6 +2172,13 @@ module tern_sa_tb;
     note($sformatf("fabricreset: pending LOAD_COUNT write performed in %0d of 39 trials", armed_count));
     check_true("fabricreset: the pending write was never performed", armed_count > 0);
     check_true("fabricreset: the pending write was always performed", armed_count < 39);
+
+    // An ended write held with req_toggle at 1
+    for (int phase = 0; phase < 3; phase++) begin
+      for (int delay = 0; delay <= 2; delay++)
+        fabric_held_trial(delay, phase);
+      rotate_hclk();
+    end
   endtask
 
   // ==========================================================================
@@ -2185,6 +2224,8 @@ module tern_sa_tb;
 
   task automatic test_corereset();
     run_config_t settings;
+    realtime     hclk_edge;
+    realtime     first_clk;
     partner    = new(64'd0, 1'b0);
     model.link = partner;
 
@@ -2196,6 +2237,17 @@ module tern_sa_tb;
     // trial runs the same problem from the registers' reset values
     for (int step = 0; step < 28; step++)
       core_start_trial(0.05 + 0.37 * step);
+
+    // 10 ps after each clk edge of one hclk period. A fall just after the
+    // clk edge that precedes an hclk edge clears ack_toggle one hclk edge
+    // after the fabric first samples the core reset, which is the slowest
+    // return of req_toggle to 0 and sets the shortest rst_n that passes.
+    @(posedge hclk);
+    hclk_edge = $realtime;
+    @(posedge clk);
+    first_clk = $realtime - hclk_edge;
+    for (int index = 0; index < 3; index++)
+      core_start_trial(first_clk + index * period_ns + 0.01);
 
     // A run after all of them still matches the model
     start_run(settings);
@@ -2393,6 +2445,7 @@ module tern_sa_tb;
     real         watchdog_us;
     int          odd_position;
     int          short_cycles;
+    real         reset_length_ns;
 
     $timeformat(-9, 1, " ns", 0);
     if (!$value$plusargs("test=%s", test_name))
@@ -2405,9 +2458,13 @@ module tern_sa_tb;
     if ($value$plusargs("reset_short=%d", short_cycles)) begin
       core_reset_ns       = CORE_RESET_NS - short_cycles * hclk_period_ns;
       fabric_reset_cycles = FABRIC_RESET_CYCLES - short_cycles;
-      note($sformatf("resets one hclk cycle short: rst_n %.3f ns, hresetn %0d hclk cycles", core_reset_ns,
-                     fabric_reset_cycles));
     end
+    if ($value$plusargs("core_reset_ns=%f", reset_length_ns))
+      core_reset_ns = reset_length_ns;
+    void'($value$plusargs("fabric_reset_cycles=%d", fabric_reset_cycles));
+    if (core_reset_ns != CORE_RESET_NS || fabric_reset_cycles != FABRIC_RESET_CYCLES)
+      note($sformatf("reset lengths off the minimums: rst_n %.3f ns, hresetn %0d hclk cycles", core_reset_ns,
+                     fabric_reset_cycles));
 
     // Watchdog in simulated time
     watchdog_us = 1500.0;
