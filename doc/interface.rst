@@ -444,7 +444,9 @@ rule weakened, and each is a planned case of ``tern_sa_tb +test=resets``.
      - Rule that prevents it
    * - CE-H1
      - ``hresetn`` held for its minimum length, starting at each ``clk`` phase
-       after the core took a write
+       after the core took a write (in ``tern_sa_tb +test=fabricreset``, a
+       ``LOAD_COUNT`` write that is the only access since the toggles were
+       last aligned)
      - the core performs the held write a second time after the release
      - ``ack_toggle`` aligned before ``hresetn`` rise is seen (``hresetn``
        minimum, section 7.3)
@@ -1364,7 +1366,25 @@ link partner, which withdraws within about 7 ``clk`` cycles of the reset
 edge.
 
 The Murphi model of section 3.3 counts edges and gives an error with 3
-``hclk`` cycles of ``hresetn`` or 6 of ``rst_n``. In the scan modes both
+``hclk`` cycles of ``hresetn`` or 6 of ``rst_n``.
+
+A shorter ``hresetn`` fails only at exactly 3 cycles. The repeated write
+shows when ``req_toggle`` is 1 as ``hresetn`` falls and a second execution of
+the held write changes state, as for ``LOAD_COUNT``. With 1 or 2 cycles
+``req_toggle`` is never cleared and the crossing is not disturbed, but such
+pulses are not supported.
+
+The ``rst_n`` argument above places the core reset just after the second
+``hclk`` edge, which happens only when the first ``hclk`` edge follows the fall
+within one ``clk`` period. The sixth ``hclk`` edge then comes no later than 16
+``clk`` periods after the fall, and in every other placement ``ack_sync`` is
+copied at the fifth ``hclk`` edge. With every synchronizer at its longest
+latency the crossing therefore needs ``rst_n`` low at the 16th ``clk`` edge
+after the fall. The model's error with 6 cycles is a pulse of just over 5
+``hclk`` periods with 6 low ``hclk`` edges (case CE-H8), which also needs an
+overlapping ``hresetn``, the acknowledge synchronizer at 2 edges and the core
+reset synchronizer at 3. The minimum of 7 cycles covers that case and a link
+partner. In the scan modes both
 clocks run at 10 ns, a run of the model with ``clk`` as slow as ``hclk``
 passes with 5 ``hclk`` cycles of ``hresetn`` and 9 of ``rst_n``, and host
 transfers in those modes are not otherwise covered. When both resets are
