@@ -1378,13 +1378,15 @@ The ``rst_n`` argument above places the core reset just after the second
 ``hclk`` edge, which happens only when the first ``hclk`` edge follows the fall
 within one ``clk`` period. The sixth ``hclk`` edge then comes no later than 16
 ``clk`` periods after the fall, and in every other placement ``ack_sync`` is
-copied at the fifth ``hclk`` edge. With every synchronizer at its longest
-latency the crossing therefore needs ``rst_n`` low at the 16th ``clk`` edge
-after the fall. The model's error with 6 cycles is a pulse of just over 5
-``hclk`` periods with 6 low ``hclk`` edges (case CE-H8), which also needs an
+copied at the fifth ``hclk`` edge. Runs of the model with exact lengths at a
+3:1 clock ratio, counted in ``clk`` edges, pass at 16 and fail at 15 with the
+synchronizer latencies mixed, and pass at 14 and fail at 13 with every
+synchronizer at its longest latency. The model's error with 6 ``hclk``
+cycles is a pulse of just over 5 ``hclk`` periods (case CE-H8) that needs an
 overlapping ``hresetn``, the acknowledge synchronizer at 2 edges and the core
-reset synchronizer at 3. The minimum of 7 cycles covers that case and a link
-partner. In the scan modes both
+reset synchronizer at 3. The testbench's synchronizers take one latency for
+all (``TERN_SYNC_LATEST``), so it cannot reach that mix, and it passes with
+``rst_n`` down to 15.55 ns and fails at 15.54 ns. In the scan modes both
 clocks run at 10 ns, a run of the model with ``clk`` as slow as ``hclk``
 passes with 5 ``hclk`` cycles of ``hresetn`` and 9 of ``rst_n``, and host
 transfers in those modes are not otherwise covered. When both resets are
