@@ -1386,8 +1386,9 @@ cycles is a pulse of just over 5 ``hclk`` periods (case CE-H8) that needs an
 overlapping ``hresetn``, the acknowledge synchronizer at 2 edges and the core
 reset synchronizer at 3. The testbench's synchronizers take one latency for
 all (``TERN_SYNC_LATEST``), so it cannot reach that mix, and it passes with
-``rst_n`` down to 15.55 ns and fails at 15.54 ns. In the scan modes both
-clocks run at 10 ns, a run of the model with ``clk`` as slow as ``hclk``
+``rst_n`` down to 15.55 ns and fails at 15.54 ns.
+
+In the scan modes both clocks run at 10 ns, a run of the model with ``clk`` as slow as ``hclk``
 passes with 5 ``hclk`` cycles of ``hresetn`` and 9 of ``rst_n``, and host
 transfers in those modes are not otherwise covered. When both resets are
 asserted together, each is held for its own minimum.
