@@ -7,7 +7,7 @@ export TMPDIR := /tmp
 
 SIGNOFF_CORES := 8
 
-.PHONY: all ci check_supply lint model bench pair_bench early signoff signoff_sa signoff_pair signoff_own_checks own_checks clean_signoff
+.PHONY: all ci check_supply lint model model_events bench pair_bench early signoff signoff_sa signoff_pair signoff_own_checks own_checks clean_signoff
 
 all: place tern_pair
 
@@ -44,7 +44,21 @@ build/model/%.log: model/%.m
 	@mkdir -p build/model
 	rumur --threads 2 --deadlock-detection stuck $< --output build/model/$*.c
 	cc -O2 -mcx16 -o build/model/$* build/model/$*.c -lpthread
-	timeout 300 build/model/$* | tee $@.new
+	set -o pipefail; timeout 300 build/model/$* | tee $@.new
+	mv $@.new $@
+
+# Runs of the link model with host writes outside the row rule and with a
+# reset during a pause, each a copy of the model with other counts. Two of
+# them take over three minutes.
+LINK_RUNS := pause stop restart enable pair_stop pair_restart pair_restart_p pair_enable pair_enable_p pair_pause
+
+model_events: $(foreach run,$(LINK_RUNS),build/model/exchange_link_$(run).log)
+
+build/model/exchange_link_%.log: model/exchange_link.m model/exchange_link_runs.sh
+	sh model/exchange_link_runs.sh $* build/model
+	rumur --threads 2 --deadlock-detection stuck build/model/exchange_link_$*.m --output build/model/exchange_link_$*.c
+	cc -O2 -mcx16 -o build/model/exchange_link_$* build/model/exchange_link_$*.c -lpthread
+	set -o pipefail; timeout 300 build/model/exchange_link_$* | tee $@.new
 	mv $@.new $@
 
 # ===================================================== Continuous checks ==

@@ -1024,12 +1024,13 @@ boundaries of the same residue.
 A beta is an abstract token that stands for the beta and its schedule step
 index, which are registered, sent and applied together. ``START`` hands out a
 fresh token. Every exchange is accepted, which is the case that moves tokens,
-and a decision takes one edge. A chain reaches its next boundary only after
-its own decision, acknowledge and ``boundary_go`` are complete, because an
-epoch outlasts them. An offer or a wait that depends on the partner can still
-be open at that point. The instances are started in any order and at any
-time, provided that every instance is started before a started instance of
-the row reaches its boundary 1.
+and a decision takes one edge, or two in the responder in some of the runs
+below. A chain reaches its next boundary only after its own decision,
+acknowledge and ``boundary_go`` are complete, because an epoch outlasts them.
+An offer or a wait that depends on the partner can still be open at that
+point. The instances are started in any order and at any time, provided that
+every instance is started before a started instance of the row reaches its
+boundary 1.
 
 The model checks the following properties.
 
@@ -1051,23 +1052,55 @@ The model checks the following properties.
 * Every initiator can always leave its offer, every responder can always
   leave its wait, and the row ends never wait.
 
-Two configurations are run, as given in the following table. The ``make
-model`` run allows one core reset of any instance in any cycle. The
-pause-order run has no reset and pauses a started row once, from west to east,
-and resumes it from east to west, each write at least 3 ``clk`` edges after
-the previous one. The table gives one run of each with rumur 2025.02.02 on
-two threads.
+The runs are given in the following table. The ``make model`` run allows one
+core reset of any instance in any cycle. The pause-order run has no reset and
+pauses a started row once, from west to east, and resumes it from east to
+west, each write at least 3 ``clk`` edges after the previous one. Each other
+run holds one host write outside the rule of section 6.1, of one of the
+following kinds, or a reset together with a pause. Each event happens once,
+in any cycle.
 
-=============================  ==========  ===========  =========  =======  ========
-Configuration                  States      Rules fired  Wall time  Memory   Result
-=============================  ==========  ===========  =========  =======  ========
-``make model`` (reset)         957,081     1,919,880    45 s       101 MB   no error
-Pause order, spacing 3         2,591,517   5,564,200    213 s      259 MB   no error
-=============================  ==========  ===========  =========  =======  ========
+* ``RUN`` cleared: ``RUN`` of one instance is cleared outside the row order,
+  and it can be set again in any later cycle.
+* Restart: a started instance with ``RUN`` 0 is written ``START``, with
+  ``RUN`` 0 or 1, and ``RUN`` can be set in any later cycle.
+* Enable change: one bit of ``EXCHANGE_ENABLE`` of one instance is inverted
+  while its ``RUN`` is 0.
 
-A state takes 530 bits. The pause-order run takes close to the five-minute
-limit, so it is not part of ``make model``. Runs with the pause spacings
-changed gave the results in the following table.
+A restart and an enable change need ``RUN`` at 0, which the run gives by one
+``RUN`` cleared or by one pause of the row as in the pause-order run. The runs
+at three instances have no reset. In those of a restart and an enable change
+the writes go to instance 1 alone, the only instance with both roles. The runs
+at two instances hold positions 0 and 1, so that each instance is a row end of
+the one link, and they add one core reset of either instance in any cycle. In
+the runs other than ``make model`` and ``pause`` the responder's decision
+takes two edges, the fewest in which ``xw_out_live`` can fall before
+``xw_out_ack`` rises. With a decision of one edge both change at the same edge
+and X8 completes the exchange, so the ``make model`` run does not exercise X2.
+Each run other than ``make model`` is a copy of the model with other counts,
+written by ``model/exchange_link_runs.sh``, which lists the counts of each run
+under the name given in the table. The table gives one run of each with rumur
+2025.02.02 on two threads.
+
+============================================================  =========  ==========  ===========  =========  =======  ========
+Run and configuration                                         Instances  States      Rules fired  Wall time  Memory   Result
+============================================================  =========  ==========  ===========  =========  =======  ========
+``make model`` (reset)                                        3          957,081     1,919,880    39 s       101 MB   no error
+``pause``: pause order, spacing 3                             3          2,591,517   5,564,200    195 s      258 MB   no error
+``stop``: ``RUN`` cleared                                     3          1,282,893   2,912,102    87 s       129 MB   no error
+``restart``: restart after ``RUN`` cleared                    3          1,460,656   3,790,633    99 s       145 MB   no error
+``enable``: enable change after ``RUN`` cleared               3          3,180,379   6,920,084    170 s      372 MB   no error
+``pair_stop``: reset, pause, ``RUN`` cleared                  2          944,565     2,406,678    27 s       78 MB    no error
+``pair_restart``: reset, restart after ``RUN`` cleared        2          160,576     449,533      4 s        14 MB    no error
+``pair_restart_p``: reset, restart in a pause                 2          507,699     1,491,825    15 s       43 MB    no error
+``pair_enable``: reset, enable change after ``RUN`` cleared   2          331,108     766,730      12 s       27 MB    no error
+``pair_enable_p``: reset, enable change in a pause            2          1,167,036   2,875,527    47 s       92 MB    no error
+``pair_pause``: reset and pause                               2          151,955     325,906      6 s        14 MB    no error
+============================================================  =========  ==========  ===========  =========  =======  ========
+
+A state of the ``make model`` run takes 533 bits. The pause-order run and
+the enable-change run at three instances take close to the five-minute limit.
+Runs with the pause spacings changed gave the results in the following table.
 
 =================  ===============  ==========================================
 Pause spacing      Resume spacing   Result
@@ -1092,16 +1125,65 @@ exchange allowed at boundary 0 paired epoch 2 of one side with epoch 0 of the
 other after a start skew (11,661 states), which is finding DR-20 of the
 Tern-SA design review.
 
+Each run of host writes and the two-instance run of a reset and a pause fail
+with the deliberate faults given in the following table, which gives the
+states explored up to the error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 38 32
+
+   * - Fault
+     - Runs (states)
+     - Error
+   * - a ``START`` during boundary work does not void the epoch (X1
+       removed)
+     - ``restart`` (102,597), ``pair_restart`` (20,771), ``pair_restart_p``
+       (55,824)
+     - the restarted chain applies the exchange of its previous run, a beta
+       that it does not own (CE-X1)
+   * - ``xw_out_live`` held through the decision only while the west link is
+       enabled (X2 weakened)
+     - ``enable`` (680,679), ``pair_enable`` (62,957)
+     - the initiator withdraws while the responder commits, and two chains
+       hold one beta (CE-X2)
+   * - ``xe_out_live`` not held through an open handshake (X10 removed)
+     - ``pair_enable_p`` (100,330)
+     - ``xe_out_req`` at 1 while ``xe_out_live`` is 0 (CE-X10)
+   * - X2 and X8 both removed
+     - ``stop`` (81,479), ``pair_stop`` (76,305)
+     - as CE-X2, with ``RUN`` of the responder cleared during its decision
+       (CE-X4)
+   * - ``xe_out_live`` of an initiator at 0 while its ``RUN`` is 0
+     - ``pair_pause`` (31,960)
+     - pairing shift after the pause (CE-X11)
+
+X2 or X8 removed alone gives no error in ``pair_stop``. A responder whose
+``RUN`` is cleared keeps ``xw_out_live`` at 1 up to the acknowledge edge,
+because boundary work that has started is completed (X3). X2 then holds it,
+and without X2 the acknowledge rises at the edge at which ``live`` falls and
+wins (X8). When the west link enable is cleared, X2 alone keeps the exchange
+(CE-X2).
+
 The model leaves out the energies and the decision arithmetic. It clears the
 ``xw_in_odd`` pin register in reset, where the design keeps loading the pin,
-so the model's strap settles one edge later than the design's. It does not
-hold a restart of a running instance, ``RUN`` cleared outside the row order,
-or a change of ``EXCHANGE_ENABLE`` during a run, all of which are outside the
-rule of section 6.1, and it does not combine a reset with a pause. Runs with
-those events did not finish within the limit (6.93 million states at 295 s
-for a reset with a cleared ``RUN``), so rules X1 and X10 and cases CE-X1,
-CE-X2 and CE-X10 are not checked at one chain. Pairing after a reset of one
-instance rests on the host rule and is not model-checked.
+so the model's strap settles one edge later than the design's. A restart of a
+running instance, ``RUN`` cleared outside the row order and a change of
+``EXCHANGE_ENABLE`` during a run, all of which are outside the rule of section
+6.1, are checked one at a time, at three instances without a reset and at two
+instances with a reset, as given in the table above. A reset combined with a
+pause is checked at two instances. Rules X1, X2 and X10 and cases CE-X1,
+CE-X2, CE-X4 and CE-X10 are thus checked at one chain. The model does not
+check a reset combined with a pause or with a host write outside the row rule
+at three instances (more than 7.7 million states in 291 s with a pause and the
+reset at instance 1 alone), a restart or an enable change of instance 0 or 2
+at three instances, or any other combination of these events in one run. An
+initiator that leaves reset offers again no sooner than its boundary 1 after a
+new ``START``, by which time the acknowledge cut by the reset has fallen. With
+X9 removed, so that an initiator offers while ``xe_in_ack`` is still 1, the
+``make model`` run and every two-instance run reach the same states as with
+it, so X9 is not exercised. Pairing after a reset of one instance rests on the
+host rule and is not model-checked.
 
 The model confirms the rules in the following table, each of which is seen at
 the ports. The rules themselves are stated in sections 6.1 and 6.2.
@@ -1114,8 +1196,7 @@ the ports. The rules themselves are stated in sections 6.1 and 6.2.
      - Rule
      - Section
    * - X1
-     - A ``START`` during boundary work voids the epoch for that instance
-       (not checked at one chain).
+     - A ``START`` during boundary work voids the epoch for that instance.
      - 6.2
    * - X2
      - ``xw_out_live`` stays 1 from the taking of a request until the
@@ -1146,15 +1227,23 @@ the ports. The rules themselves are stated in sections 6.1 and 6.2.
      - 6.2
    * - X9
      - An initiator ignores an acknowledge that answers a request cut by its
-       own reset and raises no request until it has seen it fall.
+       own reset and raises no request until it has seen it fall (not
+       exercised).
+     - 6.2
+   * - X10
+     - ``xe_out_live`` stays 1 from the raising of ``xe_out_req`` until the
+       initiator has seen ``xe_in_ack`` fall, whatever ``RUN`` and the
+       enables do.
      - 6.2
 
 Each counterexample in the following table is a sequence that the model
 produced with one rule removed, weakened or broken by the host, and each is a
 case for ``tern_pair_tb``. CE-X6 and CE-P2 show the pairing shift that the
 host rule avoids, so their cases check that the shift appears exactly as
-described in section 6.1. Cases CE-X1 to CE-X5 and CE-X7 to CE-X10 come from
-the model of the earlier two-chain design and are kept as bench cases.
+described in section 6.1. The runs of host writes produce CE-X1, CE-X2,
+CE-X4 and CE-X10 again with the faults given above. Cases CE-X3, CE-X5 and
+CE-X7 to CE-X9 come from the model of the earlier two-chain design and are
+kept as bench cases.
 
 .. list-table::
    :header-rows: 1

@@ -11,16 +11,25 @@
 
 -- Run configuration
 --
--- The counts below are those of make model. The pause-order run sets
--- RESET_EVENTS to 0 and PAUSE_ROUNDS to 1, because both together do not
--- finish within the time limit. STOP_EVENTS, ENABLE_EVENTS and
--- RESTART_EVENTS are for separate runs of host writes outside the row rule.
+-- The counts below are those of make model. The other runs of the interface
+-- specification, section 6.5, are copies with other counts, written by
+-- exchange_link_runs.sh. The pause-order run sets RESET_EVENTS to 0 and
+-- PAUSE_ROUNDS to 1, because both together do not finish within the time
+-- limit at three instances. STOP_EVENTS, ENABLE_EVENTS and RESTART_EVENTS
+-- are host writes outside the row rule. Each of their runs holds one write of
+-- one kind, either at three instances without a reset, or at two instances
+-- (POSITIONS 2, one link whose ends are the row ends) with one reset. An
+-- enable change and a restart need RUN at 0, from STOP_EVENTS or from
+-- PAUSE_ROUNDS. EVENT_POSITION puts the resets and the host writes on one
+-- instance. The responder's decision takes DECIDE_EDGES edges, 2 in the
+-- runs of host writes, the fewest in which its live can fall before its
+-- acknowledge rises.
 
 const
   POSITIONS      : 3;
   EPOCH_MODULUS  : 4;
   TOKENS         : 5;
-  SETTLE_EDGES   : 6;    -- 2 per instance
+  SETTLE_EDGES   : 2*POSITIONS;
   START_MARGIN   : 2;
   SPACING_LIMIT  : 3;
   PAUSE_SPACING  : 3;
@@ -30,6 +39,8 @@ const
   ENABLE_EVENTS  : 0;
   RESTART_EVENTS : 0;
   PAUSE_ROUNDS   : 0;
+  DECIDE_EDGES   : 1;    -- edges of a responder decision
+  EVENT_POSITION : POSITIONS;  -- instance of the events, POSITIONS for any
 
 type
   position_t   : 0..POSITIONS-1;
@@ -41,6 +52,7 @@ type
   margin_t     : 0..START_MARGIN;
   spacing_t    : 0..SPACING_LIMIT;
   pause_step_t : 0..2*POSITIONS-1;
+  decide_t     : 0..DECIDE_EDGES-1;
 
   chain_phase_t : enum { CHAIN_IDLE, CHAIN_STEP, CHAIN_READY };
   epoch_state_t : enum { EPOCH_WAIT, EPOCH_EXCHANGE, EPOCH_GO };
@@ -99,6 +111,7 @@ type
     west_pending  : boolean;
     west_swap     : boolean;
     west_partner  : values_t;
+    decide_left   : decide_t;
     armed         : boolean;
 
     -- link flops
@@ -185,6 +198,13 @@ begin
   return true;
 end;
 
+-- The resets and the host writes outside the row rule act on every instance,
+-- or on instance EVENT_POSITION alone.
+function event_position(i : position_t) : boolean;
+begin
+  return EVENT_POSITION >= POSITIONS | i = EVENT_POSITION;
+end;
+
 -- --------------------------------------------------------------------------
 -- Reset values
 -- --------------------------------------------------------------------------
@@ -227,6 +247,7 @@ begin
   x.west_pending  := false;
   x.west_swap     := false;
   undefine x.west_partner;
+  undefine x.decide_left;
   x.armed         := false;
   clear_links(x);
 end;
@@ -483,6 +504,7 @@ begin
     elsif cur.armed & cur.xw_in_req & cur.xw_out_live then
       n[i].west_state   := WEST_DECIDE;
       n[i].west_partner := cur.xw_in;
+      n[i].decide_left  := DECIDE_EDGES-1;
     elsif !cur.xw_in_live then
       n[i].west_state   := WEST_IDLE;
       n[i].west_pending := false;
@@ -492,7 +514,11 @@ begin
     if !cur.xw_in_req then
       n[i].west_state   := WEST_IDLE;
       n[i].west_pending := false;
+      undefine n[i].decide_left;
+    elsif cur.decide_left > 0 then
+      n[i].decide_left := cur.decide_left - 1;
     else
+      undefine n[i].decide_left;
       n[i].west_state   := WEST_ACK;
       n[i].west_pending := false;
       n[i].west_swap    := decide(cur.west_partner, cur.held);
@@ -726,7 +752,7 @@ ruleset i : position_t do
   end;
 
   rule "RUN cleared"
-    !inst[i].reset & inst[i].run & stops_left > 0
+    !inst[i].reset & inst[i].run & stops_left > 0 & event_position(i)
   ==>
     inst[i].run     := false;
     inst[i].aligned := false;
@@ -734,7 +760,7 @@ ruleset i : position_t do
   end;
 
   rule "reset asserted"
-    !inst[i].reset & resets_left > 0
+    !inst[i].reset & resets_left > 0 & event_position(i)
   ==>
     inst[i].reset         := true;
     inst[i].reset_applied := false;
@@ -751,7 +777,7 @@ end;
 -- EXCHANGE_ENABLE can only be written while RUN is 0.
 ruleset i : position_t; east : boolean do
   rule "link enable toggled"
-    !inst[i].reset & !inst[i].run & enables_left > 0
+    !inst[i].reset & !inst[i].run & enables_left > 0 & event_position(i)
   ==>
     if east then
       inst[i].east_enable := !inst[i].east_enable;
@@ -800,14 +826,10 @@ invariant "row ends never wait"
 -- each responder. The reset event can also be spent on an idle instance
 -- before the first START, so every state is reachable with no reset left and
 -- the check does not rely on one.
-liveness "initiator 0 leaves its offer"
-  inst[0].east_state != EAST_OFFER;
+ruleset l : link_t do
+  liveness "initiator leaves its offer"
+    inst[l].east_state != EAST_OFFER;
 
-liveness "initiator 1 leaves its offer"
-  inst[1].east_state != EAST_OFFER;
-
-liveness "responder 1 leaves its wait"
-  inst[1].west_state != WEST_WAIT;
-
-liveness "responder 2 leaves its wait"
-  inst[2].west_state != WEST_WAIT;
+  liveness "responder leaves its wait"
+    inst[l+1].west_state != WEST_WAIT;
+end;
