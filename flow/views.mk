@@ -109,7 +109,8 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/finish.done $(ECO_IN)/tern_sa_s
 	cp $(RESULTS)/6_final.sdc $(ECO)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_ODB=$(FINAL) ECO_SLOW_SPEF=$(ECO_IN)/tern_sa_ss.spef ECO_FAST_SPEF=$(ECO_IN)/tern_sa_ff.spef
-	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	$(ORFS) FLOW_VARIANT=eco do-6_report
+	$(ORFS) FLOW_VARIANT=eco do-gds
 	$(UNIQUE_CELLS) $(ECO)/6_final.gds tern_sa_
 	cp $< $@
 
