@@ -30,6 +30,25 @@ sdc  = ["constraints/tern_sa_shift.sdc"]
 name = "capture"
 sdc  = ["constraints/tern_sa_capture.sdc"]
 
+# ========================================================== Port budgets ==
+
+# The specification budgets no scan port. The functional SDC gives them half
+# the core period, so that the views carry their hold values and early arcs
+# for the scan links of a row.
+[[timing.port]]
+name       = "scan_in*"
+modes      = ["func"]
+input_pct  = [0, 50]
+driver     = "BUFx2_ASAP7_75t_R"
+load_ff    = 4
+
+[[timing.port]]
+name       = "scan_out*"
+modes      = ["func"]
+output_pct = [0, 50]
+driver     = "BUFx2_ASAP7_75t_R"
+load_ff    = 4
+
 # ================================================================= Macros ==
 
 [[macro]]
@@ -218,6 +237,13 @@ reason = "held request, stable from the request toggle until the acknowledge, ca
 scheme = "qualified"
 from   = ["host_crossing.response_data"]
 reason = "held read data, stable from the acknowledge toggle until the next request, taken after the acknowledge synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["host_ahb.write_data_pin[12]"]
+to     = ["scan_out[15]"]
+modes  = ["func"]
+reason = "the last flop of the fabric-domain scan chain drives scan_out[15], which the functional SDC budgets against core_clk; a neighbour reads it only into a scan input, which acts only with scan_en at 1, when both clocks run at 10 ns"
 
 [[crossing]]
 scheme = "other"
