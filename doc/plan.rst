@@ -873,11 +873,13 @@ The points in the following table are open in this specification.
      - The outline of section 5.1 (179.712 x 163.35 um) joins the locked
        limits as a goal at the RTL freeze.
    * - Link model
-     - The model of the Tern-SA interface specification, section 6.5, does
-       not check a restart of a running instance, ``RUN`` cleared outside
-       the row order, a change of ``EXCHANGE_ENABLE`` during a run, or a
-       reset combined with a pause at one chain, because those runs did not
-       finish within five minutes.
+     - The model of the Tern-SA interface specification, section 6.5,
+       checks a restart, ``RUN`` cleared outside the row order, a change of
+       ``EXCHANGE_ENABLE`` and a reset with a pause one at a time, in runs of
+       two instances and, without a reset, of three. A reset together with
+       a pause or a host write at three instances, and several such events
+       in one run, did not finish within five minutes. Rule X9 is not
+       exercised by any run.
    * - Other chain counts
      - ``CHAINS`` = 2 and 3 remain in the RTL but are neither specified nor
        verified (section 3.1). Their pairing within an instance and across
