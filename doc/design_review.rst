@@ -310,3 +310,38 @@ the removal of the unread node registers held.
        boundary at which the chain is the responder" (Tern-SA interface
        specification, section 6.2).
      - ``make model``, with each new counterexample as a testbench case
+
+4 Results at one chain
+======================
+
+The covers of the one-chain design gave the results in the following table.
+Each names the run that produced it, recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 62 30
+
+   * - No.
+     - Result
+     - Run
+   * - DR-1 to DR-19
+     - Every testbench case named above passes in the sign-off bench runs of
+       both levels, and the host crossing model finds no error.
+     - R11 sign-off of tern_sa and T10 sign-off of tern_pair, ``make
+       model``
+   * - DR-20
+     - ``tern_pair_tb +test=skew`` starts the instances nearly one epoch
+       apart in both orders and matches the reference model. The link
+       model with start skew finds no error, and fails with a link exchange
+       allowed at boundary 0.
+     - T10 sign-off bench, ``make model``
+   * - DR-21
+     - Static IR drop 1.144% on VDD and 1.024% on VSS against the 1.5%
+       share, worst at the tree store under the top pad row, with the 20
+       bump sites of the new grid.
+     - R11 sign-off (E5)
+   * - DR-22
+     - The rebuilt model has 957,081 states and no error, and ten event
+       runs at two and three instances find none either. Each run fails on
+       its deliberate fault.
+     - ``make model``, ``make model_events``
