@@ -49,7 +49,7 @@ images: $(SIGNED)
 	  QT_QPA_PLATFORM=offscreen openroad -gui -no_splash scripts/layout_image.tcl
 	ODB=$(SIGNED) IMAGE=runs/images/tern_sa_final.png RESOLUTION=0.25 VIEW=routed \
 	  QT_QPA_PLATFORM=offscreen openroad -gui -no_splash scripts/layout_image.tcl
-	ODB=$(PAIR)/results/asap7/tern_pair/base/3_place.odb IMAGE=runs/images/tern_pair_placed.png RESOLUTION=0.5 VIEW=placed \
+	ODB=$(PAIR)/results/asap7/tern_pair/base/3_place.odb IMAGE=runs/images/tern_pair_placed.png RESOLUTION=0.5 VIEW=instances \
 	  QT_QPA_PLATFORM=offscreen openroad -gui -no_splash scripts/layout_image.tcl
 	ODB=$(PAIR)/results/asap7/tern_pair/base/6_final.odb IMAGE=runs/images/tern_pair_final.png RESOLUTION=0.5 VIEW=routed \
 	  QT_QPA_PLATFORM=offscreen openroad -gui -no_splash scripts/layout_image.tcl

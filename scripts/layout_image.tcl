@@ -28,6 +28,19 @@ if {$view eq "placed"} {
   gui::set_display_controls "Heat Maps/Placement Density" visible true
 }
 
+# ------------------------------------------------------------- Instances --
+
+# A top whose area is all hardened instances reads as one block in the
+# density map, so its placed picture shows the instances by name, the port
+# buffers around them and the pins, without wires.
+if {$view eq "instances"} {
+  gui::set_display_controls "Shape Types/Routing/*" visible false
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Misc/Instances/Names" visible true
+  gui::set_display_controls "Misc/Instances/Pins" visible true
+  gui::set_display_controls "Misc/Scale bar" visible true
+}
+
 # ---------------------------------------------------------------- Routed --
 
 # The supply straps on M7 to M9 would cover the cells and SRAMs, so those
