@@ -433,9 +433,30 @@ not produce.
      - ``-``
      - ``-``
      - 2026-12-25-r10
+   * - R11, E5
+     - clean checkout at 3,288 sites by make signoff, routed, ECO, full sign-off (SIGNOFF PASS)
+     - 1a3c3d6 to d58f3aa
+     - +44.4
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 9,341
+     - 2026-12-25-r11
+   * - T10
+     - tern_pair on E5's views, routed, full sign-off (open on the two tool rows)
+     - 1a3c3d6 to d58f3aa
+     - -203.5
+     - -14,830
+     - -157.2
+     - 0
+     - 0
+     - 109
+     - 2026-12-25-r11
 
 Area is the design area that the flow reports (standard cells and SRAMs);
-R10's is sign-off's standard-cell area;
+R10's, E5's and T10's are sign-off's standard-cell area, and T10's slacks
+are sign-off's port-budget figures of the tool row;
 R4's, R5's and R7's are sign-off's cell and macro area.
 R2's to R5's, R7's, E2's and E3's slacks are sign-off's, with extracted parasitics and 5% OCV, in the
 functional mode (setup at SS, hold at FF). C4 to C7 were read for clock

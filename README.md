@@ -11,84 +11,94 @@ over abutted west and east links, pairing by a position bit that travels
 along the row. A host programs and reads each instance over AHB-Lite.
 `tern_pair` is the test top of two abutted instances.
 
-![tern_sa placed, run R10](runs/images/tern_sa_placed.png)
+![tern_sa placed, run R11](runs/images/tern_sa_placed.png)
 
-The picture is the placement density of run R10: the two coupling-store
+The picture is the placement density of run R11: the two coupling-store
 SRAMs in the north-west and north-east corners, the variable store and the
 tree store at the north centre, the two channels between them filled with
 logic, and the load and link pin bands at the side edges.
 `runs/images/tern_sa_final.png` shows the routed layout of the ECO stage
-(E4).
+(E5), and `runs/images/tern_pair_placed.png` and `tern_pair_final.png` the
+test top (T10).
 
-**Status: neither level is signed off.** The instance runs one chain (Tern-SA macro
-specification, section 3.1) and is laid out to GDS from a clean checkout by `make -k
-signoff` (runs R10 and E4, RTL frozen at b06027d). Its full `signoff run`
-ends in **SIGNOFF FAIL** on one check: 26 checks pass, setup, hold, clocks,
-IR drop, LVS, gate-level simulation, mutants and coverage among them, and
-drc finds 10 markers of M4.AUX.3 at five supply vias on the top M4 pin of two
-SRAMs (`signoff/pending`, `runs/2026-12-25-r10.rst`). `tern_pair` has no
-layout at one chain: its flow (T9) stopped in the floorplan because the
-abutted pins landed 6 nm apart, and the fix needs tern_sa rebuilt from a
-floorplan whose width is a multiple of the 8 nm placement step.
+**Status: tern_sa is signed off (SIGNOFF PASS); tern_pair is open.** The
+instance runs one chain (Tern-SA macro specification, section 3.1), RTL
+frozen at b06027d. `make -k -j2 signoff` in a clean checkout (runs R11, E5
+and T10, flow inputs of commit 1a3c3d6, sign-off configuration of d58f3aa)
+laid out both levels to GDS. tern_sa's `signoff run` ends in **SIGNOFF PASS**
+with 27 checks passed. tern_pair's ends in **SIGNOFF OPEN** with 25 checks passed, open only on the two
+`tool:` rows of `signoff/pending` (port budgets counted from the clock port
+where every register lies in a hardened instance, and the 259 abutted nets
+read as unextracted).
 
 ## Targets and measured results
 
-The figures come from run E4 (the ECO stage on R10, flow 95ebfce) and its
-sign-off, with extracted parasitics and 5% OCV, unless the last column says
-otherwise. Every figure that rests on the SRAMs' abstract, typical-only views
-is an estimate.
+The figures come from the sign-off of run E5 (the ECO stage on R11), with
+extracted parasitics and 5% OCV, unless the last column says otherwise.
+Every figure that rests on the SRAMs' abstract, typical-only views is an
+estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, func, core clock 900 MHz | >= 0 | +46.1 ps SS, +155.3 ps TT, +213.3 ps FF | E4 sign-off |
-| Hold, func | >= 0 | +48.0 ps SS, +29.0 ps TT, +8.2 ps FF | E4 sign-off |
-| Setup and hold, shift and capture | >= 0 | setup +4.60 ns SS; hold +48.0 ps SS, +8.2 ps FF | E4 sign-off |
-| Core clock insertion delay | <= 350 ps | 225.6 ps (sign-off mean arrival); 243.6 ps at SS on the routed database (own script) | E4 |
-| Core clock skew | <= 80 ps | 51.9 ps (sign-off figure); 58.5 ps at SS (own script) | E4 |
-| Clock slew at the registers | <= 60 ps at TT | 45.4 ps | E4 sign-off |
-| Port register skew | 5% or 30 ps of the mean | 22.0 ps | E4 sign-off |
-| Outline | 1.0 to 1.2 wide, 52% at start | 179.658 x 163.35 um die, 1.10 wide, 52.0% by synthesis, 54.4% after placement | R9, R10 |
-| SLVT share of cells | <= 25% | 18.6% | E4, own script |
-| Static IR drop | <= 1.5% per rail (tern_sa), 0.5% (tern_pair) | tern_sa 1.14% at the 20 bump sites of the Tern-SA macro specification, section 6.2; tern_pair not run | E4 sign-off |
-| Power | none stated | 35.9 mW at TT on the workload (21.6 mW SRAM, estimate) | E4 sign-off |
-| Standard cells | about 50,000 | 58,672 synthesized with the SRAMs, 54,676 logic cells and 71,676 placed cells finished | E4 sign-off |
+| Setup, func, core clock 900 MHz | >= 0 | +44.4 ps SS, +150.5 ps TT, +207.8 ps FF | E5 sign-off |
+| Hold, func | >= 0 | +11.7 ps SS, +14.9 ps TT, +10.3 ps FF | E5 sign-off |
+| Setup and hold, shift and capture | >= 0 | setup +4.61 ns SS; hold +46.6 ps SS, +10.3 ps FF | E5 sign-off |
+| Core clock insertion delay | <= 350 ps | 227.6 ps (sign-off mean arrival at SS); 245.8 ps at SS on the routed database (own script) | E5 |
+| Core clock skew | <= 80 ps | 40.1 ps (sign-off figure); 46.2 ps at SS (own script) | E5 |
+| Clock slew at the registers | <= 60 ps at TT | 52.0 ps | E5 sign-off |
+| Port register skew | 5% or 30 ps of the mean | 22.1 ps at SS | E5 sign-off |
+| Outline | 1.0 to 1.2 wide, 52% at start | 179.712 x 163.35 um die, 1.10 wide, 52.0% by synthesis, 58.2% routed | R11, E5 sign-off |
+| SLVT share of cells | <= 25% | 18.5% of 71,987 cells | E5, own script |
+| Static IR drop | <= 1.5% per rail (tern_sa), 0.5% (tern_pair) | tern_sa 1.144% VDD, 1.024% VSS at the 20 bump sites of the Tern-SA macro specification, section 6.2; tern_pair 0.317% VDD, 0.319% VSS | E5 and T10 sign-off |
+| Power | none stated | 36.0 mW at TT on the workload (21.6 mW SRAM, estimate) | E5 sign-off |
+| Standard cells | about 50,000 | 58,672 synthesized with the SRAMs, 54,676 logic cells, 71,987 placed cells finished | E5 sign-off |
 | Step length | <= 32 cycles | every step held to 32 cycles by an assertion in the chain; 26 cycles read from outside | bench `workload` |
 | Flips per chain | >= 28 million per second | 33.7 million per second | bench `workload` |
-| RTL coverage | 90% of lines and branches | 97.7% of lines, 97.0% of branches | bench run of 5f0fac0 |
-| Mutants caught | 85% of 30, and 70% of 20 in control logic | tern_sa 93.3% and 90%; tern_pair 86.7% and 95% | E4 sign-off, tern_pair mutants run |
-| Scan | 16 chains, no clock mixed | 16 chains, 7,960 flops, all shift on the finished netlist | E4, own script |
-| DRC and LVS | clean | LVS 7 of 7; drc 10 markers of M4.AUX.3 | E4 sign-off |
+| RTL coverage | 90% of lines and branches | 97.7% of lines, 97.0% of branches | E5 sign-off |
+| Mutants caught | 85% of 30, and 70% of 20 in control logic | tern_sa 93.3% and 90%; tern_pair 86.7% and 95% | E5 and T10 sign-off |
+| Scan | 16 chains, no clock mixed | 16 chains, 7,960 flops, all shift on the finished netlist in 586 cycles | E5, own script |
+| DRC and LVS | clean | tern_sa drc 0 markers beyond a stock block's (62 of 306 windows), LVS 7 of 7; tern_pair drc 0 (145 of 722 windows), LVS 7 of 7 | E5 and T10 sign-off |
+| Port timing of the views | within 10 ps of flat timing | 1,278 of 1,280 instance pins within 10 ps at SS and FF; `scan_out[15]` to `scan_in[15]` hold differs by 12.7 ps at SS and 10.4 ps at FF | T10, `make flat_timing` |
 
 ## What is closed and what is open
 
 Closed: the specification at one chain (`doc/`), the reference model, both
-protocol models (the link model rebuilt for three one-chain instances), the
-RTL with the ladder position ports, the testbenches of both levels (tern_sa
-bench, mutants and coverage pass in sign-off; tern_pair bench and mutants pass
-with `--only`), the outline and floorplan derived from synthesis with the
-arrangement chosen at global placement (runs P4 and P5), and the flow of
-tern_sa to GDS and views from a clean checkout with all own checks of the
-instance passing.
+protocol models (the link model rebuilt for three one-chain instances, with
+event runs for restarts, enable changes, `RUN` cleared out of order and a
+reset during a pause), the RTL with the ladder position ports, the
+testbenches of both levels, the outline and floorplan derived from synthesis
+with the arrangement chosen at global placement (runs P4 and P5), the flow
+of both levels to GDS and views from a clean checkout, and the sign-off of
+tern_sa.
 
 Open (each row of `signoff/pending`):
-- `tern_sa:drc`: 10 markers of M4.AUX.3 at five supply vias on the top M4
-  pin of coupling store 1 and of the tree store. The merged shape has not
-  been read, and a trial via removal was too broad and was not kept.
-- `tern_pair_layout`: the tern_pair flow stopped in its floorplan (6 nm
-  between abutted pins). The tern_sa core must become 3,288 sites wide, which
-  needs tern_sa rebuilt from the floorplan. tern_pair's sign-off, its IR drop,
-  and the two `tool:` rows (`tern_pair:slack`, `tern_pair:parasitics`) were
-  not run again at one chain.
-- `flat_timing`: not run at one chain. On the two-chain data the scan outputs
-  now compare within 5.1 ps, but the scan links' hold is still up to 22 ps
-  views-optimistic.
-- `reset_length`: the reset cases pass one and two cycles short of the
-  stated minimums, so the bench does not show that the minimums are needed.
-- The link model does not check a restart, `RUN` cleared out of row order,
-  enable changes during a run, or a reset with a pause (runs that did not
-  finish in five minutes).
-- The stage hash rules of the flow race when two make processes share one
-  build folder (seen in R10).
+- `tern_pair:slack` (`tool:`): sign-off counts tern_pair's port budgets
+  from the clock port, because every register lies in a hardened instance,
+  about 270 ps ahead of the registers from which the specification counts
+  them. Output setup misses by 203.5 ps and input hold by 201.6 ps at SS.
+  The stand-in, the port-budget stage of `make flat_timing`, counts from the
+  instances' registers and passes at SS and FF (worst +16.3 ps, input setup
+  at SS).
+- `tern_pair:parasitics` (`tool:`): the 259 nets between the abutted
+  instances have no wire, because their pins touch, and the check reads
+  them as unextracted. The tern_pair floorplan script stops unless every
+  abutted pin pair meets, and flat timing links them in its SPEF.
+- `flat_timing`: the views and flat timing differ by 12.7 ps (SS) and
+  10.4 ps (FF) at the hold of the scan link `scan_out[15]` to `scan_in[15]`,
+  against 10 ps. That chain holds the fabric flops, and its scan ports are
+  budgeted on `core_clk`, so the views keep write_timing_model's underated
+  hold value against `hclk` there. The fix is a budget on `fabric_clk` for
+  those two ports in the functional SDC, which needs the flow run again.
+- `reset_length`: `hresetn` is shown to fail one cycle short of its
+  minimum; `rst_n` passes one and two `hclk` cycles short in the bench,
+  because the failing case of the model needs a mix of synchronizer
+  latencies that the bench's single latency setting cannot give.
+
+Also open, outside the pending list: the link model does not hold a reset
+with a pause or a host write at three instances, or several such events in
+one run (runs that did not finish in five minutes), and rule X9 is not
+exercised. The stage hash rules are not safe for two make processes in one
+build folder, so a build folder takes one make at a time (`-j2` is safe).
 
 ## Using the repository
 
@@ -107,10 +117,11 @@ protocol models.
 | `make views` | the hand-off views into `build/views`: LEF, netlist, SDC by mode, SPEF and Liberty at SS, TT and FF |
 | `make tern_pair pair_final` | synthesis of the test top, and its layout to GDS through the tern_sa views |
 | `make model` | the Murphi models of the host crossing and the exchange link (outside CI) |
+| `make model_events` | ten further runs of the link model with host writes outside the row rule and a reset during a pause (outside CI, about ten minutes) |
 | `make xcheck scan_shift vt_share clock_tree check_floorplan check_supply` | the own checks: four-state reset run, scan shift through every chain, SLVT share, clock insertion and skew at SS with the extracted SPEF, floorplan and utilization, and supply connections |
 | `make flat_timing` | flat timing of tern_pair from both levels' netlists and SPEF, against the timing through the views, and the top's port budgets from the instances' registers, at SS and FF |
 | `make images` | the layout pictures under `runs/images` |
-| `make -k signoff` | every level to GDS, the full `signoff run` at both levels and the own checks |
+| `make -k signoff` | every level to GDS, the full `signoff run` at both levels and then the own checks; `-j2` runs tern_sa's sign-off beside tern_pair's flow |
 
 `build/` is a link to a folder under `/var/cache` on the development machine
 and is never committed; a clean checkout rebuilds everything from the
