@@ -219,7 +219,11 @@ chip-level derate reaches only the delay arcs of a model. A slower edge than
 ports carry a functional-mode budget of half the ``clk`` period in the
 views, as the exchange links do, so the scan inputs have derated hold tables
 and the scan outputs an early clock-to-output arc. The specification itself
-sets no budget on them.
+sets no budget on them. ``scan_in[15]`` is the exception: its chain holds the
+fabric flops, and its budget on ``clk`` gives no hold path to ``hclk``, so
+its hold value against ``hclk`` is found without derates at one input
+transition. Flat timing of a row reads the hold of that link up to 12.7 ps
+worse than the views (run T10).
 
 The SRAM timing comes from the platform's abstract views, which have a
 typical corner only. It carries a 10% derate at all corners, so any timing
