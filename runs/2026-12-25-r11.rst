@@ -252,7 +252,14 @@ output setup at SS), the same paths as the ``tool:`` row. It now judges the
 paths from registers to registers and to the SRAM inputs, and reports the
 port paths, which the ports session judges from the instances' registers
 (commit 1dc3b2b). The first run of ``own_checks`` under the old
-rule failed on those paths as well as on the two pins.
+rule failed on those paths as well as on the two pins. A copy of the script
+with 40 ps more hold uncertainty in the flat session alone was run once at
+FF, and the new rule failed as it should:
+
+.. code-block:: text
+
+   Worst register-to-register slack at FF: setup 511.2 ps, hold -19.7 ps
+   FAIL: flat register-to-register hold slack is -19.7 ps
 
 8 Benches and models
 ====================
@@ -278,6 +285,4 @@ link model with no error, the longest 234 s (``pause``) and 218 s
 =============
 
 The drc deck ran on 62 of tern_sa's 306 windows and 145 of tern_pair's 722.
-The two scan link pins of section 7 stay open, and the register-path rule
-of the flat session was not yet seen to fail on a bad input when this
-record was written.
+The two scan link pins of section 7 stay open.
