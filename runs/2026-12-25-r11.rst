@@ -246,6 +246,41 @@ chain, whose ports are budgeted on ``core_clk`` while its flops run on
 ``scan_in[15]``. A budget on ``fabric_clk`` for those two ports is the fix,
 and it changes the flow's SDC.
 
+The fix was tried on T10's data without a new layout. In a scratch clone
+the functional SDC gave the ports of chain 15 their budget on
+``fabric_clk``, the SS and FF Liberty views were written from E5's database
+and SPEF with it, and ``make flat_timing`` compared them with the same flat
+netlists and parasitics:
+
+.. code-block:: text
+
+   1280 pins compared, largest difference 4.9 ps, limit 10.0 ps
+   FLAT_TIMING PASS SS
+   1280 pins compared, largest difference 3.4 ps, limit 10.0 ps
+   FLAT_TIMING PASS FF
+
+The change to ``tern_common.sdc`` replaces the one budget of the scan ports
+by two:
+
+.. code-block:: tcl
+
+   set scan_ports [dict create core_in {} core_out {} fabric_in {} fabric_out {}]
+   foreach port [concat [get_ports -filter "direction == input" scan_in*] [get_ports scan_out*]] {
+     regexp {^scan_(in|out)\[(\d+)\]$} [get_full_name $port] -> side chain
+     set domain [expr {$chain == $fabric_scan_chain ? "fabric" : "core"}]
+     dict lappend scan_ports ${domain}_$side $port
+   }
+   set_port_budget $core_outside   $core_period   $scan_port_share \
+     [dict get $scan_ports core_in] [dict get $scan_ports core_out]
+   set_port_budget $fabric_outside $fabric_period $scan_port_share \
+     [dict get $scan_ports fabric_in] [dict get $scan_ports fabric_out]
+
+with ``set fabric_scan_chain 15`` in ``tern_sa_func.sdc``. It is not
+committed, because the SDC is an input of every flow stage and the
+delivered layout would no longer follow from the committed files. It lands
+with the next layout run, together with the removal of the crossing entry
+for ``scan_out[15]``.
+
 The flat session used to fail on the whole design's slack, which includes
 the top's port budgets counted from the ideal clock edge (-203.2 ps of
 output setup at SS), the same paths as the ``tool:`` row. It now judges the

@@ -88,7 +88,9 @@ Open (each row of `signoff/pending`):
   against 10 ps. That chain holds the fabric flops, and its scan ports are
   budgeted on `core_clk`, so the views keep write_timing_model's underated
   hold value against `hclk` there. The fix is a budget on `fabric_clk` for
-  those two ports in the functional SDC, which needs the flow run again.
+  those two ports in the functional SDC. Tried on T10's data with views
+  written from it, every pin came within 4.9 ps and `make flat_timing`
+  passed, but it changes the flow's SDC and lands with the next layout run.
 - `reset_length`: `hresetn` is shown to fail one cycle short of its
   minimum; `rst_n` passes one and two `hclk` cycles short in the bench,
   because the failing case of the model needs a mix of synchronizer
