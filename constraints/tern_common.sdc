@@ -99,9 +99,27 @@ if {$mode eq "func"} {
   # timing of T7 read the links' hold up to 22 ps worse than the views.
   # A budget from the registers' mean clock arrival, half the period and
   # no less than zero, as for the exchange links, gives them both.
+  # Each chain's ports take the budget of the clock its flops run on: the
+  # fabric chain ($fabric_scan_chain, the hclk flops) on fabric_clk, the
+  # others on core_clk. On core_clk the fabric chain's ports kept the
+  # underated hold value against hclk at scan_in[15], and the views read the
+  # link scan_out[15] to scan_in[15] 12.7 ps (SS) and 10.4 ps (FF) away from
+  # flat timing in T10; with this budget every pin came within 4.9 ps.
   if {[info exists scan_port_share]} {
-    set_port_budget $core_outside $core_period $scan_port_share \
-      [get_ports -filter "direction == input" scan_in*] [get_ports scan_out*]
+    set scan_ports [dict create core_in {} core_out {} fabric_in {} fabric_out {}]
+    foreach port [concat [get_ports -filter "direction == input" scan_in*] [get_ports scan_out*]] {
+      if {![regexp {^scan_(in|out)\[(\d+)\]$} [get_full_name $port] -> side chain]} {
+        error "scan port [get_full_name $port] is not scan_in\[N\] or scan_out\[N\]"
+      }
+      set domain [expr {$chain == $fabric_scan_chain ? "fabric" : "core"}]
+      dict lappend scan_ports ${domain}_$side $port
+    }
+    set core_scan_inputs    [dict get $scan_ports core_in]
+    set core_scan_outputs   [dict get $scan_ports core_out]
+    set fabric_scan_inputs  [dict get $scan_ports fabric_in]
+    set fabric_scan_outputs [dict get $scan_ports fabric_out]
+    set_port_budget $core_outside   $core_period   $scan_port_share $core_scan_inputs   $core_scan_outputs
+    set_port_budget $fabric_outside $fabric_period $scan_port_share $fabric_scan_inputs $fabric_scan_outputs
   }
 }
 

@@ -19,6 +19,10 @@ set typical_only_cells  {*/fakeram7_256x256 */fakeram_256x128 */fakeregfile_64x6
 # The scan ports get a port budget here (tern_common.sdc, scan ports);
 # tern_pair, whose budgets count from the clock port, bounds its own.
 set scan_port_share    0.50
+# Scan chain 15 holds the fabric flops on hclk (fabric_chain in
+# flow/scripts/scan.tcl, which stitches it); its ports are budgeted on
+# fabric_clk.
+set fabric_scan_chain  15
 
 set core_reset_ports   {rst_n}
 set crossings_inside   1

@@ -240,13 +240,6 @@ reason = "held read data, stable from the acknowledge toggle until the next requ
 
 [[crossing]]
 scheme = "other"
-from   = ["host_ahb.write_data_pin[12]"]
-to     = ["scan_out[15]"]
-modes  = ["func"]
-reason = "the last flop of the fabric-domain scan chain drives scan_out[15], which the functional SDC budgets against core_clk; a neighbour reads it only into a scan input, which acts only with scan_en at 1, when both clocks run at 10 ns"
-
-[[crossing]]
-scheme = "other"
 from   = ["host_crossing.status_okay"]
 reason = "the status is copied every hclk cycle and read only once the acknowledge synchronizer shows the toggles level; a core reset can clear it at any moment, and the copy gives that change a cycle to resolve before it steers the transfer"
 
