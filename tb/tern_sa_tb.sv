@@ -2222,6 +2222,74 @@ module tern_sa_tb;
     write_reg(REG_SCHEDULE_STEPS, 32'd0);
   endtask
 
+  // SCHEDULE_PERIOD write as the only access since the toggles were aligned,
+  // rst_n falling fall_step eighths of a clk period after the second clk edge
+  // that follows the write's launch, and hresetn driven low at hclk edge
+  // fabric_edge after the fall. The fabric launches at the third edge after
+  // the one that drives the address phase and the core performs the write six
+  // clk edges later, so step 8 performs it at the last edge before the core
+  // reset acts.
+  // The acknowledge of that write is then a one-cycle pulse, which can hold
+  // req_toggle at 1 until the sixth hclk edge of the core reset. A core that
+  // leaves reset while req_sync still shows the 1 and the fabric reset is
+  // still seen copies it into ack_toggle for one cycle. Should the fabric see
+  // that pulse after hresetn has risen but while it still sees the core in
+  // reset, req_toggle takes the stale 1 and the core performs the held write
+  // again.
+  task automatic stale_ack_trial(realtime first_clk, int fall_step, int fabric_edge);
+    int          id;
+    ahb_result_t result;
+    logic [31:0] data;
+    string       tag;
+
+    tag = $sformatf("core reset %0d/8 clk after the write's second clk edge, hresetn driven at hclk edge %0d",
+                    fall_step, fabric_edge);
+    align_toggles();
+    @(negedge hclk);
+    id = ahb.post(word_request(REG_SCHEDULE_PERIOD, 1'b1, TARGET_NEW));
+    @(posedge hclk);
+    #(3.0 * hclk_period_ns + first_clk + (1.0 + real'(fall_step) / 8.0) * period_ns + 0.01);
+
+    fork
+      core_reset(core_reset_ns);
+      begin
+        repeat (fabric_edge - 1) @(posedge hclk);
+        #(0.3);
+        ahb.reset_fabric(fabric_reset_cycles, 1'b0);
+      end
+    join
+    ahb.wait_done(id);
+    result = ahb.result_kind[id];
+    check_true($sformatf("%s: write answered %s", tag, result_name(result)),
+               result == AHB_OKAY || result == AHB_ERROR || result == AHB_ABORTED);
+
+    for (int poll = 0; poll < 40; poll++) begin
+      ahb.read(REG_ID, data, result);
+      if (result == AHB_OKAY)
+        break;
+    end
+    check_value({tag, ": ID read after both releases"}, AHB_OKAY, result);
+    repeat (60) @(posedge clk);
+    read_expect(REG_SCHEDULE_PERIOD, 32'd0, '1,
+                {tag, ": SCHEDULE_PERIOD after both releases, not 0 if the held write was performed again"});
+  endtask
+
+  // Case CE-H8 of the Tern-SA interface specification, section 3.3
+  task automatic stale_ack_sweep();
+    realtime hclk_edge;
+    realtime first_clk;
+
+    @(posedge hclk);
+    hclk_edge = $realtime;
+    @(posedge clk);
+    first_clk = $realtime - hclk_edge;
+    for (int fabric_edge = 2; fabric_edge <= 5; fabric_edge++)
+      for (int fall_step = 0; fall_step < 16; fall_step++)
+        stale_ack_trial(first_clk, fall_step, fabric_edge);
+    note($sformatf("stale acknowledge: 64 trials, rst_n %.3f ns, hresetn %0d hclk cycles", core_reset_ns,
+                   fabric_reset_cycles));
+  endtask
+
   task automatic test_corereset();
     run_config_t settings;
     realtime     hclk_edge;
@@ -2248,6 +2316,10 @@ module tern_sa_tb;
     first_clk = $realtime - hclk_edge;
     for (int index = 0; index < 3; index++)
       core_start_trial(first_clk + index * period_ns + 0.01);
+
+    // A write's acknowledge cut short by the core reset, with hresetn
+    // overlapping
+    stale_ack_sweep();
 
     // A run after all of them still matches the model
     start_run(settings);
@@ -2507,6 +2579,7 @@ module tern_sa_tb;
       "linkreset": test_linkreset();
       "fabricreset": test_fabricreset();
       "corereset": test_corereset();
+      "staleack":  stale_ack_sweep();
       "pairing":  test_pairing();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
