@@ -66,6 +66,7 @@ build/model/exchange_link_%.log: model/exchange_link.m model/exchange_link_runs.
 ci: lint
 	signoff run signoff/tern_sa.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_tern_sa -j $(SIGNOFF_CORES)
 	signoff run signoff/tern_pair.toml --only lock,design,bench --out build/signoff/ci_tern_pair -j $(SIGNOFF_CORES)
+	$(MAKE) reset_mix
 	$(MAKE) place tern_pair
 	$(MAKE) check_floorplan check_supply
 	$(MAKE) early

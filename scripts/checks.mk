@@ -16,14 +16,19 @@ VT_SHARE_ODB    ?= $(SIGNED)
 CLOCK_TREE_ODB  ?= $(SIGNED)
 CLOCK_TREE_SPEF ?= $(VIEWS)/tern_sa_ss.spef
 
-.PHONY: checks xcheck scan_shift vt_share clock_tree images
+.PHONY: checks xcheck reset_mix scan_shift vt_share clock_tree images
 
-checks: xcheck scan_shift vt_share clock_tree
+checks: xcheck reset_mix scan_shift vt_share clock_tree
 
 # ==================================================================== RTL ==
 
 xcheck:
 	scripts/xcheck.sh rtl
+
+# Case CE-H8 in a build of the bench with the acknowledge synchronizer at
+# 2 edges rising and 3 falling, which the sign-off bench cannot reach
+reset_mix:
+	scripts/reset_mix.sh
 
 # ================================================================= Layout ==
 
