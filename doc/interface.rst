@@ -487,7 +487,9 @@ rule weakened, and each is a planned case of ``tern_sa_tb +test=resets``.
    * - CE-H8
      - a write performed just before a core reset, ``hresetn`` asserted
        while the fabric has copied a stale ``ack_sync``, and ``rst_n`` released
-       at its minimum
+       at its minimum (in ``tern_sa_tb +test=corereset`` and
+       ``+test=staleack``, a ``SCHEDULE_PERIOD`` write at 16 placements of the
+       ``rst_n`` fall and 4 of ``hresetn``)
      - with ``req_toggle`` held even while the core is seen in reset, the core
        leaves reset with a stale request and performs the write again
      - rule 3 applies during the hold (rule 6)
@@ -1473,9 +1475,35 @@ synchronizer latencies mixed, and pass at 14 and fail at 13 with every
 synchronizer at its longest latency. The model's error with 6 ``hclk``
 cycles is a pulse of just over 5 ``hclk`` periods (case CE-H8) that needs an
 overlapping ``hresetn``, the acknowledge synchronizer at 2 edges and the core
-reset synchronizer at 3. The testbench's synchronizers take one latency for
-all (``TERN_SYNC_LATEST``), so it cannot reach that mix, and it passes with
+reset synchronizer at 3. The sign-off testbench's synchronizers take one
+latency for all (``TERN_SYNC_LATEST``), so it cannot reach that mix, and it passes with
 ``rst_n`` down to 15.55 ns and fails at 15.54 ns.
+
+In the design the failure needs two changes of ``ack_sync`` with different
+latencies. The acknowledge of the write is a one-cycle pulse cut short by
+the core reset. Its fall at 3 edges keeps ``req_toggle`` at 1 until the sixth
+``hclk`` edge, and the next rise at 2 edges lets the fabric see a second
+pulse, which the core copies from the stale request, after ``hresetn`` has
+risen and while the core is still seen in reset. A second build of the
+testbench (``make reset_mix``) gives the acknowledge synchronizer 2 edges for
+a rise and 3 for a fall, with every other synchronizer at 3. The following
+table gives its results for case CE-H8 at a 1.111 ns ``clk`` and a 3.333 ns
+``hclk``.
+
+==============  ==================  ===========  ================================
+``rst_n``       Low ``hclk`` edges  Seeds        Result
+==============  ==================  ===========  ================================
+23.331 ns       7                   1 to 13      pass
+19.998 ns       6                   1 to 13      pass
+17.77 ns        6                   1, 7, 13     pass
+17.76 ns        6                   1, 7, 13     the held write is performed again
+17.716 ns       6                   1 to 13      the held write is performed again
+==============  ==================  ===========  ================================
+
+The write is repeated only when ``rst_n`` rises within one ``clk`` period of
+the sixth low ``hclk`` edge, so a pulse of 6 full ``hclk`` periods is not
+caught. One latency for every change of the acknowledge synchronizer, at 2
+or at 3 edges, gives no failure at 17.716 ns.
 
 In the scan modes both clocks run at 10 ns, a run of the model with ``clk`` as slow as ``hclk``
 passes with 5 ``hclk`` cycles of ``hresetn`` and 9 of ``rst_n``, and host
