@@ -7,7 +7,7 @@ export TMPDIR := /tmp
 
 SIGNOFF_CORES := 8
 
-.PHONY: all ci check_supply lint model model_events bench pair_bench early signoff signoff_sa signoff_pair signoff_own_checks own_checks clean_signoff
+.PHONY: all ci check_supply lint model model_events model_faults bench pair_bench early signoff signoff_sa signoff_pair signoff_own_checks own_checks clean_signoff
 
 all: place tern_pair
 
@@ -36,30 +36,74 @@ pair_bench:
 
 # ========================================================= Protocol models ==
 
-MODELS := host_crossing exchange_link
+# The five-minute limit of each run holds on one thread. Unpacked states and
+# no scalarset schedules run the link model about 2.5 times faster with the
+# same states, at the cost of less readable token values in error traces.
+MODELS        := host_crossing exchange_link
+MODEL_THREADS ?= 1
+MODEL_MEMORY  := 8388608
+RUMUR_FLAGS   := --threads $(MODEL_THREADS) --deadlock-detection stuck --pack-state off \
+                 --scalarset-schedules off --set-capacity 1073741824
 
 model: $(foreach m,$(MODELS),build/model/$(m).log)
 
 build/model/%.log: model/%.m
 	@mkdir -p build/model
-	rumur --threads 2 --deadlock-detection stuck $< --output build/model/$*.c
-	cc -O2 -mcx16 -o build/model/$* build/model/$*.c -lpthread
-	set -o pipefail; timeout 300 build/model/$* | tee $@.new
+	rumur $(RUMUR_FLAGS) $< --output build/model/$*.c
+	cc -O3 -mcx16 -o build/model/$* build/model/$*.c -lpthread
+	set -o pipefail; ulimit -v $(MODEL_MEMORY); timeout 300 build/model/$* | tee $@.new
 	mv $@.new $@
 
 # Runs of the link model with host writes outside the row rule and with a
-# reset during a pause, each a copy of the model with other counts. Two of
-# them take over three minutes.
-LINK_RUNS := pause stop restart enable pair_stop pair_restart pair_restart_p pair_enable pair_enable_p pair_pause
+# reset during a pause, each a copy of the model with other counts. The runs
+# of a reset with a pause or with RUN cleared at three instances are split by
+# the instance and the window of the reset. pause_reset0_before does not
+# finish within the limit and is left out.
+LINK_RUNS := pause stop restart enable pair_stop pair_restart pair_restart_p pair_enable pair_enable_p pair_pause \
+             pause_reset0_pausing pause_reset0_paused pause_reset0_resuming pause_reset0_after \
+             pause_reset1_before pause_reset1_pausing pause_reset1_paused pause_reset1_resuming pause_reset1_after \
+             pause_reset2_before pause_reset2_pausing pause_reset2_paused pause_reset2_resuming pause_reset2_after \
+             stop_reset1_before stop_reset1_after
 
 model_events: $(foreach run,$(LINK_RUNS),build/model/exchange_link_$(run).log)
 
 build/model/exchange_link_%.log: model/exchange_link.m model/exchange_link_runs.sh
 	sh model/exchange_link_runs.sh $* build/model
-	rumur --threads 2 --deadlock-detection stuck build/model/exchange_link_$*.m --output build/model/exchange_link_$*.c
-	cc -O2 -mcx16 -o build/model/exchange_link_$* build/model/exchange_link_$*.c -lpthread
-	set -o pipefail; timeout 300 build/model/exchange_link_$* | tee $@.new
+	rumur $(RUMUR_FLAGS) build/model/exchange_link_$*.m --output build/model/exchange_link_$*.c
+	cc -O3 -mcx16 -o build/model/exchange_link_$* build/model/exchange_link_$*.c -lpthread
+	set -o pipefail; ulimit -v $(MODEL_MEMORY); timeout 300 build/model/exchange_link_$* | tee $@.new
 	mv $@.new $@
+
+# Each run with its deliberate fault, as RUN:FAULT. The target fails unless
+# every one of them reports an error within the time limit.
+LINK_FAULTS := pair_pause:live_in_pause stop:no_x2_x8 \
+               pause_reset0_pausing:live_in_pause pause_reset0_paused:live_in_pause \
+               pause_reset0_resuming:live_in_pause pause_reset0_after:live_in_pause \
+               pause_reset1_before:live_in_pause pause_reset1_pausing:live_in_pause \
+               pause_reset1_paused:live_in_pause pause_reset1_resuming:live_in_pause \
+               pause_reset1_after:live_in_pause pause_reset1_after:keep_offer \
+               pause_reset2_before:live_in_pause pause_reset2_pausing:live_in_pause \
+               pause_reset2_paused:live_in_pause pause_reset2_resuming:live_in_pause \
+               pause_reset2_after:live_in_pause \
+               stop_reset1_before:no_x2_x8 stop_reset1_after:no_x2_x8
+
+model_faults:
+	@mkdir -p build/model/faults
+	@status=0; for pair in $(LINK_FAULTS); do \
+	  run=$${pair%%:*}; fault=$${pair##*:}; name=exchange_link_$${run}_$$fault; \
+	  sh model/exchange_link_runs.sh $$run build/model/faults $$fault > /dev/null && \
+	  rumur -q $(RUMUR_FLAGS) build/model/faults/$$name.m --output build/model/faults/$$name.c && \
+	  cc -O3 -mcx16 -o build/model/faults/$$name build/model/faults/$$name.c -lpthread || \
+	  { echo "$$name: not built"; status=1; continue; }; \
+	  (ulimit -v $(MODEL_MEMORY); timeout 300 build/model/faults/$$name > build/model/faults/$$name.log); \
+	  code=$$?; line=$$(grep -m1 -E 'failed|violated|deadlock' build/model/faults/$$name.log); \
+	  states=$$(grep -E 'rules fired in' build/model/faults/$$name.log); \
+	  if [ $$code -eq 0 ] || [ $$code -eq 124 ] || [ -z "$$line" ]; then \
+	    echo "$$name: no error reported (exit $$code)"; status=1; \
+	  else \
+	    echo "$$name:$$line,$$states"; \
+	  fi; \
+	done; exit $$status
 
 # ===================================================== Continuous checks ==
 

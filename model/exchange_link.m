@@ -13,17 +13,19 @@
 --
 -- The counts below are those of make model. The other runs of the interface
 -- specification, section 6.5, are copies with other counts, written by
--- exchange_link_runs.sh. The pause-order run sets RESET_EVENTS to 0 and
--- PAUSE_ROUNDS to 1, because both together do not finish within the time
--- limit at three instances. STOP_EVENTS, ENABLE_EVENTS and RESTART_EVENTS
--- are host writes outside the row rule. Each of their runs holds one write of
+-- exchange_link_runs.sh. STOP_EVENTS, ENABLE_EVENTS and RESTART_EVENTS are
+-- host writes outside the row rule. Each of their runs holds one write of
 -- one kind, either at three instances without a reset, or at two instances
 -- (POSITIONS 2, one link whose ends are the row ends) with one reset. An
 -- enable change and a restart need RUN at 0, from STOP_EVENTS or from
--- PAUSE_ROUNDS. EVENT_POSITION puts the resets and the host writes on one
--- instance. The responder's decision takes DECIDE_EDGES edges, 2 in the
--- runs of host writes, the fewest in which its live can fall before its
--- acknowledge rises.
+-- PAUSE_ROUNDS. EVENT_POSITION puts the host writes on one instance and
+-- RESET_POSITION the reset. A reset together with a pause or a RUN cleared
+-- write at three instances does not finish within the time limit as one
+-- run, so those runs are split by RESET_POSITION and by the window of host
+-- progress, RESET_FROM to RESET_TO, in which the reset can happen. The
+-- responder's decision takes DECIDE_EDGES edges, 2 in the runs of host
+-- writes, the fewest in which its live can fall before its acknowledge
+-- rises.
 
 const
   POSITIONS      : 3;
@@ -41,6 +43,9 @@ const
   PAUSE_ROUNDS   : 0;
   DECIDE_EDGES   : 1;    -- edges of a responder decision
   EVENT_POSITION : POSITIONS;  -- instance of the events, POSITIONS for any
+  RESET_POSITION : EVENT_POSITION;
+  RESET_FROM     : 0;    -- host progress window of the reset
+  RESET_TO       : 2*POSITIONS;
 
 type
   position_t   : 0..POSITIONS-1;
@@ -203,6 +208,25 @@ end;
 function event_position(i : position_t) : boolean;
 begin
   return EVENT_POSITION >= POSITIONS | i = EVENT_POSITION;
+end;
+
+function reset_position(i : position_t) : boolean;
+begin
+  return RESET_POSITION >= POSITIONS | i = RESET_POSITION;
+end;
+
+-- Host progress: 0 before the first pause write or RUN cleared write, the
+-- row writes done during a pause, and 2*POSITIONS after the last resume
+-- write or the RUN cleared write.
+function host_progress() : 0..2*POSITIONS;
+begin
+  if pause_step > 0 then
+    return pause_step;
+  elsif rounds_left = PAUSE_ROUNDS & stops_left = STOP_EVENTS then
+    return 0;
+  else
+    return 2*POSITIONS;
+  end;
 end;
 
 -- --------------------------------------------------------------------------
@@ -760,7 +784,8 @@ ruleset i : position_t do
   end;
 
   rule "reset asserted"
-    !inst[i].reset & resets_left > 0 & event_position(i)
+    !inst[i].reset & resets_left > 0 & reset_position(i) &
+    host_progress() >= RESET_FROM & host_progress() <= RESET_TO
   ==>
     inst[i].reset         := true;
     inst[i].reset_applied := false;
@@ -821,6 +846,13 @@ invariant "initiator live while it requests"
 
 invariant "row ends never wait"
   inst[0].west_state != WEST_WAIT & inst[POSITIONS-1].east_state != EAST_OFFER;
+
+-- A run split by the window of its reset drops the states in which the
+-- reset is still unspent after its window. Their paths without a reset are
+-- those of the same run with RESET_EVENTS at 0, and a path with the reset
+-- at a later point is kept whole by the split whose window holds that point.
+assume "reset spent within its window"
+  resets_left = 0 | host_progress() <= RESET_TO;
 
 -- Existential: from every state some continuation frees each initiator and
 -- each responder. The reset event can also be spent on an idle instance

@@ -96,9 +96,12 @@ Open (each row of `signoff/pending`):
   because the failing case of the model needs a mix of synchronizer
   latencies that the bench's single latency setting cannot give.
 
-Also open, outside the pending list: the link model does not hold a reset
-with a pause or a host write at three instances, or several such events in
-one run (runs that did not finish in five minutes), and rule X9 is not
+Also open, outside the pending list: the link model holds a reset with a
+pause at three instances only as runs split by the instance and the window
+of the reset, without the reset of instance 0 before the pause (it did not
+finish in five minutes), and a reset with a host write at three instances
+only for `RUN` cleared with the reset at instance 1. Restarts, enable
+changes and several such events in one run are not held, and rule X9 is not
 exercised. The stage hash rules are not safe for two make processes in one
 build folder, so a build folder takes one make at a time (`-j2` is safe).
 
@@ -119,7 +122,8 @@ protocol models.
 | `make views` | the hand-off views into `build/views`: LEF, netlist, SDC by mode, SPEF and Liberty at SS, TT and FF |
 | `make tern_pair pair_final` | synthesis of the test top, and its layout to GDS through the tern_sa views |
 | `make model` | the Murphi models of the host crossing and the exchange link (outside CI) |
-| `make model_events` | ten further runs of the link model with host writes outside the row rule and a reset during a pause (outside CI, about ten minutes) |
+| `make model_events` | 25 further runs of the link model with host writes outside the row rule and resets during a pause (outside CI, about an hour on one thread) |
+| `make model_faults` | each listed run with its deliberate fault, which must give an error (outside CI) |
 | `make xcheck scan_shift vt_share clock_tree check_floorplan check_supply` | the own checks: four-state reset run, scan shift through every chain, SLVT share, clock insertion and skew at SS with the extracted SPEF, floorplan and utilization, and supply connections |
 | `make flat_timing` | flat timing of tern_pair from both levels' netlists and SPEF, against the timing through the views, and the top's port budgets from the instances' registers, at SS and FF |
 | `make images` | the layout pictures under `runs/images` |
