@@ -75,7 +75,11 @@ build/model/exchange_link_%.log: model/exchange_link.m model/exchange_link_runs.
 	mv $@.new $@
 
 # Each run with its deliberate fault, as RUN:FAULT. The target fails unless
-# every one of them reports an error within the time limit.
+# every one of them reports an error within the time limit. Note that
+# pause_reset0_after:keep_wait gives no error, so the target fails on it: a
+# responder stuck in its wait after a reset of instance 0 still leaves it
+# once instance 0 is started again, and the liveness check only asks for
+# some continuation that leaves the wait.
 LINK_FAULTS := pair_pause:live_in_pause stop:no_x2_x8 \
                pause_reset0_pausing:live_in_pause pause_reset0_paused:live_in_pause \
                pause_reset0_resuming:live_in_pause pause_reset0_after:live_in_pause \
@@ -85,6 +89,7 @@ LINK_FAULTS := pair_pause:live_in_pause stop:no_x2_x8 \
                pause_reset2_before:live_in_pause pause_reset2_pausing:live_in_pause \
                pause_reset2_paused:live_in_pause pause_reset2_resuming:live_in_pause \
                pause_reset2_after:live_in_pause \
+               pause_reset0_after:keep_wait \
                stop_reset1_before:no_x2_x8 stop_reset1_after:no_x2_x8
 
 model_faults:
