@@ -235,7 +235,9 @@ run that covers it.
      - ``host_crossing.m``: an error at 3 and 6 cycles in the shortened
        runs.
        ``tern_sa_tb +test=corereset``: ``rst_n`` at exactly its minimum
-       after a ``START`` write, at several phases.
+       after a ``START`` write, at several phases, and case CE-H8.
+       ``make reset_mix``: CE-H8 with mixed acknowledge latencies passes at
+       the minimum and fails with 6 low ``hclk`` edges.
    * - DR-19
      - The core reset was asserted asynchronously into flops that use it as
        a synchronous reset, so link outputs could clear on different edges
@@ -327,19 +329,19 @@ Each names the run that produced it, recorded in ``runs/``.
    * - DR-1 to DR-19
      - Every testbench case named above passes in the sign-off bench runs of
        both levels, and the host crossing model finds no error.
-     - R11 sign-off of tern_sa and T10 sign-off of tern_pair, ``make
-       model``
+     - R12 sign-off of tern_sa and T11 sign-off of tern_pair, ``make
+       model``, ``make reset_mix``
    * - DR-20
      - ``tern_pair_tb +test=skew`` starts the instances nearly one epoch
        apart in both orders and matches the reference model. The link
        model with start skew finds no error, and fails with a link exchange
        allowed at boundary 0.
-     - T10 sign-off bench, ``make model``
+     - T11 sign-off bench, ``make model``
    * - DR-21
      - Static IR drop 1.144% on VDD and 1.024% on VSS against the 1.5%
        share, worst at the tree store under the top pad row, with the 20
        bump sites of the new grid.
-     - R11 sign-off (E5)
+     - R12 sign-off (E6)
    * - DR-22
      - The rebuilt model has 957,081 states and no error, and ten event
        runs at two and three instances find none either. Each run fails on

@@ -216,14 +216,13 @@ The setup and hold values of each input are tables over the transition at
 the input pin, from 10 to 160 ps. They are derated as at sign-off, because a
 chip-level derate reaches only the delay arcs of a model. A slower edge than
 160 ps at an input is read by extrapolation and must be avoided. The scan
-ports carry a functional-mode budget of half the ``clk`` period in the
-views, as the exchange links do, so the scan inputs have derated hold tables
-and the scan outputs an early clock-to-output arc. The specification itself
-sets no budget on them. ``scan_in[15]`` is the exception: its chain holds the
-fabric flops, and its budget on ``clk`` gives no hold path to ``hclk``, so
-its hold value against ``hclk`` is found without derates at one input
-transition. Flat timing of a row reads the hold of that link up to 12.7 ps
-worse than the views (run T10).
+ports carry a functional-mode budget of half the period of their chain's
+clock in the views, as the exchange links do, so the scan inputs have
+derated hold tables and the scan outputs an early clock-to-output arc. The
+specification itself sets no budget on them. Scan chain 15 holds the fabric
+flops, so ``scan_in[15]`` and ``scan_out[15]`` are budgeted on ``hclk`` and
+the others on ``clk``. Flat timing of a row reads every instance pin within
+4.9 ps of the views at SS and 3.4 ps at FF (run T11).
 
 The SRAM timing comes from the platform's abstract views, which have a
 typical corner only. It carries a 10% derate at all corners, so any timing

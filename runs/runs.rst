@@ -453,10 +453,30 @@ not produce.
      - 0
      - 109
      - 2026-12-25-r11
+   * - R12, E6
+     - clean checkout by make signoff, fabric scan chain budgeted on fabric_clk, routed, ECO, full sign-off (SIGNOFF PASS)
+     - 05a595e to 7d9143b
+     - +34.6
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 9,351
+     - 2026-12-25-r12
+   * - T11
+     - tern_pair on E6's views, routed, full sign-off (open on the two tool rows), flat timing within 4.9 ps at every pin
+     - 05a595e to 7d9143b
+     - -230.3
+     - -15,260
+     - -162.4
+     - 0
+     - 0
+     - 109
+     - 2026-12-25-r12
 
 Area is the design area that the flow reports (standard cells and SRAMs);
-R10's, E5's and T10's are sign-off's standard-cell area, and T10's slacks
-are sign-off's port-budget figures of the tool row;
+R10's, E5's, E6's, T10's and T11's are sign-off's standard-cell area, and
+T10's and T11's slacks are sign-off's port-budget figures of the tool row;
 R4's, R5's and R7's are sign-off's cell and macro area.
 R2's to R5's, R7's, E2's and E3's slacks are sign-off's, with extracted parasitics and 5% OCV, in the
 functional mode (setup at SS, hold at FF). C4 to C7 were read for clock
