@@ -343,7 +343,9 @@ Each names the run that produced it, recorded in ``runs/``.
        bump sites of the new grid.
      - R12 sign-off (E6)
    * - DR-22
-     - The rebuilt model has 957,081 states and no error, and ten event
-       runs at two and three instances find none either. Each run fails on
-       its deliberate fault.
-     - ``make model``, ``make model_events``
+     - The rebuilt model has 957,081 states and no error, and 26 event
+       runs at two and three instances find none either, 16 of them split
+       runs of a reset with a pause or with ``RUN`` cleared at three
+       instances. Every listed fault but one (``keep_wait``) gives its
+       error.
+     - ``make model``, ``make model_events``, ``make model_faults`` (R12)

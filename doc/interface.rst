@@ -1082,26 +1082,25 @@ and X8 completes the exchange, so the ``make model`` run does not exercise X2.
 Each run other than ``make model`` is a copy of the model with other counts,
 written by ``model/exchange_link_runs.sh``, which lists the counts of each run
 under the name given in the table. The table gives one run of each with rumur
-2025.02.02 on two threads.
+2025.02.02 on one thread, with unpacked states and no scalarset schedules
+(run R12, two runs side by side).
 
-============================================================  =========  ==========  ===========  =========  =======  ========
-Run and configuration                                         Instances  States      Rules fired  Wall time  Memory   Result
-============================================================  =========  ==========  ===========  =========  =======  ========
-``make model`` (reset)                                        3          957,081     1,919,880    39 s       101 MB   no error
-``pause``: pause order, spacing 3                             3          2,591,517   5,564,200    195 s      258 MB   no error
-``stop``: ``RUN`` cleared                                     3          1,282,893   2,912,102    87 s       129 MB   no error
-``restart``: restart after ``RUN`` cleared                    3          1,460,656   3,790,633    99 s       145 MB   no error
-``enable``: enable change after ``RUN`` cleared               3          3,180,379   6,920,084    170 s      372 MB   no error
-``pair_stop``: reset, pause, ``RUN`` cleared                  2          944,565     2,406,678    27 s       78 MB    no error
-``pair_restart``: reset, restart after ``RUN`` cleared        2          160,576     449,533      4 s        14 MB    no error
-``pair_restart_p``: reset, restart in a pause                 2          507,699     1,491,825    15 s       43 MB    no error
-``pair_enable``: reset, enable change after ``RUN`` cleared   2          331,108     766,730      12 s       27 MB    no error
-``pair_enable_p``: reset, enable change in a pause            2          1,167,036   2,875,527    47 s       92 MB    no error
-``pair_pause``: reset and pause                               2          151,955     325,906      6 s        14 MB    no error
-============================================================  =========  ==========  ===========  =========  =======  ========
+============================================================  =========  ==========  ===========  =========  ========
+Run and configuration                                         Instances  States      Rules fired  Wall time  Result
+============================================================  =========  ==========  ===========  =========  ========
+``make model`` (reset)                                        3          957,081     1,919,880    30 s       no error
+``pause``: pause order, spacing 3                             3          2,591,517   5,564,200    145 s      no error
+``stop``: ``RUN`` cleared                                     3          1,282,893   2,912,102    65 s       no error
+``restart``: restart after ``RUN`` cleared                    3          1,460,656   3,790,633    82 s       no error
+``enable``: enable change after ``RUN`` cleared               3          3,180,379   6,920,084    146 s      no error
+``pair_stop``: reset, pause, ``RUN`` cleared                  2          944,565     2,406,678    23 s       no error
+``pair_restart``: reset, restart after ``RUN`` cleared        2          160,576     449,533      4 s        no error
+``pair_restart_p``: reset, restart in a pause                 2          507,699     1,491,825    12 s       no error
+``pair_enable``: reset, enable change after ``RUN`` cleared   2          331,108     766,730      6 s        no error
+``pair_enable_p``: reset, enable change in a pause            2          1,167,036   2,875,527    26 s       no error
+``pair_pause``: reset and pause                               2          151,955     325,906      3 s        no error
+============================================================  =========  ==========  ===========  =========  ========
 
-A state of the ``make model`` run takes 533 bits. The pause-order run and
-the enable-change run at three instances take close to the five-minute limit.
 Runs with the pause spacings changed gave the results in the following table.
 
 =================  ===============  ==========================================
@@ -1119,6 +1118,47 @@ initiator that reaches its boundary just before its own pause write takes
 effect still offers, and its request reaches the responder's pin register at
 the third edge. The resume spacing is held at 3 cycles as well, although one
 suffices in the model.
+
+A reset together with a pause or with ``RUN`` cleared at three instances
+does not finish within the limit as one run (more than 7.7 million states in
+300 s with the reset at instance 1 during the pause). Those runs are split by
+the instance that is reset and by the window of host progress in which the
+reset happens. Host progress is 0 before the first pause or ``RUN`` cleared
+write, the number of row writes made during the pause (1 to 5), and 6 after
+the last resume write or the ``RUN`` cleared write. A split drops each state
+whose reset is still unspent after its window. A path with a reset is then
+kept whole by the split whose window holds the reset, and a path without one
+is a path of ``pause`` or ``stop``, so the splits together reach every state
+of the unsplit run. This rests on that argument, since no unsplit run
+finishes to compare with. The pause runs decide in one edge, as ``pause``
+does, and the ``RUN`` cleared runs in two, as ``stop`` does. The following
+table gives the split runs of R12, each with one reset.
+
+==========================  =====  =======  ==========  ===========  =========  ========
+Run                         Reset  Window   States      Rules fired  Wall time  Result
+==========================  =====  =======  ==========  ===========  =========  ========
+``pause_reset0_pausing``    0      1 to 2   6,468,327   14,828,175   257 s      no error
+``pause_reset0_paused``     0      3        4,249,409   9,903,489    183 s      no error
+``pause_reset0_resuming``   0      4 to 5   4,793,002   10,680,093   206 s      no error
+``pause_reset0_after``      0      6        2,930,272   6,203,961    146 s      no error
+``pause_reset1_before``     1      0        5,156,215   11,086,865   254 s      no error
+``pause_reset1_pausing``    1      1 to 2   4,264,848   9,754,718    151 s      no error
+``pause_reset1_paused``     1      3        3,381,780   8,043,281    140 s      no error
+``pause_reset1_resuming``   1      4 to 5   4,508,006   10,076,470   186 s      no error
+``pause_reset1_after``      1      6        2,906,917   6,163,519    144 s      no error
+``pause_reset2_before``     2      0        4,201,158   9,169,278    224 s      no error
+``pause_reset2_pausing``    2      1 to 2   3,285,251   7,662,384    138 s      no error
+``pause_reset2_paused``     2      3        2,881,107   6,907,997    133 s      no error
+``pause_reset2_resuming``   2      4 to 5   4,075,552   9,265,040    187 s      no error
+``pause_reset2_after``      2      6        2,799,566   5,974,269    146 s      no error
+``stop_reset1_before``      1      0        3,005,449   7,337,532    136 s      no error
+``stop_reset1_after``       1      6        3,239,466   7,564,664    123 s      no error
+==========================  =====  =======  ==========  ===========  =========  ========
+
+The split with a reset of instance 0 before the pause
+(``pause_reset0_before``) was stopped at the limit with 6.69 million states,
+so that case is not checked. ``pause_reset0_pausing`` and
+``pause_reset1_before`` end within 50 s of the limit.
 
 Two deliberate faults were checked to make the model fail. A chain that read
 its live strap register in place of its ``START`` copy made a link exchange
@@ -1167,6 +1207,47 @@ and without X2 the acknowledge rises at the edge at which ``live`` falls and
 wins (X8). When the west link enable is cleared, X2 alone keeps the exchange
 (CE-X2).
 
+``make model_faults`` writes five of these faults into the copies by script
+and runs each listed pair of run and fault, which must report an error. Its
+results in run R12 are given in the following table. Its versions of two
+faults stop at other state counts than the table above (``pair_pause``
+95,594, ``stop`` 101,841), because they are written differently.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 28 18 24
+
+   * - Fault
+     - Runs
+     - States at the error
+     - Error
+   * - ``live_in_pause``: an initiator not live while its ``RUN`` is 0
+     - ``pair_pause`` and the 14 split pause runs
+     - 95,594, and 218,474 to 667,779
+     - partners decided on different epochs
+   * - ``no_x2_x8``: X2 and X8 removed
+     - ``stop``, ``stop_reset1_before``, ``stop_reset1_after``
+     - 101,841, 227,867, 217,256
+     - chain applied a beta it does not own
+   * - ``keep_offer``: no withdrawal when the responder's ``live`` falls
+     - ``pause_reset1_after``
+     - 2,956,850
+     - initiator leaves its offer (liveness)
+   * - ``keep_wait``: no withdrawal when the initiator's ``live`` falls
+     - ``pause_reset0_after``
+     - 2,937,208 (all)
+     - no error
+
+The ``keep_wait`` fault gives no error, so the target fails on it and it is
+kept as a listed miss. A responder stuck in its wait after a reset of
+instance 0 leaves it again once instance 0 is started, and the liveness
+check asks only for some continuation that leaves the wait. The
+``live_in_pause`` fault fails in every split run, but outside the windows
+before the pause it fails on the pause alone, with no reset in its trace, so
+no fault is seen to reach the reset part of the runs that reset instance 0
+or 2. ``x9_removed`` on ``pause_reset1_after`` reaches the same 2,906,917
+states as the run without it.
+
 The model leaves out the energies and the decision arithmetic. It clears the
 ``xw_in_odd`` pin register in reset, where the design keeps loading the pin,
 so the model's strap settles one edge later than the design's. A restart of a
@@ -1174,17 +1255,18 @@ running instance, ``RUN`` cleared outside the row order and a change of
 ``EXCHANGE_ENABLE`` during a run, all of which are outside the rule of section
 6.1, are checked one at a time, at three instances without a reset and at two
 instances with a reset, as given in the table above. A reset combined with a
-pause is checked at two instances. Rules X1, X2 and X10 and cases CE-X1,
-CE-X2, CE-X4 and CE-X10 are thus checked at one chain. The model does not
-check a reset combined with a pause or with a host write outside the row rule
-at three instances (more than 7.7 million states in 291 s with a pause and the
-reset at instance 1 alone), a restart or an enable change of instance 0 or 2
-at three instances, or any other combination of these events in one run. An
+pause is checked at two instances, and at three instances in the split runs,
+except for a reset of instance 0 before the pause. Rules X1, X2 and X10 and
+cases CE-X1, CE-X2, CE-X4 and CE-X10 are thus checked at one chain. The
+model does not check a reset combined with a restart or an enable change at
+three instances, a reset combined with ``RUN`` cleared at instance 0 or 2, a
+restart or an enable change of instance 0 or 2 at three instances, or any
+other combination of these events in one run. An
 initiator that leaves reset offers again no sooner than its boundary 1 after a
 new ``START``, by which time the acknowledge cut by the reset has fallen. With
 X9 removed, so that an initiator offers while ``xe_in_ack`` is still 1, the
-``make model`` run and every two-instance run reach the same states as with
-it, so X9 is not exercised. Pairing after a reset of one instance rests on the
+``make model`` run, every two-instance run and ``pause_reset1_after`` reach
+the same states as with it, so X9 is not exercised. Pairing after a reset of one instance rests on the
 host rule and is not model-checked.
 
 The model confirms the rules in the following table, each of which is seen at

@@ -876,10 +876,14 @@ The points in the following table are open in this specification.
      - The model of the Tern-SA interface specification, section 6.5,
        checks a restart, ``RUN`` cleared outside the row order, a change of
        ``EXCHANGE_ENABLE`` and a reset with a pause one at a time, in runs of
-       two instances and, without a reset, of three. A reset together with
-       a pause or a host write at three instances, and several such events
-       in one run, did not finish within five minutes. Rule X9 is not
-       exercised by any run.
+       two instances and, without a reset, of three. At three instances a
+       reset with a pause, and a reset of instance 1 with ``RUN`` cleared,
+       are checked in runs split by the window of the reset, except for a
+       reset of instance 0 before the pause, which did not finish within
+       five minutes. A reset with a restart or an enable change at three
+       instances, and several such events in one run, are not checked.
+       Rule X9 is not exercised by any run, and one deliberate fault
+       (``keep_wait``) gives no error.
    * - Other chain counts
      - ``CHAINS`` = 2 and 3 remain in the RTL but are neither specified nor
        verified (section 3.1). Their pairing within an instance and across
