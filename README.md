@@ -123,7 +123,7 @@ protocol models.
 | `make views` | the hand-off views into `build/views`: LEF, netlist, SDC by mode, SPEF and Liberty at SS, TT and FF |
 | `make tern_pair pair_final` | synthesis of the test top, and its layout to GDS through the tern_sa views |
 | `make model` | the Murphi models of the host crossing and the exchange link (outside CI) |
-| `make model_events` | 26 further runs of the link model with host writes outside the row rule and resets during a pause or with `RUN` cleared (outside CI, about 55 minutes with -j2, each run on one thread) |
+| `make model_events` | 26 further runs of the link model with host writes outside the row rule and resets during a pause or with `RUN` cleared (outside CI, about 30 minutes with -j2, each run on one thread) |
 | `make model_faults` | each listed run with its deliberate fault, which must give an error (outside CI) |
 | `make xcheck reset_mix scan_shift vt_share clock_tree check_floorplan check_supply` | the own checks: four-state reset run, case CE-H8 with mixed synchronizer latencies, scan shift through every chain, SLVT share, clock insertion and skew at SS with the extracted SPEF, floorplan and utilization, and supply connections |
 | `make flat_timing` | flat timing of tern_pair from both levels' netlists and SPEF, against the timing through the views, and the top's port budgets from the instances' registers, at SS and FF |
