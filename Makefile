@@ -36,13 +36,14 @@ pair_bench:
 
 # ========================================================= Protocol models ==
 
-# The five-minute limit of each run holds on one thread. Unpacked states and
-# no scalarset schedules run the link model about 2.5 times faster with the
-# same states, at the cost of less readable token values in error traces.
+# Each run keeps the five-minute limit on one thread, pause_reset0_before
+# on four. Unpacked states and no scalarset schedules run the link model
+# about 2.5 times faster with the same states, at the cost of less readable
+# token values in error traces.
 MODELS        := host_crossing exchange_link
 MODEL_THREADS ?= 1
 MODEL_MEMORY  := 8388608
-RUMUR_FLAGS   := --threads $(MODEL_THREADS) --deadlock-detection stuck --pack-state off \
+RUMUR_FLAGS    = --threads $(MODEL_THREADS) --deadlock-detection stuck --pack-state off \
                  --scalarset-schedules off --set-capacity 1073741824
 
 model: $(foreach m,$(MODELS),build/model/$(m).log)
@@ -57,13 +58,19 @@ build/model/%.log: model/%.m
 # Runs of the link model with host writes outside the row rule and with a
 # reset during a pause, each a copy of the model with other counts. The runs
 # of a reset with a pause or with RUN cleared at three instances are split by
-# the instance and the window of the reset. pause_reset0_before does not
-# finish within the limit and is left out.
+# the instance and the window of the reset.
 LINK_RUNS := pause stop restart enable pair_stop pair_restart pair_restart_p pair_enable pair_enable_p pair_pause \
              pause_reset0_pausing pause_reset0_paused pause_reset0_resuming pause_reset0_after \
              pause_reset1_before pause_reset1_pausing pause_reset1_paused pause_reset1_resuming pause_reset1_after \
              pause_reset2_before pause_reset2_pausing pause_reset2_paused pause_reset2_resuming pause_reset2_after \
-             stop_reset1_before stop_reset1_after
+             pause_reset0_before \
+             stop_reset0_before stop_reset0_after stop_reset1_before stop_reset1_after \
+             stop_reset2_before stop_reset2_after
+
+# pause_reset0_before, the largest split, ends within the limit only on four
+# threads (6.7 million states in 173 s, against 300 s stopped at 6.69
+# million on one).
+build/model/exchange_link_pause_reset0_before.log: MODEL_THREADS = 4
 
 model_events: $(foreach run,$(LINK_RUNS),build/model/exchange_link_$(run).log)
 
@@ -90,7 +97,10 @@ LINK_FAULTS := pair_pause:live_in_pause stop:no_x2_x8 \
                pause_reset2_paused:live_in_pause pause_reset2_resuming:live_in_pause \
                pause_reset2_after:live_in_pause \
                pause_reset0_after:keep_wait \
-               stop_reset1_before:no_x2_x8 stop_reset1_after:no_x2_x8
+               pause_reset0_before:live_in_pause \
+               stop_reset0_before:no_x2_x8 stop_reset0_after:no_x2_x8 \
+               stop_reset1_before:no_x2_x8 stop_reset1_after:no_x2_x8 \
+               stop_reset2_before:no_x2_x8 stop_reset2_after:no_x2_x8
 
 model_faults:
 	@mkdir -p build/model/faults

@@ -343,8 +343,8 @@ Each names the run that produced it, recorded in ``runs/``.
        bump sites of the new grid.
      - R12 sign-off (E6)
    * - DR-22
-     - The rebuilt model has 957,081 states and no error, and 26 event
-       runs at two and three instances find none either, 16 of them split
+     - The rebuilt model has 957,081 states and no error, and 31 event
+       runs at two and three instances find none either, 21 of them split
        runs of a reset with a pause or with ``RUN`` cleared at three
        instances. Every listed fault but one (``keep_wait``) gives its
        error.

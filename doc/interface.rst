@@ -1151,14 +1151,18 @@ Run                         Reset  Window   States      Rules fired  Wall time  
 ``pause_reset2_paused``     2      3        2,881,107   6,907,997    133 s      no error
 ``pause_reset2_resuming``   2      4 to 5   4,075,552   9,265,040    187 s      no error
 ``pause_reset2_after``      2      6        2,799,566   5,974,269    146 s      no error
+``pause_reset0_before``     0      0        6,695,234   14,423,065   169 s      no error
+``stop_reset0_before``      0      0        3,551,918   8,481,347    167 s      no error
+``stop_reset0_after``       0      6        3,619,940   8,377,156    150 s      no error
 ``stop_reset1_before``      1      0        3,005,449   7,337,532    136 s      no error
 ``stop_reset1_after``       1      6        3,239,466   7,564,664    123 s      no error
+``stop_reset2_before``      2      0        2,260,355   5,552,838    110 s      no error
+``stop_reset2_after``       2      6        2,853,449   6,805,410    119 s      no error
 ==========================  =====  =======  ==========  ===========  =========  ========
 
-The split with a reset of instance 0 before the pause
-(``pause_reset0_before``) was stopped at the limit with 6.69 million states,
-so that case is not checked. ``pause_reset0_pausing`` and
-``pause_reset1_before`` end within 50 s of the limit.
+``pause_reset0_before`` runs on four threads, because on one it was stopped
+at the limit with 6.69 million states. ``pause_reset0_pausing`` and
+``pause_reset1_before`` end within 50 s of the limit on one thread.
 
 Two deliberate faults were checked to make the model fail. A chain that read
 its live strap register in place of its ``START`` copy made a link exchange
@@ -1222,12 +1226,12 @@ faults stop at other state counts than the table above (``pair_pause``
      - States at the error
      - Error
    * - ``live_in_pause``: an initiator not live while its ``RUN`` is 0
-     - ``pair_pause`` and the 14 split pause runs
+     - ``pair_pause`` and the 15 split pause runs
      - 95,594, and 218,474 to 667,779
      - partners decided on different epochs
    * - ``no_x2_x8``: X2 and X8 removed
-     - ``stop``, ``stop_reset1_before``, ``stop_reset1_after``
-     - 101,841, 227,867, 217,256
+     - ``stop`` and the 6 split ``RUN`` cleared runs
+     - 101,841, and 208,069 to 232,477
      - chain applied a beta it does not own
    * - ``keep_offer``: no withdrawal when the responder's ``live`` falls
      - ``pause_reset1_after``
@@ -1245,7 +1249,8 @@ check asks only for some continuation that leaves the wait. The
 ``live_in_pause`` fault fails in every split run, but outside the windows
 before the pause it fails on the pause alone, with no reset in its trace, so
 no fault is seen to reach the reset part of the runs that reset instance 0
-or 2. ``x9_removed`` on ``pause_reset1_after`` reaches the same 2,906,917
+or 2. The ``no_x2_x8`` errors come from the ``RUN`` cleared write, and only
+``keep_offer`` depends on the reset. ``x9_removed`` on ``pause_reset1_after`` reaches the same 2,906,917
 states as the run without it.
 
 The model leaves out the energies and the decision arithmetic. It clears the
@@ -1256,12 +1261,11 @@ running instance, ``RUN`` cleared outside the row order and a change of
 6.1, are checked one at a time, at three instances without a reset and at two
 instances with a reset, as given in the table above. A reset combined with a
 pause is checked at two instances, and at three instances in the split runs,
-except for a reset of instance 0 before the pause. Rules X1, X2 and X10 and
-cases CE-X1, CE-X2, CE-X4 and CE-X10 are thus checked at one chain. The
-model does not check a reset combined with a restart or an enable change at
-three instances, a reset combined with ``RUN`` cleared at instance 0 or 2, a
-restart or an enable change of instance 0 or 2 at three instances, or any
-other combination of these events in one run. An
+as is a reset combined with ``RUN`` cleared. Rules X1, X2 and X10 and cases
+CE-X1, CE-X2, CE-X4 and CE-X10 are thus checked at one chain. The model does
+not check a reset combined with a restart or an enable change at three
+instances, a restart or an enable change of instance 0 or 2 at three
+instances, or any other combination of these events in one run. An
 initiator that leaves reset offers again no sooner than its boundary 1 after a
 new ``START``, by which time the acknowledge cut by the reset has fallen. With
 X9 removed, so that an initiator offers while ``xe_in_ack`` is still 1, the

@@ -877,11 +877,10 @@ The points in the following table are open in this specification.
        checks a restart, ``RUN`` cleared outside the row order, a change of
        ``EXCHANGE_ENABLE`` and a reset with a pause one at a time, in runs of
        two instances and, without a reset, of three. At three instances a
-       reset with a pause, and a reset of instance 1 with ``RUN`` cleared,
-       are checked in runs split by the window of the reset, except for a
-       reset of instance 0 before the pause, which did not finish within
-       five minutes. A reset with a restart or an enable change at three
-       instances, and several such events in one run, are not checked.
+       reset with a pause or with ``RUN`` cleared is checked in runs split
+       by the window of the reset. A reset with a restart or an enable
+       change at three instances, and several such events in one run, are
+       not checked.
        Rule X9 is not exercised by any run, and one deliberate fault
        (``keep_wait``) gives no error.
    * - Other chain counts

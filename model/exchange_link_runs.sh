@@ -7,12 +7,8 @@
 #
 # writes DIR/exchange_link_RUN.m, a copy of model/exchange_link.m with the
 # constants of RUN changed as below. The run is then checked like the model
-# itself (interface specification, section 6.5):
-#
-#   rumur --threads 2 --deadlock-detection stuck DIR/exchange_link_RUN.m \
-#         --output DIR/exchange_link_RUN.c
-#   cc -O2 -mcx16 -o DIR/exchange_link_RUN DIR/exchange_link_RUN.c -lpthread
-#   timeout 300 DIR/exchange_link_RUN
+# itself, with the Makefile's RUMUR_FLAGS and a limit of 300 s (interface
+# specification, section 6.5).
 #
 # RUN             POSITIONS RESET STOP ENABLE RESTART PAUSE DECIDE EVENT
 # pause                3      0    0     0       0      1     1    any

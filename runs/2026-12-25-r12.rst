@@ -263,7 +263,7 @@ instances runs as splits (Tern-SA interface specification, section 6.5).
 With the window at its default the ten earlier runs reach their earlier
 state counts.
 
-``make -k -j2 model_events`` ran the 26 runs in the main work tree while
+``make -k -j2 model_events`` ran the first 26 runs in the main work tree while
 the layout records were written, two at a time, each on one thread. Every
 run ended with no error. The longest were:
 
@@ -273,16 +273,26 @@ run ended with no error. The longest were:
    pause_reset1_before     5156215 states, 11086865 rules fired in 254s
    pause_reset2_before     4201158 states, 9169278 rules fired in 224s
 
-``pause_reset0_before`` is not in the list, since a trial run was stopped at
-the five-minute limit with 6.69 million states. ``make model_faults`` ran
-the 20 listed pairs of run and fault. Nineteen gave their error, and the
-target failed on the one listed miss:
+Five splits were then added and run the same way: ``RUN`` cleared with a
+reset of instance 0 or 2, before and after the write (110 s to 167 s, no
+error), and ``pause_reset0_before``, which a trial on one thread had left at
+6.69 million states when the limit stopped it. On four threads it ended with
+no error:
+
+.. code-block:: text
+
+   rumur --threads 4 --deadlock-detection stuck --pack-state off --scalarset-schedules off --set-capacity 1073741824 build/model/exchange_link_pause_reset0_before.m ...
+   6695234 states, 14423065 rules fired in 169s.
+
+``make model_faults`` ran the 25 listed pairs of run and fault. All but one
+gave their error, and the target failed on the one listed miss:
 
 .. code-block:: text
 
    exchange_link_pause_reset1_after_keep_offer:	liveness property "initiator leaves its offer" violated:,	2956850 states, 6257707 rules fired in 189s.
    exchange_link_pause_reset0_after_keep_wait: no error reported (exit 0)
-   make: *** [Makefile:97: model_faults] Error 1
+   exchange_link_stop_reset0_before_no_x2_x8:	Assertion failed: ...: chain applied a beta it does not own,	214421 states, 503416 rules fired in 6s.
+   make: *** [Makefile:107: model_faults] Error 1
 
 The split argument was checked by reasoning only, since no unsplit run
 finishes.

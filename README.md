@@ -92,13 +92,11 @@ Also open, outside the pending list:
   (`make reset_mix`), because the sign-off bench can list no run that
   reaches inside the design, and only when it rises within one `clk` period
   of its sixth low `hclk` edge. A pulse of 6 full `hclk` periods passes.
-- The link model holds a reset with a pause at three instances only as runs
-  split by the instance and the window of the reset, without the reset of
-  instance 0 before the pause (it did not finish in five minutes), and a
-  reset with a host write at three instances only for `RUN` cleared with the
-  reset at instance 1. Restarts, enable changes and several such events in
-  one run are not held, and rule X9 is not exercised. The split argument
-  rests on reasoning, since no unsplit run finishes.
+- The link model holds a reset with a pause or with `RUN` cleared at three
+  instances only as runs split by the instance and the window of the reset.
+  Restarts and enable changes with a reset at three instances, and several
+  such events in one run, are not held, and rule X9 is not exercised. The
+  split argument rests on reasoning, since no unsplit run finishes.
 - `make model_faults` fails on one listed miss: `pause_reset0_after` with
   its responder kept in the wait gives no error, because the liveness check
   is met once instance 0 is started again, so no fault is seen to reach the
@@ -123,7 +121,7 @@ protocol models.
 | `make views` | the hand-off views into `build/views`: LEF, netlist, SDC by mode, SPEF and Liberty at SS, TT and FF |
 | `make tern_pair pair_final` | synthesis of the test top, and its layout to GDS through the tern_sa views |
 | `make model` | the Murphi models of the host crossing and the exchange link (outside CI) |
-| `make model_events` | 26 further runs of the link model with host writes outside the row rule and resets during a pause or with `RUN` cleared (outside CI, about 30 minutes with -j2, each run on one thread) |
+| `make model_events` | 31 further runs of the link model with host writes outside the row rule and resets during a pause or with `RUN` cleared (outside CI, about 35 minutes with -j2, each run on one thread but one) |
 | `make model_faults` | each listed run with its deliberate fault, which must give an error (outside CI) |
 | `make xcheck reset_mix scan_shift vt_share clock_tree check_floorplan check_supply` | the own checks: four-state reset run, case CE-H8 with mixed synchronizer latencies, scan shift through every chain, SLVT share, clock insertion and skew at SS with the extracted SPEF, floorplan and utilization, and supply connections |
 | `make flat_timing` | flat timing of tern_pair from both levels' netlists and SPEF, against the timing through the views, and the top's port budgets from the instances' registers, at SS and FF |
