@@ -36,8 +36,8 @@ pair_bench:
 
 # ========================================================= Protocol models ==
 
-# Each run keeps the five-minute limit on one thread, pause_reset0_before
-# on four. Unpacked states and no scalarset schedules run the link model
+# Each run keeps the five-minute limit on one thread, the largest splits on
+# four. Unpacked states and no scalarset schedules run the link model
 # about 2.5 times faster with the same states, at the cost of less readable
 # token values in error traces.
 MODELS        := host_crossing exchange_link
@@ -67,10 +67,12 @@ LINK_RUNS := pause stop restart enable pair_stop pair_restart pair_restart_p pai
              stop_reset0_before stop_reset0_after stop_reset1_before stop_reset1_after \
              stop_reset2_before stop_reset2_after
 
-# pause_reset0_before, the largest split, ends within the limit only on four
-# threads (6.7 million states in 173 s, against 300 s stopped at 6.69
-# million on one).
-build/model/exchange_link_pause_reset0_before.log: MODEL_THREADS = 4
+# The largest splits run on four threads. pause_reset0_before did not end
+# within the limit on one (stopped at 6.69 million states), and the others
+# took 206 to 257 s on one thread, over the limit on a loaded machine.
+WIDE_LINK_RUNS := pause_reset0_before pause_reset0_pausing pause_reset0_resuming \
+                  pause_reset1_before pause_reset2_before
+$(foreach run,$(WIDE_LINK_RUNS),build/model/exchange_link_$(run).log): MODEL_THREADS = 4
 
 model_events: $(foreach run,$(LINK_RUNS),build/model/exchange_link_$(run).log)
 
@@ -82,11 +84,7 @@ build/model/exchange_link_%.log: model/exchange_link.m model/exchange_link_runs.
 	mv $@.new $@
 
 # Each run with its deliberate fault, as RUN:FAULT. The target fails unless
-# every one of them reports an error within the time limit. Note that
-# pause_reset0_after:keep_wait gives no error, so the target fails on it: a
-# responder stuck in its wait after a reset of instance 0 still leaves it
-# once instance 0 is started again, and the liveness check only asks for
-# some continuation that leaves the wait.
+# every one of them reports an error within the time limit.
 LINK_FAULTS := pair_pause:live_in_pause stop:no_x2_x8 \
                pause_reset0_pausing:live_in_pause pause_reset0_paused:live_in_pause \
                pause_reset0_resuming:live_in_pause pause_reset0_after:live_in_pause \
@@ -100,7 +98,9 @@ LINK_FAULTS := pair_pause:live_in_pause stop:no_x2_x8 \
                pause_reset0_before:live_in_pause \
                stop_reset0_before:no_x2_x8 stop_reset0_after:no_x2_x8 \
                stop_reset1_before:no_x2_x8 stop_reset1_after:no_x2_x8 \
-               stop_reset2_before:no_x2_x8 stop_reset2_after:no_x2_x8
+               stop_reset2_before:no_x2_x8 stop_reset2_after:no_x2_x8 \
+               pause_reset0_before:keep_wait stop_reset0_after:keep_wait \
+               pause_reset2_after:keep_offer stop_reset2_after:keep_offer
 
 model_faults:
 	@mkdir -p build/model/faults

@@ -346,6 +346,5 @@ Each names the run that produced it, recorded in ``runs/``.
      - The rebuilt model has 957,081 states and no error, and 31 event
        runs at two and three instances find none either, 21 of them split
        runs of a reset with a pause or with ``RUN`` cleared at three
-       instances. Every listed fault but one (``keep_wait``) gives its
-       error.
+       instances. Every listed fault gives its error.
      - ``make model``, ``make model_events``, ``make model_faults`` (R12)

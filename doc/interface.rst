@@ -1053,6 +1053,8 @@ The model checks the following properties.
 * ``xe_out_req`` is never 1 while ``xe_out_live`` is 0.
 * Every initiator can always leave its offer, every responder can always
   leave its wait, and the row ends never wait.
+* A responder that sees ``xw_in_live`` at 0 in its wait leaves the wait at
+  the next edge.
 
 The runs are given in the following table. The ``make model`` run allows one
 core reset of any instance in any cycle. The pause-order run has no reset and
@@ -1083,22 +1085,22 @@ Each run other than ``make model`` is a copy of the model with other counts,
 written by ``model/exchange_link_runs.sh``, which lists the counts of each run
 under the name given in the table. The table gives one run of each with rumur
 2025.02.02 on one thread, with unpacked states and no scalarset schedules
-(run R12, two runs side by side).
+(run R12, two runs side by side, beside a CI run).
 
 ============================================================  =========  ==========  ===========  =========  ========
 Run and configuration                                         Instances  States      Rules fired  Wall time  Result
 ============================================================  =========  ==========  ===========  =========  ========
-``make model`` (reset)                                        3          957,081     1,919,880    30 s       no error
-``pause``: pause order, spacing 3                             3          2,591,517   5,564,200    145 s      no error
-``stop``: ``RUN`` cleared                                     3          1,282,893   2,912,102    65 s       no error
-``restart``: restart after ``RUN`` cleared                    3          1,460,656   3,790,633    82 s       no error
-``enable``: enable change after ``RUN`` cleared               3          3,180,379   6,920,084    146 s      no error
-``pair_stop``: reset, pause, ``RUN`` cleared                  2          944,565     2,406,678    23 s       no error
-``pair_restart``: reset, restart after ``RUN`` cleared        2          160,576     449,533      4 s        no error
-``pair_restart_p``: reset, restart in a pause                 2          507,699     1,491,825    12 s       no error
-``pair_enable``: reset, enable change after ``RUN`` cleared   2          331,108     766,730      6 s        no error
-``pair_enable_p``: reset, enable change in a pause            2          1,167,036   2,875,527    26 s       no error
-``pair_pause``: reset and pause                               2          151,955     325,906      3 s        no error
+``make model`` (reset)                                        3          957,081     1,919,880    31 s       no error
+``pause``: pause order, spacing 3                             3          2,591,517   5,564,200    163 s      no error
+``stop``: ``RUN`` cleared                                     3          1,282,893   2,912,102    74 s       no error
+``restart``: restart after ``RUN`` cleared                    3          1,460,656   3,790,633    94 s       no error
+``enable``: enable change after ``RUN`` cleared               3          3,180,379   6,920,084    168 s      no error
+``pair_stop``: reset, pause, ``RUN`` cleared                  2          944,565     2,406,678    26 s       no error
+``pair_restart``: reset, restart after ``RUN`` cleared        2          160,576     449,533      6 s        no error
+``pair_restart_p``: reset, restart in a pause                 2          507,699     1,491,825    14 s       no error
+``pair_enable``: reset, enable change after ``RUN`` cleared   2          331,108     766,730      7 s        no error
+``pair_enable_p``: reset, enable change in a pause            2          1,167,036   2,875,527    31 s       no error
+``pair_pause``: reset and pause                               2          151,955     325,906      4 s        no error
 ============================================================  =========  ==========  ===========  =========  ========
 
 Runs with the pause spacings changed gave the results in the following table.
@@ -1137,32 +1139,33 @@ table gives the split runs of R12, each with one reset.
 ==========================  =====  =======  ==========  ===========  =========  ========
 Run                         Reset  Window   States      Rules fired  Wall time  Result
 ==========================  =====  =======  ==========  ===========  =========  ========
-``pause_reset0_pausing``    0      1 to 2   6,468,327   14,828,175   257 s      no error
-``pause_reset0_paused``     0      3        4,249,409   9,903,489    183 s      no error
-``pause_reset0_resuming``   0      4 to 5   4,793,002   10,680,093   206 s      no error
-``pause_reset0_after``      0      6        2,930,272   6,203,961    146 s      no error
-``pause_reset1_before``     1      0        5,156,215   11,086,865   254 s      no error
-``pause_reset1_pausing``    1      1 to 2   4,264,848   9,754,718    151 s      no error
-``pause_reset1_paused``     1      3        3,381,780   8,043,281    140 s      no error
-``pause_reset1_resuming``   1      4 to 5   4,508,006   10,076,470   186 s      no error
-``pause_reset1_after``      1      6        2,906,917   6,163,519    144 s      no error
-``pause_reset2_before``     2      0        4,201,158   9,169,278    224 s      no error
-``pause_reset2_pausing``    2      1 to 2   3,285,251   7,662,384    138 s      no error
-``pause_reset2_paused``     2      3        2,881,107   6,907,997    133 s      no error
-``pause_reset2_resuming``   2      4 to 5   4,075,552   9,265,040    187 s      no error
-``pause_reset2_after``      2      6        2,799,566   5,974,269    146 s      no error
-``pause_reset0_before``     0      0        6,695,234   14,423,065   169 s      no error
-``stop_reset0_before``      0      0        3,551,918   8,481,347    167 s      no error
-``stop_reset0_after``       0      6        3,619,940   8,377,156    150 s      no error
-``stop_reset1_before``      1      0        3,005,449   7,337,532    136 s      no error
-``stop_reset1_after``       1      6        3,239,466   7,564,664    123 s      no error
-``stop_reset2_before``      2      0        2,260,355   5,552,838    110 s      no error
-``stop_reset2_after``       2      6        2,853,449   6,805,410    119 s      no error
+``pause_reset0_pausing``    0      1 to 2   6,468,327   14,828,175   120 s (4)  no error
+``pause_reset0_paused``     0      3        4,249,409   9,903,489    225 s      no error
+``pause_reset0_resuming``   0      4 to 5   4,793,002   10,680,093   98 s (4)   no error
+``pause_reset0_after``      0      6        2,930,272   6,203,961    166 s      no error
+``pause_reset1_before``     1      0        5,156,215   11,086,865   135 s (4)  no error
+``pause_reset1_pausing``    1      1 to 2   4,264,848   9,754,718    173 s      no error
+``pause_reset1_paused``     1      3        3,381,780   8,043,281    152 s      no error
+``pause_reset1_resuming``   1      4 to 5   4,508,006   10,076,470   200 s      no error
+``pause_reset1_after``      1      6        2,906,917   6,163,519    154 s      no error
+``pause_reset2_before``     2      0        4,201,158   9,169,278    116 s (4)  no error
+``pause_reset2_pausing``    2      1 to 2   3,285,251   7,662,384    152 s      no error
+``pause_reset2_paused``     2      3        2,881,107   6,907,997    161 s      no error
+``pause_reset2_resuming``   2      4 to 5   4,075,552   9,265,040    226 s      no error
+``pause_reset2_after``      2      6        2,799,566   5,974,269    180 s      no error
+``pause_reset0_before``     0      0        6,695,234   14,423,065   200 s (4)  no error
+``stop_reset0_before``      0      0        3,551,918   8,481,347    193 s      no error
+``stop_reset0_after``       0      6        3,619,940   8,377,156    174 s      no error
+``stop_reset1_before``      1      0        3,005,449   7,337,532    158 s      no error
+``stop_reset1_after``       1      6        3,239,466   7,564,664    149 s      no error
+``stop_reset2_before``      2      0        2,260,355   5,552,838    123 s      no error
+``stop_reset2_after``       2      6        2,853,449   6,805,410    126 s      no error
 ==========================  =====  =======  ==========  ===========  =========  ========
 
-``pause_reset0_before`` runs on four threads, because on one it was stopped
-at the limit with 6.69 million states. ``pause_reset0_pausing`` and
-``pause_reset1_before`` end within 50 s of the limit on one thread.
+The five largest splits, marked (4), run on four threads. On one thread
+``pause_reset0_before`` was stopped at the limit with 6.69 million states,
+and ``pause_reset0_pausing`` took 257 s alone and over 300 s beside a CI
+run.
 
 Two deliberate faults were checked to make the model fail. A chain that read
 its live strap register in place of its ``START`` copy made a link exchange
@@ -1212,8 +1215,9 @@ wins (X8). When the west link enable is cleared, X2 alone keeps the exchange
 (CE-X2).
 
 ``make model_faults`` writes five of these faults into the copies by script
-and runs each listed pair of run and fault, which must report an error. Its
-results in run R12 are given in the following table. Its versions of two
+and runs each of its 29 listed pairs of run and fault, which must report an
+error. Its results in run R12 are given in the following table, and every
+pair gave its error. Its versions of two
 faults stop at other state counts than the table above (``pair_pause``
 95,594, ``stop`` 101,841), because they are written differently.
 
@@ -1234,23 +1238,28 @@ faults stop at other state counts than the table above (``pair_pause``
      - 101,841, and 208,069 to 232,477
      - chain applied a beta it does not own
    * - ``keep_offer``: no withdrawal when the responder's ``live`` falls
-     - ``pause_reset1_after``
-     - 2,956,850
+     - ``pause_reset1_after``, ``pause_reset2_after``,
+       ``stop_reset2_after``
+     - 2,956,850, 2,835,754, 2,766,686 (all)
      - initiator leaves its offer (liveness)
    * - ``keep_wait``: no withdrawal when the initiator's ``live`` falls
-     - ``pause_reset0_after``
-     - 2,937,208 (all)
-     - no error
+     - ``pause_reset0_after``, ``pause_reset0_before``,
+       ``stop_reset0_after``
+     - 274,894, 28,610, 121,801
+     - responder waits with ``xw_in_live`` at 0
 
-The ``keep_wait`` fault gives no error, so the target fails on it and it is
-kept as a listed miss. A responder stuck in its wait after a reset of
-instance 0 leaves it again once instance 0 is started, and the liveness
-check asks only for some continuation that leaves the wait. The
-``live_in_pause`` fault fails in every split run, but outside the windows
-before the pause it fails on the pause alone, with no reset in its trace, so
-no fault is seen to reach the reset part of the runs that reset instance 0
-or 2. The ``no_x2_x8`` errors come from the ``RUN`` cleared write, and only
-``keep_offer`` depends on the reset. ``x9_removed`` on ``pause_reset1_after`` reaches the same 2,906,917
+The liveness check alone did not catch the ``keep_wait`` fault (no error in
+2,937,208 states), because a responder stuck in its wait after a reset of
+instance 0 leaves it again once instance 0 is started, and the check asks
+only for some continuation that leaves the wait. The model therefore also
+asserts that a responder leaves its wait at the edge after it sees
+``xw_in_live`` at 0, which adds no state. The ``live_in_pause`` fault fails
+in every split run, but outside the windows before the pause it fails on the
+pause alone, with no reset in its trace, so it does not show that the reset
+part of those runs is reached. The ``no_x2_x8`` errors come from the ``RUN``
+cleared write. The trace of ``keep_wait`` on ``pause_reset0_after`` holds
+the reset of instance 0. The other ``keep_offer`` and ``keep_wait`` traces
+were not read. ``x9_removed`` on ``pause_reset1_after`` reaches the same 2,906,917
 states as the run without it.
 
 The model leaves out the energies and the decision arithmetic. It clears the

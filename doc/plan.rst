@@ -881,8 +881,7 @@ The points in the following table are open in this specification.
        by the window of the reset. A reset with a restart or an enable
        change at three instances, and several such events in one run, are
        not checked.
-       Rule X9 is not exercised by any run, and one deliberate fault
-       (``keep_wait``) gives no error.
+       Rule X9 is not exercised by any run.
    * - Other chain counts
      - ``CHAINS`` = 2 and 3 remain in the RTL but are neither specified nor
        verified (section 3.1). Their pairing within an instance and across

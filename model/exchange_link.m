@@ -600,6 +600,13 @@ begin
     n[i].xw_out_live := (cur.west_enable & (live | n[i].west_pending | (cur.armed & cur.xw_in_req))) |
                         n[i].west_state = WEST_DECIDE | n[i].west_state = WEST_ACK;
   end;
+
+  -- Checker: a responder waits only while it sees xw_in_live, so it leaves
+  -- the wait at the edge after it sees the initiator's live at 0. The
+  -- liveness check alone is met once a reset initiator is started again.
+  if cur.west_state = WEST_WAIT & !cur.xw_in_live then
+    assert (n[i].west_state != WEST_WAIT) "responder waits with xw_in_live at 0";
+  end;
 end;
 
 -- --------------------------------------------------------------------------

@@ -284,15 +284,40 @@ no error:
    rumur --threads 4 --deadlock-detection stuck --pack-state off --scalarset-schedules off --set-capacity 1073741824 build/model/exchange_link_pause_reset0_before.m ...
    6695234 states, 14423065 rules fired in 169s.
 
-``make model_faults`` ran the 25 listed pairs of run and fault. All but one
-gave their error, and the target failed on the one listed miss:
+``make model_faults`` ran the 25 pairs then listed. All but one gave their
+error, and the target failed on that one:
 
 .. code-block:: text
 
-   exchange_link_pause_reset1_after_keep_offer:	liveness property "initiator leaves its offer" violated:,	2956850 states, 6257707 rules fired in 189s.
    exchange_link_pause_reset0_after_keep_wait: no error reported (exit 0)
-   exchange_link_stop_reset0_before_no_x2_x8:	Assertion failed: ...: chain applied a beta it does not own,	214421 states, 503416 rules fired in 6s.
    make: *** [Makefile:107: model_faults] Error 1
+
+A responder stuck in its wait after a reset of instance 0 leaves it once
+instance 0 is started again, and the liveness check asks only for some
+continuation that leaves the wait. The model gained an assertion that a
+responder leaves its wait at the edge after it sees ``xw_in_live`` at 0,
+which adds no state. ``make model`` then gave the same 957,081 states in
+31 s with no error, and the fault failed:
+
+.. code-block:: text
+
+   Assertion failed: .../exchange_link_pause_reset0_after_keep_wait.m:608.5-80: responder waits with xw_in_live at 0
+   274894 states, 531044 rules fired in 9s.
+
+Its trace holds the reset of instance 0 after the resume writes. All 31
+event runs were made again with the assertion, beside a CI run. They
+reached the same states with no error, except that ``pause_reset0_pausing``
+(257 s in the first pass) passed the limit. The five largest splits now
+run on four threads, 98 s to 200 s. ``make model_faults`` with 29 pairs,
+``keep_wait`` and ``keep_offer`` added on the runs that reset instance 0
+and 2, then passed:
+
+.. code-block:: text
+
+   exchange_link_pause_reset0_before_keep_wait:	...: responder waits with xw_in_live at 0,	28610 states, 56634 rules fired in 0s.
+   exchange_link_stop_reset0_after_keep_wait:	...: responder waits with xw_in_live at 0,	121801 states, 282776 rules fired in 4s.
+   exchange_link_pause_reset2_after_keep_offer:	liveness property "initiator leaves its offer" violated:,	2835754 states, 6041677 rules fired in 202s.
+   exchange_link_stop_reset2_after_keep_offer:	liveness property "initiator leaves its offer" violated:,	2766686 states, 6636094 rules fired in 241s.
 
 The split argument was checked by reasoning only, since no unsplit run
 finishes.

@@ -97,10 +97,10 @@ Also open, outside the pending list:
   Restarts and enable changes with a reset at three instances, and several
   such events in one run, are not held, and rule X9 is not exercised. The
   split argument rests on reasoning, since no unsplit run finishes.
-- `make model_faults` fails on one listed miss: `pause_reset0_after` with
-  its responder kept in the wait gives no error, because the liveness check
-  is met once instance 0 is started again, so no fault is seen to reach the
-  reset part of the runs that reset instance 0 or 2.
+- Every deliberate fault of `make model_faults` gives its error, but only
+  the trace of `keep_wait` on `pause_reset0_after` was read and shown to
+  hold the reset. The `live_in_pause` faults of the split runs fail on the
+  pause alone, so they do not show that the reset part is reached.
 - The stage hash rules are not safe for two make processes in one build
   folder, so a build folder takes one make at a time (`-j2` is safe).
 
@@ -121,8 +121,8 @@ protocol models.
 | `make views` | the hand-off views into `build/views`: LEF, netlist, SDC by mode, SPEF and Liberty at SS, TT and FF |
 | `make tern_pair pair_final` | synthesis of the test top, and its layout to GDS through the tern_sa views |
 | `make model` | the Murphi models of the host crossing and the exchange link (outside CI) |
-| `make model_events` | 31 further runs of the link model with host writes outside the row rule and resets during a pause or with `RUN` cleared (outside CI, about 35 minutes with -j2, each run on one thread but one) |
-| `make model_faults` | each listed run with its deliberate fault, which must give an error (outside CI) |
+| `make model_events` | 31 further runs of the link model with host writes outside the row rule and resets during a pause or with `RUN` cleared (outside CI, about 40 minutes with -j2, the five largest runs on four threads and the others on one) |
+| `make model_faults` | 29 runs, each with a deliberate fault, which must give an error (outside CI, about 20 minutes) |
 | `make xcheck reset_mix scan_shift vt_share clock_tree check_floorplan check_supply` | the own checks: four-state reset run, case CE-H8 with mixed synchronizer latencies, scan shift through every chain, SLVT share, clock insertion and skew at SS with the extracted SPEF, floorplan and utilization, and supply connections |
 | `make flat_timing` | flat timing of tern_pair from both levels' netlists and SPEF, against the timing through the views, and the top's port budgets from the instances' registers, at SS and FF |
 | `make images` | the layout pictures under `runs/images` |
