@@ -13,6 +13,7 @@ all: place tern_pair
 
 include flow/flow.mk
 include flow/views.mk
+include flow/release.mk
 include flow/pair.mk
 include scripts/checks.mk
 include scripts/flat_timing.mk
@@ -158,7 +159,7 @@ signoff: signoff_sa signoff_pair signoff_own_checks
 # runs/signoff.csv from the run, which is then committed.
 SIGNOFF_FLAGS ?=
 
-signoff_sa: finish views
+signoff_sa: finish views release
 	@mkdir -p $(SIGNOFF_STATUS)
 	signoff run signoff/tern_sa.toml -j $(SIGNOFF_CORES) --out build/signoff/tern_sa $(SIGNOFF_FLAGS); \
 	  echo $$? > $(SIGNOFF_STATUS)/tern_sa

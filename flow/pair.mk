@@ -5,9 +5,11 @@
 PAIR_CONFIG  := flow/tern_pair/config.mk
 PAIR_STAMPS  := $(PAIR)/stamps
 
-# tern_sa views and layout. TERN_VIEWS=build/<folder> selects another set.
-TERN_VIEWS ?= build/views
-TERN_GDS   ?= $(ECO)/6_final.gds
+# tern_sa views and layout: the release package of flow/release.mk, which
+# the chip team integrates from. TERN_VIEWS=build/<folder> selects another
+# set.
+TERN_VIEWS ?= build/release
+TERN_GDS   ?= build/release/tern_sa.gds
 PAIR_VIEWS := $(TERN_VIEWS)/tern_sa.lef $(TERN_VIEWS)/tern_sa_ss.lib $(TERN_VIEWS)/tern_sa_ff.lib
 
 PAIR_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \

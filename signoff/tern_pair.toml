@@ -29,9 +29,9 @@ sdc  = ["constraints/tern_pair_capture.sdc"]
 
 [[macro]]
 name = "tern_sa"
-lef  = "build/views/tern_sa.lef"
-gds  = "build/tern_sa/results/asap7/tern_sa/eco/6_final.gds"
-lib  = { slow = "build/views/tern_sa_ss.lib", typical = "build/views/tern_sa_tt.lib", fast = "build/views/tern_sa_ff.lib" }
+lef  = "build/release/tern_sa.lef"
+gds  = "build/release/tern_sa.gds"
+lib  = { slow = "build/release/tern_sa_ss.lib", typical = "build/release/tern_sa_tt.lib", fast = "build/release/tern_sa_ff.lib" }
 
 [[macro]]
 name  = "fakeram7_256x256"

@@ -89,3 +89,10 @@ max = 32
 figure = "chain_flip_rate_mhz"
 value = "1000 * bench_workload_flips / (period_ns * bench_workload_cycles)"
 min = 28
+
+# Outline at RTL freeze: 52% starting utilization of 7,652 um2 of cells and
+# 7,225 um2 of SRAM gives a 28,610 um2 core, 1.10 times as wide as tall,
+# and a die of 179.712 x 163.35 um with its margin
+[[goal]]
+figure = "die_area_um2"
+max = 29400

@@ -256,3 +256,20 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched after global placement"
+
+# ========================================================= Release views ==
+
+# The views that the chip team integrates from are committed in views/ and
+# held to the release package that make release has just built from the
+# ECO stage's database (flow/release.mk).
+[[rebuilt]]
+committed = "views/tern_sa.lef"
+built     = "build/release/tern_sa.lef"
+
+[[rebuilt]]
+committed = "views/tern_sa_*.lib"
+built     = "build/release/tern_sa_*.lib"
+
+[[rebuilt]]
+committed = "views/tern_sa_*.sdc"
+built     = "build/release/tern_sa_*.sdc"

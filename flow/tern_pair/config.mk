@@ -9,8 +9,8 @@ export PLATFORM        = asap7
 PAIR_SCRIPTS = flow/tern_pair
 
 # tern_sa views; the development copies are selected with TERN_VIEWS
-export TERN_VIEWS ?= build/views
-export TERN_GDS   ?= build/tern_sa/results/asap7/tern_sa/base/6_final.gds
+export TERN_VIEWS ?= build/release
+export TERN_GDS   ?= build/release/tern_sa.gds
 
 # ================================================================ Sources ==
 
