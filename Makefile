@@ -176,3 +176,26 @@ own_checks: checks check_floorplan check_supply flat_timing
 
 clean_signoff:
 	rm -rf build/signoff
+
+# ============================================================= DRC seeds ==
+
+# The drc check runs the deck on a draw of the die's windows. After make
+# signoff, each further seed draws others into a folder of its own, and
+# scripts/drc_windows.py lists the windows and markers of every run of a
+# level and counts the distinct windows of all. The target fails on any
+# marker or failed run.
+DRC_SEEDS   ?= 1 2 3 4 5
+DRC_THREADS ?= 4
+
+.PHONY: drc_seeds drc_seeds_tern_sa drc_seeds_tern_pair
+
+drc_seeds: drc_seeds_tern_sa drc_seeds_tern_pair
+
+drc_seeds_tern_sa drc_seeds_tern_pair: drc_seeds_%:
+	@set -o pipefail; status=0; for seed in $(DRC_SEEDS); do \
+	  signoff run signoff/$*.toml --only drc --seed $$seed --out build/signoff/drc_$*_seed$$seed \
+	    -j $(DRC_THREADS) | tail -1 || status=1; \
+	done; \
+	$(PYTHON_EXE) scripts/drc_windows.py build/signoff/$* \
+	  $(foreach seed,$(DRC_SEEDS),build/signoff/drc_$*_seed$(seed)) || status=1; \
+	exit $$status

@@ -348,3 +348,68 @@ Each names the run that produced it, recorded in ``runs/``.
        runs of a reset with a pause or with ``RUN`` cleared at three
        instances. Every listed fault gives its error.
      - ``make model``, ``make model_events``, ``make model_faults`` (R12)
+
+5 Findings of the release work
+==============================
+
+Preparing release 1.0 (the Tern-SA release notes) turned up the findings in
+the following table. None changes the RTL or the floorplan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-23
+     - The views' port timing was compared with flat timing at SS and FF
+       only, so the TT view, which the statement of work also asks to lie
+       within 10 ps, was never held to anything.
+     - moderate
+     - ``make flat_timing`` runs TT beside SS and FF, with the TT cell
+       libraries and the SRAMs' views.
+     - ``make flat_timing`` in R13: largest difference over the 1,280
+       instance pins 4.9 ps SS, 4.1 ps TT, 3.4 ps FF
+   * - DR-24
+     - ``tern_pair`` and flat timing read ``build/views``, not the files that
+       the chip team receives, so a fault in packing the views would reach
+       the chip team unseen.
+     - moderate
+     - ``make release`` packs the views with their headers, and the
+       ``tern_pair`` flow, its sign-off and ``make flat_timing`` read the
+       packed ones. The committed LEF, Liberty and SDC are held to them by
+       sign-off's ``rebuilt`` check.
+     - E7 sign-off (``rebuilt``, 7 of 7); T12 and ``make flat_timing`` on
+       the packed views
+   * - DR-25
+     - The three SPEF views are one extraction, because ASAP7 ships one set
+       of extraction rules, and differed only in their ``*DATE`` line, so
+       no checksum of them could repeat between runs.
+     - minor
+     - The release SPEF files have an empty ``*DATE`` line, and the
+       integration notes and the manifest say that the corners share one
+       extraction.
+     - ``views/manifest.tsv`` of R13 against that of R12: all 12 checksums
+       repeated, the three SPEF files share one
+   * - DR-26
+     - The drc check runs the deck on a draw of about a fifth of the die's
+       windows, so most of each die had never been checked.
+     - moderate
+     - ``make drc_seeds`` runs five further seeds at each level, and
+       ``scripts/drc_windows.py`` counts the distinct windows drawn.
+     - ``make drc_seeds``, R13 record, section 7: no marker in 185 of
+       tern_sa's 306 windows and 488 of tern_pair's 722
+   * - DR-27
+     - About 16% of the placed cells are hold buffers (11,214 at the tree
+       stage of R12), most of them on scan paths between registers of
+       different clock gates, because the chains are stitched in placement
+       order.
+     - minor
+     - Stated as a known cost in the README and the integration notes.
+       Recovering it, for instance by stitching each chain within one clock
+       gate's registers first, is not part of 1.0.
+     - R13 flow log: 11,214 hold buffers at the tree stage and 254 after
+       global routing, of 72,133 placed cells

@@ -2,147 +2,245 @@
 Tern-SA integration notes
 ==========================
 
-1 Array
-=======
+These notes are the hand-off document of Tern-SA release 1.0 for the chip
+team that places ``tern_sa`` instances in rows. They say what is delivered,
+how instances are placed and joined, and what the views assume. The ports,
+registers, protocols and resets are specified in the Tern-SA interface
+specification, and these notes point to it rather than repeat it. The
+release, its commit and the checksums of its files are given in the Tern-SA
+release notes. Unless a figure names another run, it comes from the sign-off
+of the release run (runs R13, E7 and T12, ``runs/2026-12-25-r13.rst``).
 
-The optimizer card's ASIC holds 32 ``tern_sa`` instances in four rows of
-eight. Each instance runs one chain, so a row is a parallel-tempering ladder
-of eight rungs and the card runs 32 chains. The instances of a row abut west
-to east without a channel, all in the same orientation (R0), so that the east
-pins of each instance meet the west pins of the next. The instance outline,
-W wide and H tall, is derived in the Tern-SA macro specification, section
-5.1, from the first synthesis with one chain. The array sizes follow from it
-as given in the following table.
+1 Delivered files
+=================
 
-==========================  ==========================  =======================
-Item                        Size                        Basis
-==========================  ==========================  =======================
-Instance                    W x H                       outline of the LEF
-Row of eight                8 W x H                     abutted, no channel
-Four rows                   8 W x (4 H + 3 channels)    channels of the chip
-                                                        team's choice
-==========================  ==========================  =======================
+``make release`` builds the package into ``build/release/`` from the ECO
+stage's database, which is the layout that sign-off judged. The views that
+the chip team integrates from are also committed in ``views/``, each with a
+header that names its generator, and ``signoff run`` holds them to the ones
+just built (its ``rebuilt`` check). The GDS, the netlist and the SPEF are
+built files only, and ``views/manifest.tsv`` gives the size and SHA-256 of
+every file of the release run. The files are listed in the following table.
 
-The AHB-Lite, clock, reset and test pins sit at the centre of the south edge,
-so each row needs routing access from the south. The width of the channel
-south of each row is the chip team's choice. No chip-level signal can cross an
-instance, because M1 to M7 are obstructed in the abstract and M8 and M9 carry
-the supply.
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 22 14
 
-2 Connections within a row
-==========================
+   * - File
+     - Contents
+     - Serves
+     - Where
+   * - ``tern_sa.gds``
+     - full layout of the instance, the kit cells as instances, the block's
+       own cells with the prefix ``tern_sa_``
+     - layout, all corners
+     - built
+   * - ``tern_sa.lef``
+     - abstract: outline, signal pins, M9 supply pins, and obstructions over
+       the whole outline on M1 to M9
+     - placement and routing
+     - ``views/``
+   * - ``tern_sa_ss.lib``
+     - timing view at SS (0.63 V, 100 C)
+     - SS corner, all modes
+     - ``views/``
+   * - ``tern_sa_tt.lib``
+     - timing view at TT (0.70 V, 25 C)
+     - TT corner, all modes
+     - ``views/``
+   * - ``tern_sa_ff.lib``
+     - timing view at FF (0.77 V, 0 C)
+     - FF corner, all modes
+     - ``views/``
+   * - ``tern_sa_func.sdc``
+     - clocks, port budgets and exceptions of the functional mode
+     - functional mode
+     - ``views/``
+   * - ``tern_sa_shift.sdc``
+     - the same for scan shift
+     - shift mode
+     - ``views/``
+   * - ``tern_sa_capture.sdc``
+     - the same for scan capture
+     - capture mode
+     - ``views/``
+   * - ``tern_sa.v``
+     - gate-level netlist after the ECO stage, with the SRAMs as instances
+       (17 MB)
+     - all corners and modes
+     - built
+   * - ``tern_sa_ss.spef``, ``tern_sa_tt.spef``, ``tern_sa_ff.spef``
+     - parasitics of the routed instance, for flat timing of a row
+     - one corner each
+     - built
+   * - ``manifest.tsv``
+     - size, SHA-256, run and use of each file above
+     - the whole package
+     - ``views/``
 
-2.1 Pin band
-------------
+ASAP7 ships one set of extraction rules, so the three SPEF files hold the
+same parasitics and have the same checksum; each is named for the corner
+that it serves. Their ``*DATE`` line is left empty so that a rebuild gives
+the same bytes.
 
-The load and exchange pins sit in a band on each side edge on M4 and M6, at
-the height given in the Tern-SA macro specification, section 5.3. Each west
-input has the same offset and layer as the matching east output, so abutted
-pins overlap at the common edge and need no routing. The position pins
-``xw_in_odd`` and ``xe_out_odd`` pair across the abutment in the same bands,
-at identical offsets and layers, like the other link pins. The row netlist
-connects ``xe_out_<f>`` of each instance to ``xw_in_<f>`` of its east
-neighbor, ``xe_out_odd`` to ``xw_in_odd`` included, ``xw_out_<f>`` to
-``xe_in_<f>``, and ``load_out_*`` to ``load_in_*``.
+2 Placing instances in a row
+============================
 
-2.2 Exchange link timing
-------------------------
+The card's ASIC holds 32 instances in four rows of eight, each instance one
+chain, so a row is a parallel-tempering ladder of eight rungs. The placement
+figures are given in the following table.
 
-Each instance takes at most 35% of the 1,111 ps core clock period between a
-link pin and its flop, measured from the mean clock arrival at its registers,
-and leaves 65% outside. A link path crosses two instances, so the split is as
-given in the following table.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
 
-=========================================  ========
-Part of the path                           Time
-=========================================  ========
-Launching instance, flop to pin            389 ps
-Receiving instance, pin to flop            389 ps
-Setup uncertainty                          30 ps
-Left for the difference in clock arrival   303 ps
-Period                                     1,111 ps
-=========================================  ========
+   * - Item
+     - Value
+   * - Outline
+     - 179.712 x 163.35 um (29,356 um2), 1.10 times as wide as tall, from the
+       LEF ``SIZE``
+   * - Orientation
+     - R0 for every instance; no flipped or rotated instance meets its
+       neighbours' pins
+   * - Pitch in a row
+     - 179.712 um, abutted west to east with no channel
+   * - Placement step
+     - instance origins on a multiple of 8 nm; the outline's width is 22,464
+       steps, so abutted instances stay on the step and their pins meet
+       exactly (the Tern-SA macro specification, section 5.1)
+   * - West and east pins
+     - 259 on each side edge, 130 on M4 and 129 on M6, between 11.088 and
+       61.08 um above the south edge, each 0.4 um deep and 24 or 32 nm wide
+   * - Pin pairs
+     - each west pin has the offset and layer of its east partner
+       (``xw_in_<f>`` of ``xe_out_<f>``, ``xw_out_<f>`` of ``xe_in_<f>``,
+       ``load_in_*`` of ``load_out_*``): all 259 pairs agree in the LEF
+   * - South pins
+     - 124 on M5, between x = 56.064 and 103.32 um: AHB-Lite, clocks,
+       resets and test
+   * - Supply pins
+     - M9 straps, VDD and VSS, 2 um wide, from y = 1.071 to 162.279 um
+   * - Obstructions
+     - M1 to M9 over the whole outline, so no chip-level wire crosses an
+       instance
+   * - Four rows
+     - 8 x 179.712 um wide, 4 x 163.35 um tall plus three channels of the
+       chip team's choice
+   * - Die area goal
+     - at most 29,400 um2 (the locked limits of tern_sa); the outline meets it
 
-The insertion delay of each instance appears at both ends of the path and
-cancels when abutted instances are matched. Each link port has only a buffer
-between its pin and its flop, so the shortest link path is short and the hold
-margin at FF is small. The chip-level clock tree must therefore keep the
-difference in ``clk`` arrival between abutted instances well below that
-shortest path, and the chip team's flat timing of a row checks it.
-``tern_pair`` checks one abutted pair through the Liberty models.
+Every signal pin that a row joins by abutment sits in the side bands, so the
+only wiring a row needs is on the south edge: AHB-Lite, clocks, resets and
+scan. The channel south of each row carries it. ``tern_pair`` places two
+instances this way: its floorplan stops unless every abutted pin pair meets
+on the same layer and offset, and in T12 all 259 did. The row netlist is
+given in the Tern-SA interface specification, section 1.5, for two
+instances, and extends to eight in the same way.
 
-2.3 Load stream
----------------
+3 Row ends and the position strap
+=================================
 
-The load stream of a row enters the west load port of the west end instance.
-Each instance forwards the beats that it does not take, re-registered, on its
-east load port. The first armed instance from the west takes the beats, so the
-host can arm all eight instances and send their problems one after another
-from the west end. At one beat a cycle, eight problems of 1,024 lists take
-8,192 beats, or about 9.1 us at 900 MHz, plus a few cycles of forwarding
-latency per instance (an estimate from the throughput figures of the Tern-SA
-macro specification, section 9).
+At the west end of a row, ``xw_in_*`` of the first instance are tied to 0,
+``xw_in_odd`` and ``xw_in_live`` included. ``xw_in_odd`` at 0 makes that
+instance position 0 of the ladder, and each instance passes the parity on to
+its east neighbour on ``xe_out_odd``, so the position needs no other strap. At
+the east end, ``xe_in_*`` of the last instance are tied to 0 and
+``xe_out_odd`` is left unconnected. ``load_out_ready`` of the east end is
+tied to 1, so that load beats that no instance takes leave the row instead of
+stalling it. The end instances see ``live`` low on their open side and skip
+those link exchanges whether the link is enabled or not.
 
-``load_out_ready`` of the east end instance is tied to 1, so that beats that
-no instance takes leave the row instead of stalling it.
+The links between instances are enabled in matching pairs, and the instances
+of a row use one ``EPOCH_LENGTH``, ``SCHEDULE_STEPS``, ``BETA_STEP`` and
+``SCHEDULE_PERIOD``. After a reset of the row, ``START`` is written no sooner
+than 8 ``hclk`` cycles after the last ``rst_n`` of the row rises, so that the
+position parity has settled along the row. Pairing, row ends and link
+enables are specified in the Tern-SA interface specification, sections 6.1
+and 6.4.
 
-2.4 Row ends
-------------
-
-The unused link inputs at the row ends are tied to 0, which are
-``xw_in_*`` of the west end instance and ``xe_in_*`` of the east end instance.
-``xw_in_odd`` of the west end is tied to 0 like ``xw_in_live``, which makes
-that instance position 0, and each instance passes the parity on to its east
-neighbor. The west end instance sees ``xw_in_live`` low and the east end
-instance sees ``xe_in_live`` low, and both skip their link exchanges, whether
-their links are enabled or not. ``xe_out_odd`` of the east end instance is
-left unconnected. The links between instances are enabled in
-matching pairs, the east link of an instance together with the west link of
-its east neighbor, and the instances of a row use one ``EPOCH_LENGTH``,
-``SCHEDULE_STEPS``, ``BETA_STEP`` and ``SCHEDULE_PERIOD``.
-
-3 Row control
-=============
+4 Row control and the load stream
+=================================
 
 A row gives repeatable results when its instances are started within one
-epoch of each other. At ``EPOCH_LENGTH`` = 256 and about 30.2 cycles a flip,
-an epoch lasts about 7,700 cycles, or 8.6 us at 900 MHz (an estimate from the
-Tern-SA macro specification, section 9), which is far longer than eight host
-writes take. The rule holds because no link exchange is made at the first
-epoch boundary after ``START``, so every instance started within one epoch
-is live before the first exchange. After a reset of the row, ``START`` is
-written no sooner than 8 ``hclk`` cycles after the last ``rst_n`` of the row
-rises, so that the position parity has settled along the row.
+epoch of each other, which eight host writes always are (an epoch lasts
+about 8.6 us at ``EPOCH_LENGTH`` = 256). The host pauses the instances of a
+row from west to east and resumes them from east to west, each write
+completing before the next. A core reset of one instance in a running row
+makes its neighbours skip the exchanges with it until it is started again,
+and cuts a load that passes through it, so a row is reset, loaded and
+started as a whole. The rules and their reasons are in the Tern-SA interface
+specification, sections 6.1 and 7.5.
 
-The host pauses the instances of a row from west to east and resumes them
-from east to west, each write completing before the next. The initiator of
-every pair is its west member, so in that order no initiator meets a paused
-responder and the row's result does not depend on the timing of the pause. No
-port carries the epoch count and the links pair by parity only, so these
-rules are what keeps the pairs of a row on the same epoch (Tern-SA interface
-specification, section 6.1).
+The load stream of a row enters the west load port of the west end
+instance, and each instance forwards on its east load port the beats that it
+does not take. At one beat a cycle, eight problems of 1,024 lists take 8,192
+beats, or about 9.1 us at 900 MHz, plus a few cycles per instance (an
+estimate from the throughput figures of the Tern-SA macro specification,
+section 9). The handshake and list format are in the Tern-SA interface
+specification, section 5.
 
-A core reset of one instance in a running row makes both its neighbors skip
-the link exchanges with it until it is started again, and the reset instance
-then counts its epochs from 0. The running chains keep the position parity
-that they took at ``START``. A core reset during a load also cuts the row's
-stream. The row is therefore reset, loaded and started as a whole (Tern-SA
-interface specification, section 7.5).
+5 Clocks
+========
 
-4 Clocks and resets
-===================
+Each instance takes ``clk`` (``core_clk``, 900 MHz) and ``hclk``
+(``fabric_clk``, 300 MHz), asynchronous to each other. The instance's own
+tree and the figures that a chip-level tree must match are given in the
+following table.
 
-Each instance takes ``clk`` (900 MHz) and ``hclk`` (300 MHz), which are
-asynchronous to each other. The Liberty models give the core clock insertion
-delay of the instance, at most 350 ps, so that the chip-level tree can balance
-to it. The Liberty models are written for a transition of 50 ps at the
-``clk`` and ``hclk`` pins, at every corner; the chip-level tree must deliver
-no slower an edge there. In the two-chain design, tern_pair's tree
-delivered 43 to 54 ps (run T2).
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
 
-The resets and their minimum lengths are specified in the Tern-SA interface
-specification, section 7, and the following table repeats them for the chip
-team.
+   * - Item
+     - Value
+     - Source
+   * - Core clock insertion delay, mean at the registers, SS
+     - 228.4 ps (limit 350 ps)
+     - E7 sign-off
+   * - Core clock skew, SS
+     - 42.5 ps (limit 80 ps)
+     - E7 sign-off
+   * - Clock slew at the registers, TT
+     - 51.3 ps (limit 60 ps)
+     - E7 sign-off
+   * - ``clk`` clock-tree path in the views, rise, min to max
+     - 203.4 to 295.6 ps SS, 156.2 to 225.2 ps TT, 129.7 to 185.8 ps FF
+     - ``min_clock_tree_path`` and ``max_clock_tree_path`` of the Liberty
+   * - ``hclk`` clock-tree path in the views, rise, min to max
+     - 60.9 to 67.8 ps SS, 47.8 to 53.6 ps TT, 40.2 to 45.5 ps FF
+     - the same
+   * - Transition at the ``clk`` and ``hclk`` pins
+     - at most 50 ps at every corner
+     - assumed by the views
+
+The views carry the insertion delay in two ways: each clock pin has the
+min and max clock-tree path above, and every clock-to-output arc and every
+setup and hold table already includes the tree from the pin to the register.
+A chip-level tree therefore balances to the clock pins of the instances, not
+into them. The views were written for a 50 ps transition at the clock pins;
+the chip-level tree must deliver no slower an edge there (``tern_pair``'s
+tree delivered 43 to 54 ps in run T2).
+
+An exchange path runs from a flop in one instance to a flop in its abutted
+neighbour. Each instance uses at most 389 ps of the 1,111 ps period between
+pin and flop, measured from the mean clock arrival at its registers, and
+303 ps remain for the difference in ``clk`` arrival between the two
+instances at setup (the Tern-SA macro specification, section 5.4). Each link
+port has only a buffer between pin and flop, so the shortest link path is
+short and the hold margin at FF is small: the difference in ``clk`` arrival
+between abutted instances must stay well below it, and the chip team's flat
+timing of a row checks it. In ``tern_pair`` (T12) flat timing of both
+instances read a worst register-to-register hold of +7.2 ps at FF and setup
+of +62.8 ps at SS.
+
+6 Resets
+========
+
+``rst_n`` resets the core asynchronously and is released through a
+two-stage synchronizer on ``clk``; ``hresetn`` is the synchronous reset of
+the AHB-Lite fabric on ``hclk``. Their effects, minimum lengths and the
+rules after release are in the Tern-SA interface specification, sections 7.1
+to 7.5. The minimum lengths are repeated in the following table.
 
 =============  =============================================  ====================
 Reset          Minimum length                                 Release
@@ -153,78 +251,136 @@ Reset          Minimum length                                 Release
                                                               both edges
 =============  =============================================  ====================
 
-``test_mode`` and ``scan_en`` go to all instances. Each instance has 16 scan
-chains, and how they are joined at chip level is the chip team's choice.
+A reset one ``hclk`` cycle short of either minimum makes the crossing
+perform a held write again. For ``hresetn`` the bench shows this at 3
+cycles. For ``rst_n`` it shows only in a second build of the bench that
+gives the acknowledge synchronizer different latencies on a fall and a rise
+(``make reset_mix``), and only when ``rst_n`` rises within one ``clk``
+period of its sixth low ``hclk`` edge; a pulse of 6 full ``hclk`` periods
+passes (the Tern-SA interface specification, section 7.3).
 
-5 Power
+7 AHB-Lite port
+===============
+
+Each instance has its own AHB-Lite slave on ``hclk``, a 4 KB window with
+single-word transfers only: no ``hburst``, ``hprot`` or ``hmastlock``, and
+``ahb_hsize`` must be 3'b010. Each instance needs its own ``ahb_hsel`` from
+the card's decoder. The ports, transfers, responses, clock crossing and
+register map are in the Tern-SA interface specification, sections 1.3, 3
+and 4. The port budget is 50% of the ``hclk`` period outside the instance
+(section 2 there).
+
+8 Test
+======
+
+Each instance has 16 scan chains, none mixing clocks: chains 0 to 14 hold
+the ``clk`` flops and chain 15 the ``hclk`` flops of the fabric. All flops
+are on a chain except the two stages of the reset synchronizer and the
+stages of the two-flop synchronizers. ``test_mode`` and ``scan_en`` go to
+all instances. ``test_mode`` at 1 hands ``rst_n`` straight to the core,
+bypassing its synchronizer, and ``scan_en`` is the test enable of every
+clock gate.
+
+The chains of a row are joined chain by chain: ``scan_out[i]`` of one
+instance to ``scan_in[i]`` of the next, as ``tern_pair`` joins its two
+instances, or in any order that the chip team's tester prefers. The scan
+ports sit on the south edge, so the joins run in the channel south of the
+row. Shift and capture run both clocks at 10 ns (100 MHz). Chains 0 to 14 hold
+521 or 522 flops and chain 15 holds 143, so a scan load of one instance
+takes 522 shift cycles, 5.2 us; ``make scan_shift`` shifted a pattern
+through every chain of the release netlist.
+In the functional views the scan ports carry a budget of half the period of
+their chain's clock, so the scan inputs have derated hold tables and the
+scan outputs early clock-to-output arcs, and a chip-level scan link is timed
+like an exchange link. The specification itself sets no budget on them; the
+shift and capture SDC set their own.
+
+9 Power
 =======
 
-The M9 straps are the supply pins of the instance, and M8 and M9 carry only
-supply. The card's bump grid feeds the M9 straps at its bump sites. The
-static IR-drop limit of 2% per rail is split between the levels as given in
-the following table, at the 0.63 V of the SS corner.
+The M9 straps are the instance's supply pins, and M8 and M9 carry supply
+only. The static IR-drop limit of 2% per rail is split between the levels as
+given in the following table, at the 0.63 V of the SS corner.
 
-=========================================  ======  ========
-Part of the drop                           Share   Drop
-=========================================  ======  ========
-Inside the instance, M9 pins to cells      1.5%    9.45 mV
-Chip level, bumps to the M9 pins           0.5%    3.15 mV
+=========================================  ======  ========  ===============
+Part of the drop                           Share   Drop      Release run
+=========================================  ======  ========  ===============
+Inside the instance, M9 pins to cells      1.5%    9.45 mV   1.144% VDD,
+                                                             1.024% VSS (E7)
+Chip level, bumps to the M9 pins           0.5%    3.15 mV   0.334% VDD,
+                                                             0.338% VSS in
+                                                             ``tern_pair``
+                                                             (T12)
 Total                                      2.0%    12.6 mV
-=========================================  ======  ========
+=========================================  ======  ========  ===============
 
-The instance is analyzed with the bump grid of the Tern-SA macro
+The instance is analysed with the card's bump grid of the Tern-SA macro
 specification, section 6.2: 5 columns by 4 rows of sites over each instance
-(35.9424 by 40.8375 um), VDD and VSS alternating. The card must place its
-instances on that grid, with each bump column between the two M9 straps of a
-pair. A card with another grid needs the analysis to be repeated.
+(35.9424 by 40.8375 um), VDD and VSS alternating, each a 16 um pad on its
+net's M9 strap. The card must place its instances on that grid, with each
+bump column between the two M9 straps of a pair. A card with another grid
+needs the analysis repeated.
 
-6 Views
-=======
+The power of E7 is 36.0 mW at TT on the bench's workload, of which 21.6 mW
+is the SRAMs' (a sign-off figure). The SRAM power is what their Liberty
+views and the specification's fixed figures state (3 mW for each coupling
+store, 2 mW for the variable store and 1 mW for the tree store), so the
+power and the IR drop are estimates.
 
-The views delivered for each instance are listed in the following table.
-They are built by ``make views`` from the routed instance.
+10 Hold buffers
+===============
 
-.. list-table::
-   :header-rows: 1
-   :widths: 18 42 40
+About 16% of the placed cells are hold buffers: the tree stage of R13 found
+8,278 endpoints under the hold margin and placed 11,214 hold buffers of
+72,133 placed cells, and the repair after global routing placed 254 more.
+The run records trace most of them to the scan chains, which are stitched in
+placement order and so join registers behind different clock gates, whose
+branches arrive at different times (``runs/2026-12-22-placement.rst``,
+``runs/2026-12-23-clock-tree.rst``). They cost area, leakage and some
+routing, but no timing: every mode meets setup and hold. Recovering them,
+for instance by stitching each chain within one clock gate's registers
+first, is not part of release 1.0.
 
-   * - View
-     - Contents
-     - Limits
-   * - GDS
-     - full layout of the signed-off instance
-     - ASAP7 layers
-   * - LEF
-     - abstract with the outline, the signal pins on M4, M5 and M6, the M9
-       supply pins and obstructions over the rest of each layer
-     - no routing over the instance
-   * - Liberty, SS, TT and FF
-     - port timing, clock insertion delay and pin capacitance
-     - port timing within 10 ps of the instance's own sign-off timing, and
-       SRAM timing as stated below
-   * - Netlist
-     - gate-level Verilog with the SRAMs as instances
-     - simulated with the project's own SRAM models
-   * - SPEF
-     - parasitics of the routed instance
-     - for flat timing of a row
-   * - SDC
-     - one file for each mode (func, shift and capture)
-     - clocks and port budgets of the instance
+11 Limits of the views
+======================
 
-The setup and hold values of each input are tables over the transition at
-the input pin, from 10 to 160 ps. They are derated as at sign-off, because a
-chip-level derate reaches only the delay arcs of a model. A slower edge than
-160 ps at an input is read by extrapolation and must be avoided. The scan
-ports carry a functional-mode budget of half the period of their chain's
-clock in the views, as the exchange links do, so the scan inputs have
-derated hold tables and the scan outputs an early clock-to-output arc. The
-specification itself sets no budget on them. Scan chain 15 holds the fabric
-flops, so ``scan_in[15]`` and ``scan_out[15]`` are budgeted on ``hclk`` and
-the others on ``clk``. Flat timing of a row reads every instance pin within
-4.9 ps of the views at SS and 3.4 ps at FF (run T11).
+* The SRAMs are the platform's abstract models, with a typical corner only.
+  The flow times them with a derate of 10% at every corner, so every figure
+  that rests on an SRAM path, in the SS and FF views too, is an estimate.
+* The Liberty files are written by OpenROAD's ``write_timing_model`` from
+  the ECO stage's database, its extracted parasitics and the functional
+  constraints, one corner in each session, with the test pins tied as in
+  sign-off and no driving cell on the ports. ``flow/scripts/views.tcl``
+  then replaces each setup and hold value by a table over the input
+  transition (10, 40, 80 and 160 ps), derated as at sign-off, and adds an
+  early clock-to-output arc to each clocked output for hold. An input edge
+  slower than 160 ps is read by extrapolation and must be avoided.
+* The reset inputs are bounded by ``set_max_delay -ignore_clock_latency``
+  and their setup values leave out the tree's latency to the capturing
+  register.
+* The views' port timing was compared with flat timing of ``tern_pair``
+  through both netlists and SPEF: every one of the 1,280 instance pins
+  agrees within 4.9 ps at SS, 4.1 ps at TT and 3.4 ps at FF (limit 10 ps,
+  ``make flat_timing`` in the release run).
+* The views are written for one instance; the derates, clock uncertainty and
+  port budgets of a row are the chip team's.
 
-The SRAM timing comes from the platform's abstract views, which have a
-typical corner only. It carries a 10% derate at all corners, so any timing
-figure that rests on an SRAM path, including those in the SS and FF Liberty
-models, is an estimate.
+12 Known open items
+===================
+
+The open items of release 1.0 are listed in the README and the release
+notes. Those that reach the chip team are the following.
+
+* ``tern_pair`` is not signed off: sign-off counts the test top's port
+  budgets from its clock port, because all its registers lie in the two
+  hardened instances, and reads the 259 abutted nets as unextracted. Both
+  are ``tool:`` rows of ``signoff/pending``; the port-budget stage of
+  ``make flat_timing`` stands in for the first and passes.
+* ``rst_n`` one ``hclk`` cycle short fails only in the mixed-latency build
+  of the bench (section 6).
+* The link model checks a reset combined with a pause or with ``RUN``
+  cleared at three instances only in runs split by the reset's instance and
+  window, and does not check a reset combined with a restart or an enable
+  change at three instances, or several events in one run (the Tern-SA
+  interface specification, section 6.5).
+* The hold buffers of section 10.

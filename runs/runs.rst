@@ -473,10 +473,30 @@ not produce.
      - 0
      - 109
      - 2026-12-25-r12
+   * - R13, E7
+     - release run of 1.0 from a clean checkout, make signoff with --release, views packed and held by rebuilt (SIGNOFF PASS at the release); every database byte for byte R12's
+     - 0aef31c
+     - +34.6
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 9,351
+     - 2026-12-25-r13
+   * - T12
+     - tern_pair on the release views, --release (fails on exactly the two tool rows), flat timing within 4.9 ps at SS, 4.1 at TT and 3.4 at FF; layout byte for byte T11's
+     - 0aef31c
+     - -230.3
+     - -15,260
+     - -162.4
+     - 0
+     - 0
+     - 109
+     - 2026-12-25-r13
 
 Area is the design area that the flow reports (standard cells and SRAMs);
-R10's, E5's, E6's, T10's and T11's are sign-off's standard-cell area, and
-T10's and T11's slacks are sign-off's port-budget figures of the tool row;
+R10's, E5's, E6's, E7's, T10's, T11's and T12's are sign-off's standard-cell area, and
+T10's, T11's and T12's slacks are sign-off's port-budget figures of the tool row;
 R4's, R5's and R7's are sign-off's cell and macro area.
 R2's to R5's, R7's, E2's and E3's slacks are sign-off's, with extracted parasitics and 5% OCV, in the
 functional mode (setup at SS, hold at FF). C4 to C7 were read for clock
