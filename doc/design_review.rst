@@ -400,8 +400,8 @@ the following table. None changes the RTL or the floorplan.
      - moderate
      - ``make drc_seeds`` runs five further seeds at each level, and
        ``scripts/drc_windows.py`` counts the distinct windows drawn.
-     - ``make drc_seeds``, R13 record, section 7: no marker in 185 of
-       tern_sa's 306 windows and 488 of tern_pair's 722
+     - ``make drc_seeds``, R13 record, section 7: no marker in 210 of
+       tern_sa's 306 windows (ten seeds) and 488 of tern_pair's 722 (five)
    * - DR-27
      - About 16% of the placed cells are hold buffers (11,214 at the tree
        stage of R12), most of them on scan paths between registers of

@@ -358,6 +358,13 @@ first, is not part of release 1.0.
 * The reset inputs are bounded by ``set_max_delay -ignore_clock_latency``
   and their setup values leave out the tree's latency to the capturing
   register.
+* ``hresetn`` keeps write_timing_model's own setup value against ``clk``
+  (rise and fall, a scalar of -73.5 and -93.3 ps at SS), because the
+  derate step finds no timed path from it to a ``clk`` register: it reaches
+  the core only through the fabric reset synchronizer. The views session
+  says so at each corner
+  (``views: hresetn keeps the setup value of write_timing_model``). Its
+  checks against ``hclk`` are derated as for the other inputs.
 * The views' port timing was compared with flat timing of ``tern_pair``
   through both netlists and SPEF: every one of the 1,280 instance pins
   agrees within 4.9 ps at SS, 4.1 ps at TT and 3.4 ps at FF (limit 10 ps,

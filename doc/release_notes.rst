@@ -107,9 +107,10 @@ that of R12 (105,813,924 bytes, SHA-256 beginning 22031b77).
 * About 16% of the placed cells are hold buffers, most of them on scan paths
   between registers of different clock gates. Every mode meets hold;
   recovering the area is not part of 1.0.
-* drc ran on a draw of the die's windows, not on the whole die: with five
-  further seeds at each level, 185 of tern_sa's 306 windows and 488 of
-  tern_pair's 722, with no marker (the run record, section 7).
+* drc ran on a draw of the die's windows, not on the whole die: with ten
+  further seeds at tern_sa and five at tern_pair, 210 of tern_sa's 306
+  windows and 488 of tern_pair's 722, with no marker (the run record,
+  section 7).
 * The open items of the README stand: the two ``tool:`` rows of
   ``tern_pair``, the scope of ``make reset_mix`` and the limits of the link
   model.

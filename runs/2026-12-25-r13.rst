@@ -232,12 +232,27 @@ GDS:
    drc_tern_pair_seed5: 145 windows, 43 not drawn before, drc pass, 0 markers
    distinct windows in all: 488 of the die's 722 (67.6%)
 
-No run found a marker, and the whole die is not claimed at either level. Of
-tern_sa's 121 windows not drawn, 63 lie at least half over an SRAM, whose
-layout is a black box of LEF pins, and most of the other 58 lie along the
-die's edges and the channel sides, where there is little signal wire; the
-SRAM shares were computed from the SRAMs' placed outlines in the ECO
-database and are not an output of the script.
+After the release run, ``make drc_seeds_tern_sa DRC_SEEDS="6 7 8 9 10"
+DRC_THREADS=8`` ran five more seeds on the release build itself (about six
+minutes each, no marker), and the script then read all eleven runs of
+tern_sa:
+
+.. code-block:: text
+
+   rel/build/signoff/drc_tern_sa_seed6: 62 windows, 5 not drawn before, drc pass, 0 markers
+   rel/build/signoff/drc_tern_sa_seed7: 62 windows, 6 not drawn before, drc pass, 0 markers
+   rel/build/signoff/drc_tern_sa_seed8: 62 windows, 2 not drawn before, drc pass, 0 markers
+   rel/build/signoff/drc_tern_sa_seed9: 62 windows, 5 not drawn before, drc pass, 0 markers
+   rel/build/signoff/drc_tern_sa_seed10: 62 windows, 7 not drawn before, drc pass, 0 markers
+   distinct windows in all: 210 of the die's 306 (68.6%)
+
+No run found a marker, and the whole die is not claimed at either level:
+tern_sa's runs drew 210 of its 306 windows and tern_pair's 488 of 722. Of
+tern_sa's 96 windows not drawn, 58 lie at least half over an SRAM, whose
+layout is a black box of LEF pins, 20 on the die's edge, and the other 18
+beside the SRAMs' south and inner edges, where there is little signal wire
+for the draw to favour. The SRAM shares were computed from the SRAMs'
+placed outlines in the ECO database and are not an output of the script.
 
 ``scripts/drc_windows.py`` finds each window as the square of the die's
 10 um grid that holds the centres of most of its small shapes. Earlier

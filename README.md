@@ -70,7 +70,7 @@ abstract, typical-only views is an estimate.
 | RTL coverage | 90% of lines and branches | 97.7% of lines, 97.0% of branches | E7 sign-off |
 | Mutants caught | 85% of 30, and 70% of 20 in control logic | tern_sa 93.3% and 90%; tern_pair 86.7% and 95%, by each level's own bench | E7 and T12 sign-off |
 | Scan | 16 chains, no clock mixed | 16 chains, 7,960 flops, all shift on the finished netlist (522 flops in the longest) | R13, own script |
-| DRC and LVS | clean | tern_sa drc 0 markers beyond a stock block's, LVS 7 of 7; tern_pair drc 0, LVS 7 of 7; with five further seeds, drc 0 on 185 of tern_sa's 306 windows and 488 of tern_pair's 722 | E7 and T12 sign-off, `make drc_seeds` |
+| DRC and LVS | clean | tern_sa drc 0 markers beyond a stock block's, LVS 7 of 7; tern_pair drc 0, LVS 7 of 7; with further seeds (ten at tern_sa, five at tern_pair), drc 0 on 210 of tern_sa's 306 windows and 488 of tern_pair's 722 | E7 and T12 sign-off, `make drc_seeds` |
 | Port timing of the views | within 10 ps of the instance's own timing at SS, TT and FF | all 1,280 instance pins, largest difference 4.9 ps at SS, 4.1 ps at TT and 3.4 ps at FF | T12, `make flat_timing` |
 | Committed views | equal to the ones just built | LEF, 3 Liberty and 3 SDC equal (`rebuilt`, 7 of 7) | E7 sign-off |
 | Reset lengths | `hresetn` 4 `hclk` cycles, `rst_n` 7 | both pass at their minimum; `hresetn` fails at 3 cycles, `rst_n` fails with 6 low `hclk` edges (17.716 ns) with mixed acknowledge latencies | bench `fabricreset`, `make reset_mix` |
@@ -123,9 +123,11 @@ Also open, outside the pending list:
   placement order across registers of different clock gates
   (`runs/2026-12-23-clock-tree.rst`). Every mode meets hold; recovering the
   area is not part of 1.0.
-- drc ran on a draw of windows: with the five further seeds, 185 of
-  tern_sa's 306 windows and 488 of tern_pair's 722 were checked, not the
-  whole die.
+- drc ran on a draw of windows: with ten further seeds at tern_sa and
+  five at tern_pair, 210 of tern_sa's 306 windows and 488 of tern_pair's
+  722 were checked, not the whole die. Most of tern_sa's 96 windows not
+  drawn lie over the SRAMs, which are black boxes of LEF pins, or on the
+  die's edge.
 - The stage hash rules are not safe for two make processes in one build
   folder, so a build folder takes one make at a time (`-j2` is safe).
 
