@@ -266,7 +266,10 @@ window files and on two runs with different counts of the die's windows.
 8 Not checked
 =============
 
-The windows of section 7 not drawn were not checked at either level. The
-link model was not run again (its results stand in R12). ``.ci/run`` was
-run on the commit that records this run (README). The gate-level runs of
-the sign-off do not include the mixed-latency build of ``make reset_mix``.
+The windows of section 7 not drawn were not checked at either level, and
+tern_pair had no seed beyond the fifth (a run of five more was started on
+the release build and stopped before its first seed ended). The link model
+was not run again (its results stand in R12). ``.ci/run`` passed on a fresh
+clone of ee261bf, the commit that first recorded this run, with an empty
+HOME in 16 min 7 s. The gate-level runs of the sign-off do not include the
+mixed-latency build of ``make reset_mix``.
