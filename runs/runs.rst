@@ -493,6 +493,16 @@ not produce.
      - 0
      - 109
      - 2026-12-25-r13
+   * - H1
+     - R13's tree stage kept before hold repair (setup repaired as in R13), hold endpoints under the 22 ps margin split by mode, corner and cause; hold slack at FF with placement estimates
+     - 0aef31c
+     - ``-``
+     - ``-``
+     - -64.1
+     - ``-``
+     - ``-``
+     - ``-``
+     - 2026-12-25-hold-causes
 
 Area is the design area that the flow reports (standard cells and SRAMs);
 R10's, E5's, E6's, E7's, T10's, T11's and T12's are sign-off's standard-cell area, and
