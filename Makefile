@@ -17,6 +17,7 @@ include flow/release.mk
 include flow/pair.mk
 include scripts/checks.mk
 include scripts/flat_timing.mk
+include scripts/hold.mk
 
 # ================================================================ Testing ==
 
@@ -172,7 +173,7 @@ signoff_pair: views pair_final signoff_sa
 signoff_own_checks: signoff_pair
 	$(MAKE) -k own_checks
 
-own_checks: checks check_floorplan check_supply flat_timing
+own_checks: checks check_floorplan check_supply flat_timing hold_buffers
 
 clean_signoff:
 	rm -rf build/signoff

@@ -28,7 +28,7 @@ SYNTH_INPUTS     := $(RTL) $(SDC) $(SETTINGS) flow/scripts/synth_keep.tcl
 FLOORPLAN_INPUTS := flow/scripts/floorplan.tcl flow/scripts/scan.tcl flow/scripts/pdn.tcl flow/scripts/pdn_vias.tcl
 PLACE_INPUTS     := flow/scripts/scan.tcl flow/scripts/regions.tcl flow/scripts/connect_supply.tcl
 CTS_INPUTS       := flow/scripts/cts.tcl
-ROUTE_INPUTS     := $(SETTINGS) flow/scripts/route.tcl
+ROUTE_INPUTS     := $(SETTINGS) flow/scripts/route.tcl flow/scripts/hold.tcl
 
 .PHONY: synth floorplan place cts route check_floorplan tern_pair clean FORCE
 

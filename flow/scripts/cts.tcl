@@ -501,11 +501,16 @@ if {![info exists sram_clock_pins]} {
   set ::clock_tree_built 1
   source $::env(TERN_SDC_FILE)
 
+  # Setup only. Hold is repaired after global routing (hold.tcl) and on
+  # the routed database (eco.tcl), where the data wires have their layers.
+  # At this stage R13 found 8,278 endpoints under a 22 ps hold margin and
+  # placed 11,214 buffers, most of them on scan hops that meet hold
+  # without one (runs/2026-12-25-hold-causes.rst).
   estimate_parasitics -placement
-  repair_timing_helper
+  repair_timing_helper -setup
   detailed_placement
   check_placement -verbose
 
-  # Tree, balance and hold buffers come without supply connections.
+  # Tree and balance buffers come without supply connections.
   global_connect
 }

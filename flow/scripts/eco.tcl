@@ -79,8 +79,12 @@ repair_design
 # database the parasitics are extracted, so the flow's placement-time margin
 # (HOLD_SLACK_MARGIN) no longer applies, and at that margin the stage placed
 # 419 hold buffers on R5 (run E1) where sign-off read 4 endpoints short.
+# The HB delay cells serve hold here as after global routing (hold.tcl).
 repair_timing -setup -setup_margin 10
+set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
+unset_dont_use $delay_cells
 repair_timing -hold  -hold_margin  5
+set_dont_use $delay_cells
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -84,18 +84,21 @@ export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts.tcl
 # SLVT clock buffers take about 40 ps off the insertion delay at SS.
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
-# Run R2 missed sign-off by 2.4 ps of setup and 5.3 ps of hold, and hold
-# inside a block reads up to 6 ps worse in flat timing of the top, so repair
-# aimed 10 ps above setup and 15 ps above hold. R5 still missed hold by
-# 3.6 ps at FF on scan paths that the repair after global routing had
-# brought to 15 ps: the routed capture clock wire was 29 ps slower than the
-# launch one. Hold repair aims 22 ps above zero.
-export HOLD_SLACK_MARGIN      = 22
+# Setup repair aims 10 ps above zero, because run R2 missed sign-off by
+# 2.4 ps. Hold is repaired after global routing (hold.tcl) and on the
+# routed database (eco.tcl), and a negative margin keeps the flow's own
+# repairs off it. Release 1.0 repaired hold at the tree stage to 22 ps, a
+# margin set for a routed capture clock wire 29 ps slower than its
+# estimate in R5. On R13 the tree-stage skew estimate came within 7.6 ps
+# of the routed one at 99% of the hold endpoints
+# (runs/2026-12-25-hold-causes.rst).
+export HOLD_SLACK_MARGIN      = -1000
 export SETUP_SLACK_MARGIN     = 10
 
 # ================================================================ Routing ==
 
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/route.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/hold.tcl
 
 # ================================================================ Reports ==
 
