@@ -239,7 +239,7 @@ proc spef_net_names {path} {
   return $names
 }
 
-proc abutted_spef {path copy} {
+proc abutted_nets {path} {
   set annotated [spef_net_names $path]
   set entries   {}
   foreach net [get_nets *] {
@@ -264,6 +264,10 @@ proc abutted_spef {path copy} {
     if {$driver eq "" || [llength $loads] != 1} continue
     lappend entries [list $name $driver [lindex $loads 0]]
   }
+  return $entries
+}
+
+proc abutted_spef {path copy entries} {
   file copy -force $path $copy
   set file [open $copy a]
   foreach entry $entries {
@@ -271,17 +275,21 @@ proc abutted_spef {path copy} {
     puts $file "\n*D_NET $name 0\n*CONN\n*I $driver O\n*I $load I\n*RES\n1 $driver $load 0.001\n*END"
   }
   close $file
-  return [llength $entries]
 }
 
 # The top SPEF is read first. A block SPEF read with -path adds the inner
 # part of each port net to the top net's network, whereas a top SPEF read
 # later would replace those networks and leave the port nets unannotated.
+set abutted {}
 if {$pair_spef} {
+  foreach entry [abutted_nets $::env(FLAT_PAIR_SPEF)] {
+    dict set abutted [lindex $entry 0] $entry
+  }
   set pair_spef_file $::env(FLAT_PAIR_SPEF)
   if {$stage ne "views"} {
     set pair_spef_file $out_dir/tern_pair_abutted_$stage.spef
-    puts "Abutted nets given a link in $pair_spef_file: [abutted_spef $::env(FLAT_PAIR_SPEF) $pair_spef_file]"
+    abutted_spef $::env(FLAT_PAIR_SPEF) $pair_spef_file [dict values $abutted]
+    puts "Abutted nets given a link in $pair_spef_file: [dict size $abutted]"
   }
   read_spef $pair_spef_file
 }
@@ -294,16 +302,105 @@ if {$stage ne "views" && $sa_spef} {
 # A net that crosses an instance boundary is annotated from two files. Any
 # part left out means a SPEF did not match its level's netlist.
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-puts [string trim $annotation]
-if {![regexp {Found (\d+) partially unannotated} $annotation -> partial]} {
+set unannotated {}
+set section     ""
+foreach line [split $annotation \n] {
+  set line [string trim $line]
+  if {[regexp {^Found (\d+) unannotated drivers} $line -> total]} {
+    set section unannotated
+    puts $line
+  } elseif {[regexp {^Found (\d+) partially unannotated drivers} $line -> partial]} {
+    set section partial
+    puts $line
+  } elseif {$section eq "unannotated" && $line ne ""} {
+    lappend unannotated $line
+  }
+}
+if {![info exists total]} {
+  fail "report_parasitic_annotation gave no count of unannotated drivers"
+} elseif {[llength $unannotated] != $total} {
+  fail "report_parasitic_annotation counted $total unannotated drivers and listed [llength $unannotated]"
+}
+if {![info exists partial]} {
   fail "report_parasitic_annotation gave no count of partially annotated drivers"
 } elseif {$partial > 0} {
   if {[llength $notes]} {
     puts "TRIAL: $partial drivers are partially annotated, so their nets carry pin loads only"
   } else {
     fail "$partial drivers are partially annotated"
+  }
+}
+
+# --------------------------------------------------- Unannotated drivers --
+
+# The report counts every output pin of a leaf cell, connected or not, so
+# the clock tree's dummy loads appear with no net. Those drivers and the
+# ones whose nets have no load have no wire to annotate, nor do the
+# abutted links in the views session, whose pins touch. Any other driver
+# is a loaded net whose wire the SPEF lacks, and it fails.
+proc unannotated_group {name} {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin]} {
+    set level [expr {$::stage ne "views" && [string match instance?/* $name] ? "tern_sa" : "tern_pair"}]
+    set cell  [get_lib_cells -quiet -of_objects [$pin instance]]
+    set kind  [expr {[llength $cell] && [get_property $cell is_memory] ? "SRAM outputs" : "cell outputs"}]
+  } else {
+    set port [get_ports -quiet $name]
+    if {![llength $port]} {
+      return ""
+    }
+    set pin   [sta::get_port_pin $port]
+    set level tern_pair
+    set kind  "input ports"
+  }
+  set net [$pin net]
+  if {$net eq "NULL"} {
+    return [list $level $kind "with no net" no_wire]
+  }
+  set loads    0
+  set iterator [$pin connected_pin_iterator]
+  while {[$iterator has_next]} {
+    set other [$iterator next]
+    if {[$other is_load] && ![$other is_hierarchical]} {
+      incr loads
+    }
+  }
+  $iterator finish
+  if {!$loads} {
+    return [list $level $kind "on nets without loads" no_wire]
+  }
+  if {$::stage eq "views" && [dict exists $::abutted [get_full_name $net]]} {
+    return [list $level "abutted links" "between the instances" no_wire]
+  }
+  return [list $level $kind "on loaded nets" loaded]
+}
+
+set groups {}
+foreach name $unannotated {
+  set group [unannotated_group $name]
+  if {$group eq ""} {
+    fail "unannotated driver '$name' is neither a pin nor a port"
+    continue
+  }
+  dict lappend groups $group $name
+}
+if {[dict size $groups]} {
+  set header [format "%-48s %7s  %s" "Unannotated drivers at $corner" Drivers Example]
+  puts $header
+  puts [string repeat - [string length $header]]
+  foreach group [lsort [dict keys $groups]] {
+    set names [dict get $groups $group]
+    puts [format "%-48s %7d  %s" [join [lrange $group 0 2]] [llength $names] [lindex $names 0]]
+    if {[lindex $group 3] eq "loaded"} {
+      set examples [join [lrange $names 0 4] { }]
+      if {[llength $notes]} {
+        puts "TRIAL: [llength $names] drivers of loaded nets are unannotated, such as $examples"
+      } else {
+        fail "[llength $names] drivers of loaded nets have no parasitics, such as $examples"
+      }
+    }
   }
 }
 
