@@ -197,7 +197,8 @@ hold slack            19.1  6.9   10.2  14.6  53.1  -8.3
 clock skew            0.3   -7.6  -3.1  0.1   3.4   -18.5
 data delay            19.7  9.2   11.6  15.1  54.2  -23.2
 ====================  ====  ====  ====  ====  ====  =====
-Endpoints compared: 7340
+
+Endpoints compared: 7340.
 
 The second compares R13's global-route database, with its routes made
 again by the stage's settings and estimated as the stage does, with the
@@ -210,7 +211,8 @@ hold slack            -1.0  -7.6  -3.5  -1.0  1.9   -19.3
 clock skew            -0.3  -7.5  -3.7  -0.1  1.6   -18.1
 data delay            -1.4  -5.3  -3.0  -1.4  -0.0  -26.9
 ====================  ====  ====  ====  ====  ====  =====
-Endpoints compared: 9693
+
+Endpoints compared: 9693.
 
 Both estimates come within 7.6 ps of the routed skew at 99% of the
 endpoints, so the 29 ps error of R5 is no longer seen. The routed hold

@@ -503,10 +503,50 @@ not produce.
      - ``-``
      - ``-``
      - 2026-12-25-hold-causes
+   * - R14, E8
+     - hold repaired after global routing (8 ps) and in the ECO (5 ps) with HB4xp67 cells, none at the tree stage; 1,681 hold cells; make signoff with --record (E8 fails only rebuilt, against 1.0's views)
+     - b217283 to 62db562
+     - +70.7
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 8,684
+     - 2026-12-25-r15
+   * - T13
+     - tern_pair on R14's views, full sign-off (open on the two tool rows, levels reads E8), flat timing within 5.3 ps at every pin
+     - 62db562
+     - -249.6
+     - -14,540
+     - -204.1
+     - 0
+     - 0
+     - 109
+     - 2026-12-25-r15
+   * - R15, E9
+     - release run of 1.1 from a clean checkout, make signoff with --release (SIGNOFF PASS at the release); every hand-off file byte for byte R14's
+     - 62db562
+     - +70.7
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 8,684
+     - 2026-12-25-r15
+   * - T14
+     - tern_pair on the release views of 1.1, --release (fails on exactly the two tool rows), flat timing within 5.3 ps at SS, 4.3 at TT and 3.5 at FF
+     - 62db562
+     - -249.6
+     - -14,540
+     - -204.1
+     - 0
+     - 0
+     - 109
+     - 2026-12-25-r15
 
 Area is the design area that the flow reports (standard cells and SRAMs);
-R10's, E5's, E6's, E7's, T10's, T11's and T12's are sign-off's standard-cell area, and
-T10's, T11's and T12's slacks are sign-off's port-budget figures of the tool row;
+R10's, E5's to E9's and T10's to T14's are sign-off's standard-cell area, and
+T10's to T14's slacks are sign-off's port-budget figures of the tool row;
 R4's, R5's and R7's are sign-off's cell and macro area.
 R2's to R5's, R7's, E2's and E3's slacks are sign-off's, with extracted parasitics and 5% OCV, in the
 functional mode (setup at SS, hold at FF). C4 to C7 were read for clock

@@ -111,7 +111,7 @@ def compare(estimated, routed, limit):
                       f"{quantile(values, 0.05):.1f}", f"{quantile(values, 0.50):.1f}",
                       f"{quantile(values, 0.95):.1f}", f"{values[0]:.1f}"])
     lines = simple_table(["Routed less estimate", "Mean", "1%", "5%", "50%", "95%", "Least"], table)
-    lines.append(f"Endpoints compared: {len(pairs)}")
+    lines += ["", f"Endpoints compared: {len(pairs)}."]
     return lines
 
 
