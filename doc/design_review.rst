@@ -408,8 +408,71 @@ the following table. None changes the RTL or the floorplan.
        different clock gates, because the chains are stitched in placement
        order.
      - minor
-     - Stated as a known cost in the README and the integration notes.
-       Recovering it, for instance by stitching each chain within one clock
-       gate's registers first, is not part of 1.0.
+     - Stated as a known cost in 1.0. The cause given there was not
+       measured and does not hold (DR-28); release 1.1 recovers the
+       buffers (DR-29, DR-30).
      - R13 flow log: 11,214 hold buffers at the tree stage and 254 after
        global routing, of 72,133 placed cells
+
+6 Findings of release 1.1
+=========================
+
+The work on release 1.1, which recovers the hold buffers of 1.0, turned up
+the findings in the following table. None changes the RTL or the
+floorplan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-28
+     - Release 1.0 traced its 11,469 hold buffers to scan chains stitched
+       across clock gates, but no run had measured it. On R13's tree stage
+       before hold repair, 120 of the 8,278 endpoints under the margin are
+       scan hops across branches, while 4,005 are hops within one clock
+       leaf that meet hold by 17.2 ps and miss only the 22 ps margin.
+     - moderate
+     - The cause table of run H1 replaces the stated cause in the README,
+       the integration notes (section 10) and DR-27.
+     - Run H1 (``runs/2026-12-25-hold-causes.rst``), ``make hold_causes``
+   * - DR-29
+     - The 22 ps hold margin of the tree stage stood for a 29 ps error of
+       the clock wire estimate in R5, which R13 no longer shows (skew
+       within 7.6 ps of the routed layout at 99% of the endpoints), so
+       7,385 endpoints that met hold were repaired.
+     - moderate
+     - The tree stage repairs setup only. Hold is repaired after global
+       routing to 8 ps, the 99% tail of the global-route estimate, and by
+       the ECO to 5 ps on the extracted parasitics.
+     - R15 (``make hold_buffers``): 1,681 hold cells over the flow against 11,469; E9 sign-off: hold +5.0 ps at FF in every mode
+   * - DR-30
+     - The platform's dont-use list bars every ``*xp*`` cell, the HB delay
+       cells among them, so hold repair strung BUFx2 cells of 13 ps at FF,
+       up to five at an SRAM input.
+     - minor
+     - The HB delay cells are freed for hold repair alone, after global
+       routing and in the ECO (HB4xp67, 34 ps at FF).
+     - R15 flow logs and final database: every one of the 1,681 hold cells is an HB4xp67
+   * - DR-31
+     - The README and the release notes called release 1.0 "tag ``v1.0``",
+       but the repository holds no tag.
+     - minor
+     - Releases are named by commit, and a tag is named only where the
+       repository holds it.
+     - ``git tag`` on the repository; README and release notes of 1.1
+   * - DR-32
+     - Flat timing of ``tern_pair`` printed ``Found 506 unannotated
+       drivers`` at every corner without saying which, so a net with loads
+       and no parasitics could have hidden among them.
+     - minor
+     - ``scripts/flat_timing.tcl`` lists the drivers and groups them. On
+       R13's data they are 366 clock-tree dummy loads with no net and 140
+       unused SRAM read bits on nets without loads, and the views session's
+       259 are the abutted links. A driver of a loaded net with no
+       parasitics fails the check.
+     - ``make flat_timing`` in R15: the groups at SS, TT and FF, and no loaded driver without parasitics

@@ -2,14 +2,14 @@
 Tern-SA integration notes
 ==========================
 
-These notes are the hand-off document of Tern-SA release 1.0 for the chip
+These notes are the hand-off document of Tern-SA release 1.1 for the chip
 team that places ``tern_sa`` instances in rows. They say what is delivered,
 how instances are placed and joined, and what the views assume. The ports,
 registers, protocols and resets are specified in the Tern-SA interface
 specification, and these notes point to it rather than repeat it. The
 release, its commit and the checksums of its files are given in the Tern-SA
 release notes. Unless a figure names another run, it comes from the sign-off
-of the release run (runs R13, E7 and T12, ``runs/2026-12-25-r13.rst``).
+of the release run (runs R15, E9 and T14, ``runs/2026-12-25-r15.rst``).
 
 1 Delivered files
 =================
@@ -133,7 +133,7 @@ Every signal pin that a row joins by abutment sits in the side bands, so the
 only wiring a row needs is on the south edge: AHB-Lite, clocks, resets and
 scan. The channel south of each row carries it. ``tern_pair`` places two
 instances this way: its floorplan stops unless every abutted pin pair meets
-on the same layer and offset, and in T12 all 259 did. The row netlist is
+on the same layer and offset, and in T14 all 259 did. The row netlist is
 given in the Tern-SA interface specification, section 1.5, for two
 instances, and extends to eight in the same way.
 
@@ -195,19 +195,19 @@ following table.
      - Value
      - Source
    * - Core clock insertion delay, mean at the registers, SS
-     - 228.4 ps (limit 350 ps)
-     - E7 sign-off
+     - 227.0 ps (limit 350 ps)
+     - E9 sign-off
    * - Core clock skew, SS
-     - 42.5 ps (limit 80 ps)
-     - E7 sign-off
+     - 41.1 ps (limit 80 ps)
+     - E9 sign-off
    * - Clock slew at the registers, TT
-     - 51.3 ps (limit 60 ps)
-     - E7 sign-off
+     - 52.2 ps (limit 60 ps)
+     - E9 sign-off
    * - ``clk`` clock-tree path in the views, rise, min to max
-     - 203.4 to 295.6 ps SS, 156.2 to 225.2 ps TT, 129.7 to 185.8 ps FF
+     - 202.5 to 303.3 ps SS, 157.0 to 231.5 ps TT, 130.4 to 192.2 ps FF
      - ``min_clock_tree_path`` and ``max_clock_tree_path`` of the Liberty
    * - ``hclk`` clock-tree path in the views, rise, min to max
-     - 60.9 to 67.8 ps SS, 47.8 to 53.6 ps TT, 40.2 to 45.5 ps FF
+     - 60.9 to 67.4 ps SS, 47.8 to 53.2 ps TT, 40.2 to 45.2 ps FF
      - the same
    * - Transition at the ``clk`` and ``hclk`` pins
      - at most 50 ps at every corner
@@ -229,9 +229,9 @@ instances at setup (the Tern-SA macro specification, section 5.4). Each link
 port has only a buffer between pin and flop, so the shortest link path is
 short and the hold margin at FF is small: the difference in ``clk`` arrival
 between abutted instances must stay well below it, and the chip team's flat
-timing of a row checks it. In ``tern_pair`` (T12) flat timing of both
-instances read a worst register-to-register hold of +7.2 ps at FF and setup
-of +62.8 ps at SS.
+timing of a row checks it. In ``tern_pair`` (T14) flat timing of both
+instances read a worst register-to-register hold of +5.0 ps at FF and setup
+of +71.0 ps at SS.
 
 6 Resets
 ========
@@ -305,12 +305,12 @@ given in the following table, at the 0.63 V of the SS corner.
 =========================================  ======  ========  ===============
 Part of the drop                           Share   Drop      Release run
 =========================================  ======  ========  ===============
-Inside the instance, M9 pins to cells      1.5%    9.45 mV   1.144% VDD,
-                                                             1.024% VSS (E7)
-Chip level, bumps to the M9 pins           0.5%    3.15 mV   0.334% VDD,
-                                                             0.338% VSS in
+Inside the instance, M9 pins to cells      1.5%    9.45 mV   1.141% VDD,
+                                                             1.023% VSS (E9)
+Chip level, bumps to the M9 pins           0.5%    3.15 mV   0.301% VDD,
+                                                             0.303% VSS in
                                                              ``tern_pair``
-                                                             (T12)
+                                                             (T14)
 Total                                      2.0%    12.6 mV
 =========================================  ======  ========  ===============
 
@@ -321,8 +321,8 @@ net's M9 strap. The card must place its instances on that grid, with each
 bump column between the two M9 straps of a pair. A card with another grid
 needs the analysis repeated.
 
-The power of E7 is 36.0 mW at TT on the bench's workload, of which 21.6 mW
-is the SRAMs' (a sign-off figure). The SRAM power is what their Liberty
+The power of E9 is 35.5 mW at TT on the bench's workload, of which 21.6 mW
+is the SRAMs' and 0.74 mW leakage (sign-off figures). The SRAM power is what their Liberty
 views and the specification's fixed figures state (3 mW for each coupling
 store, 2 mW for the variable store and 1 mW for the tree store), so the
 power and the IR drop are estimates.
@@ -330,16 +330,60 @@ power and the IR drop are estimates.
 10 Hold buffers
 ===============
 
-About 16% of the placed cells are hold buffers: the tree stage of R13 found
-8,278 endpoints under the hold margin and placed 11,214 hold buffers of
-72,133 placed cells, and the repair after global routing placed 254 more.
-The run records trace most of them to the scan chains, which are stitched in
-placement order and so join registers behind different clock gates, whose
-branches arrive at different times (``runs/2026-12-22-placement.rst``,
-``runs/2026-12-23-clock-tree.rst``). They cost area, leakage and some
-routing, but no timing: every mode meets setup and hold. Recovering them,
-for instance by stitching each chain within one clock gate's registers
-first, is not part of release 1.0.
+Release 1.1 places 1,681 hold cells in ``tern_sa``, 2.7% of its 62,333
+placed cells: 1,669 after global routing and 12 in the ECO, all of them
+HB4xp67 delay cells (``make hold_buffers``). Release 1.0 placed 11,469
+BUFx2 cells, 16% of 72,133.
+
+The cause was measured on 1.0's tree stage before hold repair (run H1,
+``runs/2026-12-25-hold-causes.rst``). The endpoints under the tree stage's
+22 ps margin at FF fall into the classes of the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 12 44
+
+   * - Class
+     - Under 22 ps
+     - Under 0 ps
+     - Cause
+   * - scan hops within one clock leaf
+     - 4,005
+     - 0
+     - none: 17.2 ps of slack on average, short of the margin only
+   * - scan hops between copies of one clock gate
+     - 2,643
+     - 137
+     - 7.8 ps of skew on average
+   * - scan hops across clock branches
+     - 120
+     - 1
+     - 10.2 ps of skew on average
+   * - register to register
+     - 528
+     - 1
+     - short paths, 11.7 ps of skew on average
+   * - SRAM inputs
+     - 662
+     - 439
+     - the SRAM views' 50 ps hold time, and the SRAM clock 36 ps after its
+       launching registers (one BUFx4 at the SRAM pin)
+   * - input ports
+     - 320
+     - 315
+     - the budget's minimum input delay of 0 at the mean clock arrival,
+       while the port registers are clocked 22 ps after the mean
+
+The margin had been set for an error of the tree stage's clock wire
+estimate that R13 no longer showed, so 7,385 of the 8,278 endpoints met hold
+without repair. Release 1.1 repairs hold after global routing to 8 ps and on
+the routed database to 5 ps, where the wires are known, and uses one
+HB4xp67 (34 ps at FF) where 1.0 strung up to five BUFx2 (13 ps each). The
+cells that remain sit mostly at the SRAM inputs and the input ports, whose
+shortfall is real. Sign-off keeps its 10 ps hold uncertainty and 5% OCV.
+The worst hold slack of the macro is +5.0 ps at FF (E9), against 7.2 ps
+in 1.0, and in ``tern_pair`` flat timing reads +5.0 ps at FF between
+registers of the two instances.
 
 11 Limits of the views
 ======================
@@ -359,7 +403,7 @@ first, is not part of release 1.0.
   and their setup values leave out the tree's latency to the capturing
   register.
 * ``hresetn`` keeps write_timing_model's own setup value against ``clk``
-  (rise and fall, a scalar of -73.5 and -93.3 ps at SS), because the
+  (rise and fall, a scalar of -70.3 and -89.8 ps at SS), because the
   derate step finds no timed path from it to a ``clk`` register: it reaches
   the core only through the fabric reset synchronizer. The views session
   says so at each corner
@@ -367,7 +411,7 @@ first, is not part of release 1.0.
   checks against ``hclk`` are derated as for the other inputs.
 * The views' port timing was compared with flat timing of ``tern_pair``
   through both netlists and SPEF: every one of the 1,280 instance pins
-  agrees within 4.9 ps at SS, 4.1 ps at TT and 3.4 ps at FF (limit 10 ps,
+  agrees within 5.3 ps at SS, 4.3 ps at TT and 3.5 ps at FF (limit 10 ps,
   ``make flat_timing`` in the release run).
 * The views are written for one instance; the derates, clock uncertainty and
   port budgets of a row are the chip team's.
@@ -375,7 +419,7 @@ first, is not part of release 1.0.
 12 Known open items
 ===================
 
-The open items of release 1.0 are listed in the README and the release
+The open items of release 1.1 are listed in the README and the release
 notes. Those that reach the chip team are the following.
 
 * ``tern_pair`` is not signed off: sign-off counts the test top's port
@@ -390,4 +434,3 @@ notes. Those that reach the chip team are the following.
   window, and does not check a reset combined with a restart or an enable
   change at three instances, or several events in one run (the Tern-SA
   interface specification, section 6.5).
-* The hold buffers of section 10.

@@ -1,11 +1,196 @@
-==============================
-Tern-SA release notes, 1.0
-==============================
+======================
+Tern-SA release notes
+======================
 
-1 Release
-=========
+1 Release 1.1
+=============
 
-Release 1.0 of the ``tern_sa`` macro is commit 0aef31c, tagged ``v1.0``.
+Release 1.1 of the ``tern_sa`` macro is commit 62db562. The RTL is frozen at
+b06027d, as in 1.0, and the floorplan, the pins and the power grid are
+those of 1.0, with the clock tree built as before. The release recovers
+the hold buffers of 1.0.
+The release run R15 is ``make -k -j2 signoff SIGNOFF_FLAGS=--release
+RELEASE_RUN=R15`` in a fresh clone of 62db562 (``runs/2026-12-25-r15.rst``).
+The repository holds no tag for either release, so each is named by its
+commit.
+
+The verdicts of the release run are the following.
+
+* ``tern_sa``: **SIGNOFF PASS** with the release bars (E9).
+* ``tern_pair``: not signed off. It fails at ``--release`` on exactly its
+  two ``tool:`` rows, ``tern_pair:slack`` and ``tern_pair:parasitics``, as
+  in 1.0 (T14).
+
+1.1 What changed for the chip team
+----------------------------------
+
+The macro keeps its outline, pins, pin layers, supply pins, clock pins and
+modes, so a row placed for 1.0 takes 1.1 unchanged. What changed is given
+in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - 1.0 (E7)
+     - 1.1 (E9)
+     - Source
+   * - Hold cells over the flow
+     - 11,469 BUFx2
+     - 1,681 HB4xp67
+     - ``make hold_buffers``
+   * - Placed cells
+     - 72,133
+     - 62,333
+     - sign-off
+   * - Routed utilization
+     - 58.2%
+     - 55.9%
+     - sign-off
+   * - Power at TT on the workload, leakage
+     - 35.99 mW, 0.740 mW
+     - 35.46 mW, 0.739 mW
+     - sign-off, estimate
+   * - Setup, func, SS and FF
+     - +34.6 ps, +203.4 ps
+     - +70.7 ps, +221.0 ps
+     - sign-off
+   * - Hold, func, SS and FF
+     - +40.9 ps, +7.2 ps
+     - +12.0 ps, +5.0 ps
+     - sign-off
+   * - Hold, shift and capture, SS and FF
+     - +46.3 ps, +7.2 ps
+     - +21.0 ps, +5.0 ps
+     - sign-off
+   * - Core clock insertion delay and skew, SS
+     - 228.4 ps, 42.5 ps
+     - 227.0 ps, 41.1 ps
+     - sign-off
+   * - Port register skew, SS
+     - 24.4 ps
+     - 21.8 ps
+     - sign-off
+   * - Static IR drop, VDD and VSS
+     - 1.144%, 1.024%
+     - 1.141%, 1.023%
+     - sign-off
+   * - Flat timing against the views, SS, TT, FF
+     - 4.9, 4.1, 3.4 ps
+     - 5.3, 4.3, 3.5 ps
+     - ``make flat_timing``
+
+The hold buffers of 1.0 were repaired at the tree stage to 22 ps above
+zero, a margin that its cause no longer needed (run H1,
+``runs/2026-12-25-hold-causes.rst``). Release 1.1 repairs hold after global
+routing to 8 ps and on the routed database to 5 ps, with HB4xp67 delay
+cells. Sign-off keeps its 10 ps hold uncertainty and 5% OCV in every mode
+at SS, TT and FF.
+
+1.2 Timing views
+----------------
+
+The views keep every pin and every arc of 1.0 (3,790 arcs at each corner),
+and no pin changes direction. ``scripts/liberty_diff.py`` compared 1.1's
+views with 1.0's arc by arc, and the largest change of each kind is given
+in the following table (ps, fF).
+
+============  ==========  ==========  ==========  =========================================================
+Kind          SS          TT          FF          Largest arc
+============  ==========  ==========  ==========  =========================================================
+any           +126.1      +86.0       +60.6       ``scan_in[11]`` setup against ``clk``, fall, at 160 ps
+delay         +70.0       +41.1       +31.8       ``xw_out_beta[2]`` (SS), ``xw_out_live`` early arc (TT, FF)
+transition    +2.4        +1.7        +1.3        ``xw_out_live`` fall transition
+constraint    +126.1      +86.0       +60.6       ``scan_in[11]`` setup, as above
+capacitance   -7.25       -7.25       -7.25       ``load_in_data[121]``, 10.09 to 2.84 fF at SS
+============  ==========  ==========  ==========  =========================================================
+
+The setup time of ``scan_in[11]`` grew, because its path to the first flop
+of chain 11 now holds one HB4xp67 where 1.0 had two BUFx2. The input
+capacitance of ``load_in_data[121]`` fell, and its path holds one HB4xp67
+where 1.0 had three BUFx2. The clock-to-output arcs of the exchange outputs
+are later by up to 70.0 ps at SS, at the largest load of the table
+(``xw_out_beta[2]``, whose register drives the output inverter directly,
+where 1.0 had a BUFx4f between them). They still meet their budget of 65%
+of the period outside (E9, ``slack``), and flat timing of ``tern_pair``
+agrees with the views within 5.3 ps. The integrator's flat timing of a row
+must be run again with the 1.1 views.
+
+1.3 Files and checksums
+-----------------------
+
+``make release`` writes the package into ``build/release/``, and
+``views/`` holds the committed copies of the LEF, the Liberty files, the
+SDC files and ``views/manifest.tsv`` of the release run. The sizes and
+SHA-256 sums of the manifest are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - File
+     - Bytes
+     - SHA-256
+   * - ``tern_sa.gds``
+     - 97,586,086
+     - ``9440fc5d3d072a488eb310e7df6249ffc493fe51548990851ee0d31c70434e2e``
+   * - ``tern_sa.lef``
+     - 103,953
+     - ``3c9886ddffcb5bc4e18831d8e79d5231862fffcda4474afe58b9c976b046edfb``
+   * - ``tern_sa.v``
+     - 15,833,657
+     - ``f39d18c466a0fcce09a94e344173f6730e44d01b06d996f60f4bf04c7da27e90``
+   * - ``tern_sa_capture.sdc``
+     - 95,003
+     - ``3de25015a9b75feb0560d0dbc20d2e68826b8df2834c411a0313b47ba625c179``
+   * - ``tern_sa_ff.lib``
+     - 963,154
+     - ``851e22b08ad165accba04b923ff55fdd2084a376484d60a0950fff0cc95644f8``
+   * - ``tern_sa_ff.spef``
+     - 90,995,385
+     - ``426413b1153d162e5be8443092a517cccd6913b40b5cfd116add211928c13581``
+   * - ``tern_sa_func.sdc``
+     - 302,428
+     - ``305d0cb97fdd02922bb3b26a5fb0779db4dfcb9901d4b796099a5cf6c5c8f4e8``
+   * - ``tern_sa_shift.sdc``
+     - 94,997
+     - ``9ccc1947f438628f7b987cf84547e194fcf2c6bd2cc8d29f6805757486c4b1b1``
+   * - ``tern_sa_ss.lib``
+     - 965,476
+     - ``1c4e73c05cf7f5784a64b75ccebab8dfb2f9f7644016c62e8e319d87c0d558ef``
+   * - ``tern_sa_ss.spef``
+     - 90,995,385
+     - ``426413b1153d162e5be8443092a517cccd6913b40b5cfd116add211928c13581``
+   * - ``tern_sa_tt.lib``
+     - 964,042
+     - ``f545c43a284fa87b9ffb6f36ef596ac94b0c48621fc8b0e57dfc995a9afa1ff9``
+   * - ``tern_sa_tt.spef``
+     - 90,995,385
+     - ``426413b1153d162e5be8443092a517cccd6913b40b5cfd116add211928c13581``
+
+The three SPEF files hold one extraction, because ASAP7 ships one set of
+extraction rules, and their ``*DATE`` line is left empty, so they share one
+checksum. Every checksum of R15 repeated that of R14, the development run
+of the same commit's flow.
+
+1.4 Known limits
+----------------
+
+* The SRAMs are the platform's abstract models, with a typical corner only,
+  so every figure that rests on an SRAM path is an estimate.
+* The 1,681 hold cells sit mostly at the SRAM inputs and the input ports,
+  whose shortfall is real (integration notes, section 10).
+* drc runs on a draw of the die's windows, not on the whole die.
+* The open items of the README stand: the two ``tool:`` rows of
+  ``tern_pair``, the scope of ``make reset_mix`` and the limits of the link
+  model.
+
+2 Release 1.0
+=============
+
+Release 1.0 of the ``tern_sa`` macro is commit 0aef31c. The repository
+holds no tag for it, although the notes of 1.0 said ``v1.0``.
 The RTL is frozen at b06027d. The release run R13 is ``make -k -j2 signoff
 SIGNOFF_FLAGS=--release RELEASE_RUN=R13`` in a fresh clone of 0aef31c: it
 laid out ``tern_sa`` and ``tern_pair`` to GDS, built the release package,
@@ -23,8 +208,8 @@ The verdicts of the release run are the following.
   two ``tool:`` rows, ``tern_pair:slack`` and ``tern_pair:parasitics``
   (README, "What is closed and what is open").
 
-2 What 1.0 delivers
-===================
+2.1 What 1.0 delivers
+---------------------
 
 * The ``tern_sa`` hard macro at one chain per instance, 900 MHz core clock,
   179.712 x 163.35 um, with the GDS, abstract, timing views at SS, TT and FF,
@@ -38,14 +223,11 @@ The verdicts of the release run are the following.
   protocol models and the project's own checks, with the flow that
   rebuilds every result from the committed files (README).
 
-3 Files and checksums
-=====================
+2.2 Files and checksums
+-----------------------
 
-``make release`` writes the package into ``build/release/``.
-``views/`` holds the committed copies of the LEF, the Liberty files and the
-SDC files, which sign-off holds to the ones just built, and
-``views/manifest.tsv``, written by ``scripts/release.py`` in the release
-run. The sizes and SHA-256 sums of the manifest are given in the following
+At commit 0aef31c, ``views/`` holds the LEF, the Liberty files, the SDC
+files and ``views/manifest.tsv`` of R13. The sizes and SHA-256 sums of the manifest are given in the following
 table.
 
 .. list-table::
@@ -99,14 +281,14 @@ the same package built from the database of run R12 (E6): the flow is
 deterministic at a fixed thread count, and the GDS of R13 is byte for byte
 that of R12 (105,813,924 bytes, SHA-256 beginning 22031b77).
 
-4 Known limits
-==============
+2.3 Known limits
+----------------
 
 * The SRAMs are the platform's abstract models, with a typical corner only,
   so every figure that rests on an SRAM path is an estimate.
-* About 16% of the placed cells are hold buffers, most of them on scan paths
-  between registers of different clock gates. Every mode meets hold;
-  recovering the area is not part of 1.0.
+* About 16% of the placed cells are hold buffers (11,469 over the flow).
+  The notes of 1.0 traced them to scan paths between registers of different
+  clock gates, which run H1 later showed not to hold (release 1.1).
 * drc ran on a draw of the die's windows, not on the whole die: with ten
   further seeds at tern_sa and five at tern_pair, 210 of tern_sa's 306
   windows and 488 of tern_pair's 722, with no marker (the run record,
