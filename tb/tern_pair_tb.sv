@@ -745,6 +745,12 @@ module tern_pair_tb;
       repeat (-skew) @(posedge clk);
       control(0, 1'b1, 1'b1);
     end
+
+    // East end live while instance 1 steps
+    wait_flips(1, 0, 64);
+    hold_check($sformatf("%s: xe_out_live of instance 1 started with its east link on", tag), xe_out_live, 1'b1,
+               200);
+
     foreach (targets[index]) begin
       wait_epochs(0, 0, targets[index]);
       pause_pair();
@@ -1081,11 +1087,17 @@ module tern_pair_tb;
   // Instance 1 is paused in epoch 0 while instance 0 passes its boundary 1,
   // where it must skip the exchange. After the resume, instance 1's
   // boundary 1 is answered from instance 0's boundary 3.
+  //
+  // The run is made in capture mode (test_mode 1, scan_en 0), in which rst_n
+  // reaches the core without its synchronizer. The pair must behave as in
+  // functional mode. rst_n stays high throughout, so the pin acts as a
+  // steady release and its timing against clk does not matter.
   task automatic test_shift();
     logic [31:0] betas  [2][3];
     logic [31:0] epochs [2][3];
     logic [31:0] count;
 
+    test_mode = 1'b1;
     prepare_ladder();
     set_strap(1'b1);
     configure(0);
@@ -1104,6 +1116,7 @@ module tern_pair_tb;
     compare_pair("pairing shift", 1'b1, betas, epochs);
     pair_shift = 0;
     check_true($sformatf("instance 0 at epoch %0d, expected past its boundary 3", epochs[0][0]), epochs[0][0] >= 4);
+    test_mode = 1'b0;
   endtask
 
   // ==========================================================================
@@ -1903,6 +1916,71 @@ module tern_pair_tb;
     return 1'b0;
   endfunction
 
+  // Row ends that decide near the draw
+  //
+  // The west request is 16 above the answer's beta and 1000 below its
+  // energy, so d = -16000, whose weight is 273, and its rand of 4000 rejects
+  // it. The east answer puts -d into a table entry f at a shift n for which
+  // the entries f and f ^ 2 fall on either side of the offer's rand, with
+  // beta 1 apart, so the decision turns on the entry that is read.
+  class tern_decision_partner extends tern_bench_partner;
+    bit bracketed;
+
+    function new(logic [63:0] salt);
+      super.new(salt, 1'b1);
+    endfunction
+
+    virtual function tern_link_t west_request(logic [31:0] epoch, tern_link_t answer);
+      tern_link_t request;
+      request.valid             = 1'b1;
+      request.energy            = answer.energy - 24'd1000;
+      request.beta              = answer.beta + 16'h0010;
+      request.random_value      = 12'd4000;
+      request.step              = 16'd0;
+      west_log[int'(epoch)]     = request;
+      west_answers[int'(epoch)] = answer;
+      return request;
+    endfunction
+
+    virtual function tern_link_t east_answer(logic [31:0] epoch, tern_link_t offer);
+      east_offers[int'(epoch)] = offer;
+      return decision_answer(offer);
+    endfunction
+
+    function tern_link_t decision_answer(tern_link_t offer);
+      tern_link_t  answer;
+      int          magnitude;
+      logic [11:0] weight;
+      logic [11:0] other;
+
+      magnitude = 64;
+      bracketed = 1'b0;
+      for (int shift = 0; shift < 12 && !bracketed; shift++)
+        for (int entry = 0; entry < 32 && !bracketed; entry++) begin
+          weight = EXP_TABLE[entry] >> shift;
+          other  = EXP_TABLE[entry ^ 2] >> shift;
+          if ((weight == 12'd4095 || offer.random_value < weight) != (other == 12'd4095 || offer.random_value < other))
+          begin
+            magnitude = shift * 4096 + entry * 128 + 64;
+            bracketed = 1'b1;
+          end
+        end
+
+      answer.valid        = 1'b1;
+      answer.random_value = '0;
+      answer.step         = 16'd0;
+      if (offer.beta != 16'd0) begin
+        answer.beta   = offer.beta - 16'd1;
+        answer.energy = offer.energy + 24'(magnitude);
+      end
+      else begin
+        answer.beta   = 16'd1;
+        answer.energy = offer.energy - 24'(magnitude);
+      end
+      return answer;
+    endfunction
+  endclass
+
   task automatic test_ends(logic [31:0] id_value);
     logic [31:0] betas  [2][3];
     logic [31:0] epochs [2][3];
@@ -1917,6 +1995,8 @@ module tern_pair_tb;
     bit          stale_answered;
     bit          waited;
     bit          reached;
+    bit          accepted;
+    tern_decision_partner decision;
 
     // Fabric resets while the row runs
     prepare_ladder();
@@ -2076,8 +2156,84 @@ module tern_pair_tb;
     pause_unit(0);
     compare_alone(0, "ends, west request raised again");
     west_manual_end = 1'b0;
-    west_end_live   = 1'b0;
-    ladder_fixed    = 1'b1;
+
+    // Decisions near the draw at both row ends
+    // Instance 0 answers the west request at boundary 1 and instance 1
+    // offers east there, with the link between them off. Instance 0 starts
+    // at a beta with low bits set, so that its flip weights use the low
+    // columns of every weight product.
+    decision                    = new(mix64(64'(seed) + 64'd181));
+    west_partner                = decision;
+    east_partner                = decision;
+    west_end_live               = 1'b1;
+    east_end_live               = 1'b1;
+    ladder_fixed                = 1'b0;
+    settings[0].exchange_enable = 3'b010;
+    settings[1].exchange_enable = 3'b100;
+    settings[0].start_beta[0]   = 16'h04CD;
+    configure(0);
+    configure(1);
+    for (int unit = 0; unit < 2; unit++) begin
+      message = model[unit].run_to(own_flips, own_epochs);
+      if (message != "")
+        fail($sformatf("ends: model of instance %0d cannot pass boundary 1: %s", unit, message));
+    end
+    if (!decision.west_log.exists(1) || !decision.east_offers.exists(1))
+      fail("ends: models make no west request and east offer at boundary 1");
+
+    ends.partner           = decision;
+    ends.restart();
+    ends.west_enable       = 1'b1;
+    ends.west_manual       = 1'b1;
+    ends.west_manual_epoch = 1;
+    ends.west_go           = 1'b1;
+    manual_east            = '0;
+    manual_east.live       = 1'b1;
+    east_manual_end        = 1'b1;
+    control(0, 1'b1, 1'b1);
+    control(1, 1'b1, 1'b1);
+
+    wait_pin("ends: instance 1 xe_out_req at boundary 1", xe_out_req, 1'b1, 20000);
+    offer.valid        = 1'b1;
+    offer.energy       = xe_out_energy;
+    offer.beta         = xe_out_beta;
+    offer.random_value = xe_out_rand;
+    offer.step         = xe_out_step;
+    check_value("ends: east offer energy near the draw", decision.east_offers[1].energy, offer.energy);
+    check_value("ends: east offer beta near the draw", decision.east_offers[1].beta, offer.beta);
+    check_value("ends: east offer rand near the draw", decision.east_offers[1].random_value, offer.random_value);
+    answer   = decision.decision_answer(offer);
+    accepted = exchange_accept(offer.beta, answer.beta, offer.energy, answer.energy, offer.random_value);
+    check_true($sformatf("ends: no table entries lie on either side of rand %0d", offer.random_value),
+               decision.bracketed);
+    note($sformatf("ends: east answer at energy %0d above the offer for rand %0d, %s", answer.energy - offer.energy,
+                   offer.random_value, accepted ? "accepted" : "rejected"));
+    @(posedge clk);
+    manual_east <= '{1'b1, 1'b1, answer.energy, answer.beta, 12'd0, answer.step};
+    wait_pin("ends: xe_out_req after the acknowledge near the draw", xe_out_req, 1'b0, 20);
+    @(posedge clk);
+    manual_east <= '{1'b1, 1'b0, 24'd0, 16'd0, 12'd0, 16'd0};
+
+    reach_epochs(1, 2, 40.0, reached);
+    check_true("ends: instance 1 did not pass boundary 1 near the draw", reached);
+    reach_epochs(0, 2, 40.0, reached);
+    check_true("ends: instance 0 did not pass boundary 1 near the draw", reached);
+    check_true("ends: west handshake near the draw not completed", !ends.west_busy() && ends.west_acked);
+    pause_unit(0);
+    pause_unit(1);
+    read_reg(1, chain_register(0, CHAIN_BETA), data);
+    check_value("ends: instance 1 BETA after the east decision near the draw", accepted ? answer.beta : offer.beta,
+                data);
+    compare_alone(0, "ends, west request near the draw");
+    compare_alone(1, "ends, east answer near the draw");
+
+    ends.west_enable = 1'b0;
+    ends.west_manual = 1'b0;
+    east_manual_end  = 1'b0;
+    manual_east      = '0;
+    east_end_live    = 1'b0;
+    west_end_live    = 1'b0;
+    ladder_fixed     = 1'b1;
   endtask
 
   // ==========================================================================
@@ -2156,6 +2312,23 @@ module tern_pair_tb;
       read_reg(unit, REG_CONTROL, data);
       check_value($sformatf("instance %0d CONTROL after RUN = 0", unit), enable_mask() << 8, data);
     end
+
+    // Stalled east end
+    // The east neighbour holds load_out_ready low while beats reach the
+    // unarmed pair. The first forwarded beat must still be offered on
+    // load_out_valid, because a neighbour may wait for valid before it
+    // raises ready. The beats leave in order once ready returns.
+    load.stall_percent = 100;
+    repeat (4) @(posedge clk);
+    for (int beat = 0; beat < 8; beat++)
+      load.send({$urandom(), $urandom(), $urandom(), $urandom()});
+    repeat (100) @(posedge clk);
+    check_value("load_out_ready of the stalled east end", 1'b0, load_out_ready);
+    check_value("load_out_valid with forwarded beats held by the stalled east end", 1'b1, load_out_valid);
+    note($sformatf("regs: %0d beats taken by the pair with its east end stalled", load.accepted));
+    load.stall_percent = 0;
+    load.wait_drained(1000);
+    check_value("beats delivered after the stall", 8, load.delivered);
   endtask
 
   // ==========================================================================

@@ -538,9 +538,9 @@ module tern_sa_tb;
     read_wide(chain_register(c, CHAIN_FLIPS_LO), flips);
   endtask
 
-  task automatic wait_flips(int c, longint target);
+  task automatic wait_flips(int c, longint target, int polls = 200000);
     logic [31:0] low;
-    for (int poll = 0; poll < 200000; poll++) begin
+    for (int poll = 0; poll < polls; poll++) begin
       read_reg(chain_register(c, CHAIN_FLIPS_LO), low);
       if (longint'(low) >= target)
         return;
@@ -940,6 +940,11 @@ module tern_sa_tb;
   // Test: re-weighting after a change of beta
   // ==========================================================================
 
+  // Longest boundary with a re-weighting sweep and no link wait, from the
+  // epoch overhead of about 560 cycles in the throughput budget, with two
+  // STATUS reads of margin
+  localparam int BOUNDARY_SWEEP_CYCLES = 700;
+
   // Finds seeds for which the first boundary brings a schedule step and no
   // exchange and the third an accepted exchange on the east link.
   function automatic bit choose_reweight_seeds(inout run_config_t settings);
@@ -1010,6 +1015,7 @@ module tern_sa_tb;
     pause_run();
     compare_state("reweight before boundary 0", 1'b1);
     resume_run();
+    time_boundary("reweight, boundary 0 with a schedule step");
     wait_epochs(0, 1);
     pause_run();
     compare_state("reweight after schedule step", 1'b1);
@@ -1027,6 +1033,100 @@ module tern_sa_tb;
     wait_flips(0, 4 * 256 + 128);
     pause_run();
     compare_state("reweight one epoch on", 1'b1);
+
+    small_beta();
+  endtask
+
+  // STATUS read back to back from a stepping chain across a boundary with
+  // a re-weighting sweep. The reads of state 1 bound the boundary work from
+  // below, and the stepping reads on either side bound it from above.
+  task automatic time_boundary(string tag);
+    logic [31:0] status;
+    realtime     when;
+    realtime     stepping_last;
+    realtime     busy_first;
+    realtime     busy_last;
+    bit          stepping_seen;
+    bit          busy_seen;
+    int          shortest;
+    int          longest;
+
+    stepping_seen = 1'b0;
+    busy_seen     = 1'b0;
+    for (int poll = 0; poll < 2000; poll++) begin
+      read_timed(REG_STATUS, status, when);
+      case (chain_state(status, 0))
+        STATE_STEPPING: begin
+          if (busy_seen) begin
+            shortest = cycles_between(busy_first, busy_last);
+            longest  = cycles_between(stepping_last, when);
+            note($sformatf("%s: state 1 read over %0d cycles, at most %0d between stepping reads", tag, shortest,
+                           longest));
+            check_true($sformatf("%s: state 1 read over %0d cycles, a sweep of 256 words takes at least 256",
+                                 tag, shortest), shortest >= 256);
+            check_true($sformatf("%s: %0d cycles between stepping reads, expected at most %0d", tag, longest,
+                                 BOUNDARY_SWEEP_CYCLES), longest <= BOUNDARY_SWEEP_CYCLES);
+            return;
+          end
+          stepping_seen = 1'b1;
+          stepping_last = when;
+        end
+        STATE_SWEEPING: begin
+          if (!stepping_seen)
+            continue;
+          if (!busy_seen)
+            busy_first = when;
+          busy_seen = 1'b1;
+          busy_last = when;
+        end
+        default: begin
+          fail($sformatf("%s: STATUS %h with RUN = 1, expected state 1 or 2", tag, status));
+          return;
+        end
+      endcase
+    end
+    fail($sformatf("%s: no boundary seen in 2000 STATUS reads", tag));
+  endtask
+
+  // ==========================================================================
+  // Test: weights at a small beta
+  // ==========================================================================
+
+  // At a beta below 0x100 a weight needs an energy change in the hundreds,
+  // where beta x dE sets the middle bits of t. The biases climb by 4 from
+  // 500, so lane 0 sees changes 16 apart up to 1520, and the schedule then
+  // raises beta by 16 at each of four boundaries.
+  task automatic small_beta();
+    tern_problem source;
+    run_config_t settings;
+
+    link.west_enable = 1'b0;
+    link.east_enable = 1'b0;
+    while (link.west_busy() || link.east_busy())
+      @(posedge clk);
+    partner    = new(64'd0, 1'b0);
+    model.link = partner;
+
+    source = new();
+    source.build_random(mix64(64'(seed) + 64'd37), 256);
+    for (int v = 0; v < 256; v++)
+      source.set_bias(v, 500 + 4 * v);
+    load_lists(source, 256);
+
+    settings = default_config(256);
+    settings.schedule_steps  = 16'd4;
+    settings.beta_step       = 16'h0010;
+    settings.schedule_period = 32'd1;
+    settings.seed[0]         = mix64(64'(seed) + 64'd39);
+    settings.start_beta[0]   = 16'h0019;
+    start_run(settings);
+    wait_flips(0, 200);
+    pause_run();
+    compare_state("small beta, first epoch", 1'b0);
+    resume_run();
+    wait_flips(0, 4 * 256 + 60);
+    pause_run();
+    compare_state("small beta, after four schedule steps", 1'b1);
   endtask
 
   // ==========================================================================
@@ -1387,6 +1487,20 @@ module tern_sa_tb;
   // Test: load stream
   // ==========================================================================
 
+  // Edges of a gapless stream, counted from its first forwarded beat while
+  // the load agent still has beats to send
+  bit pace_watch  = 1'b0;
+  int pace_moved  = 0;
+  int pace_missed = 0;
+
+  always @(posedge clk)
+    if (pace_watch && load_out_ready === 1'b1) begin
+      if (load_out_valid === 1'b1)
+        pace_moved++;
+      else if (pace_moved > 0 && load.send_queue.size() != 0)
+        pace_missed++;
+    end
+
   task automatic test_load();
     tern_problem first;
     tern_problem second;
@@ -1403,6 +1517,22 @@ module tern_sa_tb;
     load.wait_drained(4000);
     check_value("beats forwarded while unarmed", 200, load.delivered);
 
+    // A stream with no gaps against a stalling east side. One beat a cycle
+    // through the skid buffer means that every edge with load_out_ready high
+    // moves a beat while beats are still waiting at the input.
+    load.gap_percent = 0;
+    for (int beat = 0; beat < 400; beat++)
+      load.send({$urandom(), $urandom(), $urandom(), $urandom()});
+    pace_watch = 1'b1;
+    load.wait_drained(4000);
+    pace_watch = 1'b0;
+    note($sformatf("load: %0d beats forwarded at the east side's pace, %0d east ready edges without a beat",
+                   pace_moved, pace_missed));
+    check_true("load: no beat forwarded with the input full", pace_moved > 300);
+    check_value("load: east ready edges without a beat while the input was full", 0, pace_missed);
+    check_value("beats forwarded with no gaps", 600, load.delivered);
+    load.gap_percent = 30;
+
     // First problem, full size, with beats forwarded behind it
     first = new();
     first.build_random(mix64(64'(seed) + 64'd41), 1024);
@@ -1410,8 +1540,8 @@ module tern_sa_tb;
     for (int beat = 0; beat < 37; beat++)
       load.send({$urandom(), $urandom(), $urandom(), $urandom()});
     load.wait_drained(4000);
-    check_value("beats taken at load_in", 200 + 1024 + 37, load.accepted);
-    check_value("beats delivered at load_out", 200 + 37, load.delivered);
+    check_value("beats taken at load_in", 600 + 1024 + 37, load.accepted);
+    check_value("beats delivered at load_out", 600 + 37, load.delivered);
     check_value("beats consumed by the armed load", 1024, load.consumed);
 
     settings = default_config(1024);
@@ -1446,7 +1576,7 @@ module tern_sa_tb;
     wait_flips(0, 1300);
     pause_run();
     compare_state("second problem later", 1'b1);
-    check_value("beats forwarded in all", 237, load.delivered);
+    check_value("beats forwarded in all", 637, load.delivered);
     check_value("beats forwarded against beats delivered", load.forwarded, load.delivered);
   endtask
 
@@ -1454,6 +1584,8 @@ module tern_sa_tb;
   // Test: host errors in the lists
   // ==========================================================================
 
+  // Both links are enabled with their neighbours' live inputs held low, as
+  // at the two ends of a row, so every boundary after the first is skipped.
   task automatic test_hosterr();
     tern_problem        source;
     run_config_t        settings;
@@ -1461,14 +1593,17 @@ module tern_sa_tb;
     int                 sources [6] = '{0, 1, 2, 4, 5, 6};
     int                 wraps;
     bit                 at_wrap;
-    partner    = new(64'd0, 1'b0);
-    model.link = partner;
+    partner           = new(64'd0, 1'b0);
+    partner.west_live = 1'b0;
+    model.link        = partner;
+    link.partner      = partner;
 
     // Eight variables, three of them with a host error in their list
     source = new();
     source.build_host_errors(mix64(64'(seed) + 64'd51), 8);
     load_lists(source, 8);
     settings = default_config(8);
+    settings.exchange_enable = 3'b111;
     start_run(settings);
     for (int round = 1; round <= 4; round++) begin
       wait_flips(0, 140 * round);
@@ -1483,15 +1618,20 @@ module tern_sa_tb;
     source.build_host_errors(mix64(64'(seed) + 64'd53), 300);
     load_lists(source, 300);
     settings = default_config(300);
-    settings.chain_enable = 3'(1 << (chains - 1));
+    settings.chain_enable    = 3'(1 << (chains - 1));
+    settings.exchange_enable = 3'b111;
     start_run(settings);
     wait_flips(chains - 1, 700);
     pause_run();
     compare_state("300 variables, last chain", 1'b1);
     resume_run();
-    wait_flips(chains - 1, 1100);
+
+    // 400 steps take about 600 STATUS reads, so a chain held at the
+    // initiator boundary 2 is reported here and not by the watchdog
+    wait_flips(chains - 1, 1100, 3000);
     pause_run();
     compare_state("300 variables, later", 1'b1);
+    check_value("EPOCHS after 1100 flips at both row ends", 32'd4, model.chain[chains - 1].read_epochs());
 
     // Field wrap. Six lists name variable 3 in every slot, with J adding up
     // to 4097 over its bias of 4095, so its field wraps to -8192 as the last
@@ -1581,6 +1721,21 @@ module tern_sa_tb;
     end
     else
       pause_run();
+
+    // New SCHEDULE_PERIOD while paused
+    // The threshold keeps the old periods already added and grows by the new
+    // one at each later schedule step. Half the residence so far is used as
+    // the new period, so that a threshold taken as (index + 1) x period
+    // would lie far above the residence and hold back the next step.
+    settings.schedule_period = 32'(model.chain[0].residence / 2);
+    config_now.schedule_period = settings.schedule_period;
+    write_reg(REG_SCHEDULE_PERIOD, settings.schedule_period);
+    for (int c = 0; c < chains; c++)
+      model.chain[c].schedule_period = settings.schedule_period;
+    resume_run();
+    wait_flips(0, 300 * 6 + 40);
+    pause_run();
+    compare_state("after a new SCHEDULE_PERIOD", 1'b0);
 
     // START with RUN = 0 sweeps and then pauses. A zero seed starts the
     // generator from its replacement value.
