@@ -2,6 +2,77 @@
 // tern_pair_tb.sv    Self-checking testbench of two abutted instances
 // ==========================================================================
 
+// ==========================================================================
+// Exchange partner with decisions near the draw
+// ==========================================================================
+
+// The class stands outside the bench module, because Verilator does not
+// inline a module that declares one, and the bench's test process then
+// compiles ten times slower.
+//
+// The west request is 16 above the answer's beta and 1000 below its
+// energy, so d = -16000, whose weight is 273, and its rand of 4000 rejects
+// it. The east answer puts -d into a table entry f at a shift n for which
+// the entries f and f ^ 2 fall on either side of the offer's rand, with
+// beta 1 apart, so the decision turns on the entry that is read.
+class tern_decision_partner extends tern_bench_pkg::tern_bench_partner;
+  bit bracketed;
+
+  function new(logic [63:0] salt);
+    super.new(salt, 1'b1);
+  endfunction
+
+  virtual function tern_model_pkg::tern_link_t west_request(logic [31:0] epoch, tern_model_pkg::tern_link_t answer);
+    tern_model_pkg::tern_link_t request;
+    request.valid             = 1'b1;
+    request.energy            = answer.energy - 24'd1000;
+    request.beta              = answer.beta + 16'h0010;
+    request.random_value      = 12'd4000;
+    request.step              = 16'd0;
+    west_log[int'(epoch)]     = request;
+    west_answers[int'(epoch)] = answer;
+    return request;
+  endfunction
+
+  virtual function tern_model_pkg::tern_link_t east_answer(logic [31:0] epoch, tern_model_pkg::tern_link_t offer);
+    east_offers[int'(epoch)] = offer;
+    return decision_answer(offer);
+  endfunction
+
+  function tern_model_pkg::tern_link_t decision_answer(tern_model_pkg::tern_link_t offer);
+    tern_model_pkg::tern_link_t  answer;
+    int          magnitude;
+    logic [11:0] weight;
+    logic [11:0] other;
+
+    magnitude = 64;
+    bracketed = 1'b0;
+    for (int shift = 0; shift < 12 && !bracketed; shift++)
+      for (int entry = 0; entry < 32 && !bracketed; entry++) begin
+        weight = tern_model_pkg::EXP_TABLE[entry] >> shift;
+        other  = tern_model_pkg::EXP_TABLE[entry ^ 2] >> shift;
+        if ((weight == 12'd4095 || offer.random_value < weight) != (other == 12'd4095 || offer.random_value < other))
+        begin
+          magnitude = shift * 4096 + entry * 128 + 64;
+          bracketed = 1'b1;
+        end
+      end
+
+    answer.valid        = 1'b1;
+    answer.random_value = '0;
+    answer.step         = 16'd0;
+    if (offer.beta != 16'd0) begin
+      answer.beta   = offer.beta - 16'd1;
+      answer.energy = offer.energy + 24'(magnitude);
+    end
+    else begin
+      answer.beta   = 16'd1;
+      answer.energy = offer.energy - 24'(magnitude);
+    end
+    return answer;
+  endfunction
+endclass
+
 module tern_pair_tb;
 
   import tern_model_pkg::*;
@@ -1916,70 +1987,6 @@ module tern_pair_tb;
     return 1'b0;
   endfunction
 
-  // Row ends that decide near the draw
-  //
-  // The west request is 16 above the answer's beta and 1000 below its
-  // energy, so d = -16000, whose weight is 273, and its rand of 4000 rejects
-  // it. The east answer puts -d into a table entry f at a shift n for which
-  // the entries f and f ^ 2 fall on either side of the offer's rand, with
-  // beta 1 apart, so the decision turns on the entry that is read.
-  class tern_decision_partner extends tern_bench_partner;
-    bit bracketed;
-
-    function new(logic [63:0] salt);
-      super.new(salt, 1'b1);
-    endfunction
-
-    virtual function tern_link_t west_request(logic [31:0] epoch, tern_link_t answer);
-      tern_link_t request;
-      request.valid             = 1'b1;
-      request.energy            = answer.energy - 24'd1000;
-      request.beta              = answer.beta + 16'h0010;
-      request.random_value      = 12'd4000;
-      request.step              = 16'd0;
-      west_log[int'(epoch)]     = request;
-      west_answers[int'(epoch)] = answer;
-      return request;
-    endfunction
-
-    virtual function tern_link_t east_answer(logic [31:0] epoch, tern_link_t offer);
-      east_offers[int'(epoch)] = offer;
-      return decision_answer(offer);
-    endfunction
-
-    function tern_link_t decision_answer(tern_link_t offer);
-      tern_link_t  answer;
-      int          magnitude;
-      logic [11:0] weight;
-      logic [11:0] other;
-
-      magnitude = 64;
-      bracketed = 1'b0;
-      for (int shift = 0; shift < 12 && !bracketed; shift++)
-        for (int entry = 0; entry < 32 && !bracketed; entry++) begin
-          weight = EXP_TABLE[entry] >> shift;
-          other  = EXP_TABLE[entry ^ 2] >> shift;
-          if ((weight == 12'd4095 || offer.random_value < weight) != (other == 12'd4095 || offer.random_value < other))
-          begin
-            magnitude = shift * 4096 + entry * 128 + 64;
-            bracketed = 1'b1;
-          end
-        end
-
-      answer.valid        = 1'b1;
-      answer.random_value = '0;
-      answer.step         = 16'd0;
-      if (offer.beta != 16'd0) begin
-        answer.beta   = offer.beta - 16'd1;
-        answer.energy = offer.energy + 24'(magnitude);
-      end
-      else begin
-        answer.beta   = 16'd1;
-        answer.energy = offer.energy - 24'(magnitude);
-      end
-      return answer;
-    endfunction
-  endclass
 
   task automatic test_ends(logic [31:0] id_value);
     logic [31:0] betas  [2][3];
