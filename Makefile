@@ -18,6 +18,7 @@ include flow/pair.mk
 include scripts/checks.mk
 include scripts/flat_timing.mk
 include scripts/hold.mk
+include scripts/mutant_proofs.mk
 
 # ================================================================ Testing ==
 
