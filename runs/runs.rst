@@ -543,6 +543,76 @@ not produce.
      - 0
      - 109
      - 2026-12-25-r15
+   * - M1
+     - mutant check of the benches of 1.1, default draw and --seed 2 at both levels (tern_sa 93.3% and 90%, 83.3% and 90%; tern_pair 86.7% and 95%, 76.7% and 65%)
+     - 759f22d
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 2026-12-26-mutants
+   * - M2
+     - the same on the new benches (tern_sa 100% and 90%, 90% and 100%; tern_pair 86.7% and 95%, 93.3% and 70%)
+     - 84d965c
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 2026-12-26-mutants
+   * - M3
+     - tern_pair --seed 2 again after the bench class moved (93.3% and 70%)
+     - ed59de2
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 2026-12-26-mutants
+   * - G1
+     - design, bench, gatesim, mutants and coverage at both levels on the 1.1 layout, with --record (all pass; tern_pair gives no figure to record)
+     - ed59de2
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 2026-12-26-mutants
+   * - G2
+     - tern_pair design, bench, gatesim, mutants and coverage again without --record (all pass)
+     - ed59de2
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 2026-12-26-mutants
+   * - F1
+     - make mutant_proofs: formal miters of mutant survivors (MUTANT PROOFS PASS in 30 minutes; 5 proved, 4 differing at their small scope, 3 open by time-out)
+     - 4767911
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 2026-12-26-mutants
+   * - T15
+     - tern_pair full sign-off on the 1.1 layout, the two tool rows tried again with signoff 1.6d (SIGNOFF OPEN on exactly those rows)
+     - 62db562
+     - -249.6
+     - ``-``
+     - -204.1
+     - 0
+     - 0
+     - 109
+     - 2026-12-26-mutants
 
 Area is the design area that the flow reports (standard cells and SRAMs);
 R10's, E5's to E9's and T10's to T14's are sign-off's standard-cell area, and

@@ -85,6 +85,22 @@ make -k -j2 signoff SIGNOFF_FLAGS=--release RELEASE_RUN=NAME
 R13 did exactly that and repeated R12's databases, GDS and manifest byte for
 byte.
 
+## Testbenches after 1.1
+
+Commits 84d965c and ed59de2 change the testbenches only. The RTL, the
+constraints, the flow and the layout are those of release 1.1 (62db562,
+R15), and so is every figure of the next section except the mutant row.
+Each survivor of sign-off's mutant check, in its default draw and in the
+draw of `--seed 2` at both levels, was worked through the RTL and answered
+by a stronger check in an existing run, or listed with its reason
+(`runs/2026-12-26-mutants.rst`). Run G1 ran `signoff run --only
+design,bench,gatesim,mutants,coverage` at both levels on ed59de2 against
+1.1's netlists: every run passes on the RTL, on the synthesized and on the
+finished netlist. The default draw now leaves 106 and 107 at tern_sa and
+9, 23, 24, 28 and 94 at tern_pair. Of them 106, 107 and 28 are proved
+equivalent by `make mutant_proofs`, and 9, 23, 24 and 94 are shown by hand
+to change no port of their level, without a proof.
+
 ## Targets and measured results
 
 The figures come from the release run's sign-off of tern_sa (E9, the ECO
@@ -111,7 +127,7 @@ abstract, typical-only views is an estimate.
 | Step length | <= 32 cycles | every step held to 32 cycles by an assertion in the chain; 26 cycles read from outside | bench `workload` |
 | Flips per chain | >= 28 million per second | 33.7 million per second | bench `workload` |
 | RTL coverage | 90% of lines and branches | 97.7% of lines, 97.0% of branches | E9 sign-off |
-| Mutants caught | 85% of 30, and 70% of 20 in control logic | tern_sa 93.3% and 90%; tern_pair 86.7% and 95%, by each level's own bench | E9 and T14 sign-off |
+| Mutants caught | 85% of 30, and 70% of 20 in control logic | tern_sa 100% and 90%, tern_pair 86.7% and 95%, by each level's own bench in the default draw; with `--seed 2` tern_sa 90% and 100%, tern_pair 93.3% and 70% | G1, M2 and M3 on the testbench commits 84d965c and ed59de2 (1.1: 93.3% and 90%, 86.7% and 95%) |
 | Scan | 16 chains, no clock mixed | 16 chains, 7,960 flops, all shift on the finished netlist (522 flops in the longest) | R15, own script |
 | DRC and LVS | clean | tern_sa drc 0 markers beyond a stock block's, LVS 7 of 7; tern_pair drc 0, LVS 7 of 7; drc 0 on 184 of tern_sa's 306 windows with five further seeds, and on sign-off's draw of 145 of tern_pair's 722 | E9 and T14 sign-off, `make drc_seeds_tern_sa` |
 | Port timing of the views | within 10 ps of the instance's own timing at SS, TT and FF | all 1,280 instance pins, largest difference 5.3 ps at SS, 4.3 ps at TT and 3.5 ps at FF | T14, `make flat_timing` |
@@ -172,6 +188,13 @@ Also open, outside the pending list:
   (488 of 722, no marker).
 - The stage hash rules are not safe for two make processes in one build
   folder, so a build folder takes one make at a time (`-j2` is safe).
+- Mutant survivors: besides the default draw's seven above, the draw of
+  `--seed 2` leaves 21, 25 and 30 at tern_sa and 5, 32, 91, 97, 98, 101,
+  102 and 103 at tern_pair. 25 needs 2^45 flips. 98 and 101 are proved
+  equivalent. The others are argued from the RTL; the proofs of 23, 30, 5
+  and 97 are undecided, and those of 24, 32, 102 and 103 find a difference
+  only at a scope smaller than their level. The table is in
+  `runs/2026-12-26-mutants.rst`, section 6.
 
 ## Using the repository
 
@@ -195,6 +218,7 @@ protocol models.
 | `make model_faults` | 29 runs, each with a deliberate fault, which must give an error (outside CI, about 20 minutes) |
 | `make xcheck reset_mix scan_shift vt_share clock_tree check_floorplan check_supply hold_buffers` | the own checks: four-state reset run, case CE-H8 with mixed synchronizer latencies, scan shift through every chain, SLVT share, clock insertion and skew at SS with the extracted SPEF, floorplan and utilization, supply connections, and the hold cells of the flow |
 | `make flat_timing` | flat timing of tern_pair from both levels' netlists and SPEF, against the timing through the release views, and the top's port budgets from the instances' registers, at SS, TT and FF |
+| `make mutant_proofs` | formal miters of the RTL against a patched copy for the mutant survivors that no test reaches, into `build/proofs` (outside CI, about 30 minutes; open proofs are reported and may time out) |
 | `make images` | the layout pictures under `runs/images` |
 | `make -k signoff` | every level to GDS, the full `signoff run` at both levels and then the own checks; `-j2` runs tern_sa's sign-off beside tern_pair's flow |
 | `make -k -j2 signoff SIGNOFF_FLAGS=--release RELEASE_RUN=NAME` | the release run: the same with the release bars of `signoff run --release` (no pending row may stand, mutants by each level's own bench) |
