@@ -378,10 +378,11 @@ within three cycles of its acknowledge, because its epoch count and start
 are free inputs there. At the crossing's scope the acknowledge
 synchronizer starts from any state and can show the core a request toggle
 that the fabric never raised. Neither case can arise from reset at the
-level by the arguments of section 3, which are not proved. The other setup
-checks of the target change ``write_now``, ``xe_out_energy``,
-``write_store``, ``east_open``, ``start``, the read data and the write data,
-and each of them fails as it must.
+level by the arguments of section 3, which are not proved. The ten setup
+checks of the target change the reset value of ``init_mode``,
+``write_now`` (twice), ``xe_out_energy`` (twice), ``write_store``,
+``east_open``, ``start``, the read data and the write data, and each of
+them fails as it must.
 
 5 Bench time, coverage and gate-level runs
 ==========================================
