@@ -5,12 +5,14 @@
 SHELL := /bin/bash
 export TMPDIR := /tmp
 
-SIGNOFF_CORES := 8
+# Threads of one sign-off run; the two grades' runs go side by side.
+SIGNOFF_CORES := 7
 
 .PHONY: all ci check_supply lint model model_events model_faults bench pair_bench early signoff signoff_sa signoff_pair signoff_own_checks own_checks clean_signoff
 
 all: place tern_pair
 
+include flow/grade.mk
 include flow/flow.mk
 include flow/views.mk
 include flow/release.mk
@@ -19,6 +21,7 @@ include scripts/checks.mk
 include scripts/flat_timing.mk
 include scripts/hold.mk
 include scripts/mutant_proofs.mk
+include scripts/lef_compare.mk
 
 # ================================================================ Testing ==
 
@@ -32,10 +35,10 @@ lint:
 # The sign-off tool builds and runs the benches itself; these targets only
 # give a quick local run.
 bench:
-	signoff run signoff/tern_sa.toml --only design,bench --out build/signoff/bench_tern_sa -j $(SIGNOFF_CORES)
+	signoff run signoff/$(SA_LEVEL).toml --only design,bench --out build/signoff/bench_$(SA_LEVEL) -j $(SIGNOFF_CORES)
 
 pair_bench:
-	signoff run signoff/tern_pair.toml --only design,bench --out build/signoff/bench_tern_pair -j $(SIGNOFF_CORES)
+	signoff run signoff/$(PAIR_LEVEL).toml --only design,bench --out build/signoff/bench_$(PAIR_LEVEL) -j $(SIGNOFF_CORES)
 
 # ========================================================= Protocol models ==
 
@@ -125,13 +128,22 @@ model_faults:
 
 # ===================================================== Continuous checks ==
 
+# CI builds both grades side by side: the bench at each level, the flow
+# through placement, the floorplan and supply checks and the early sign-off
+# run. Mutants and coverage run at the 900 MHz instance, whose RTL and
+# bench the 1.0 GHz grade shares. make signoff runs the rest.
 ci: lint
 	signoff run signoff/tern_sa.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_tern_sa -j $(SIGNOFF_CORES)
 	signoff run signoff/tern_pair.toml --only lock,design,bench --out build/signoff/ci_tern_pair -j $(SIGNOFF_CORES)
+	signoff run signoff/tern_sa_1ghz.toml --only lock,design,bench --out build/signoff/ci_tern_sa_1ghz -j $(SIGNOFF_CORES)
+	signoff run signoff/tern_pair_1ghz.toml --only lock,design,bench --out build/signoff/ci_tern_pair_1ghz -j $(SIGNOFF_CORES)
 	$(MAKE) reset_mix
-	$(MAKE) place tern_pair
-	$(MAKE) check_floorplan check_supply
-	$(MAKE) early
+	$(MAKE) -j 2 ci_grade_900 ci_grade_1ghz
+
+.PHONY: ci_grade_900 ci_grade_1ghz
+ci_grade_900 ci_grade_1ghz: ci_grade_%:
+	$(MAKE) GRADE=$* place tern_pair
+	$(MAKE) GRADE=$* check_floorplan check_supply early
 
 # Supply pins of every placed cell, and macros inside the die, on grid and
 # apart.
@@ -139,40 +151,54 @@ check_supply: $(STAMPS)/place.done
 	ODB=$(WORK)/placed.odb openroad -no_init -no_splash -exit scripts/check_supply.tcl
 
 early: $(STAMPS)/place.done $(PAIR)/synth.v
-	signoff run signoff/tern_sa.toml --early $(WORK)/placed.odb --out build/signoff/early_tern_sa -j $(SIGNOFF_CORES)
-	signoff run signoff/tern_pair.toml --early $(PAIR)/synth.v --out build/signoff/early_tern_pair -j $(SIGNOFF_CORES)
+	signoff run signoff/$(SA_LEVEL).toml --early $(WORK)/placed.odb --out build/signoff/early_$(SA_LEVEL) -j $(SIGNOFF_CORES)
+	signoff run signoff/$(PAIR_LEVEL).toml --early $(PAIR)/synth.v --out build/signoff/early_$(PAIR_LEVEL) -j $(SIGNOFF_CORES)
 
 # =============================================================== Sign-off ==
 
-# Every level is rebuilt to GDS first. Each sign-off run leaves its exit
-# status in build/signoff/status, so that the runs after it still go ahead
-# under -j and -k: tern_pair's levels check reads tern_sa's finished report,
-# and the own checks read both runs' netlists and parasitics. The target
-# fails at the end if any run or own check did.
+# make signoff builds all four levels and signs them off, the two grades
+# side by side under -j 2: each grade is a make of its own (GRADE=900 and
+# GRADE=1ghz), which rebuilds its instance to GDS, its views and release
+# package, and its pair, then runs both sign-offs and the own checks. Each
+# sign-off run leaves its exit status in build/signoff/status, so that the
+# runs after it still go ahead under -k: the pair's levels check reads the
+# instance's finished report, and the own checks read both runs' netlists
+# and parasitics. The target fails at the end if any run or own check did.
 SIGNOFF_STATUS := build/signoff/status
+LEVELS         := tern_sa tern_pair tern_sa_1ghz tern_pair_1ghz
 
-signoff: signoff_sa signoff_pair signoff_own_checks
-	@status=0; for level in tern_sa tern_pair; do \
+.PHONY: signoff_grade_900 signoff_grade_1ghz signoff_levels
+
+signoff: signoff_grade_900 signoff_grade_1ghz
+	@$(MAKE) --no-print-directory lef_compare LEF_COMPARE_A=build/release/tern_sa.lef \
+	  LEF_COMPARE_B=build/release_1ghz/tern_sa.lef; echo $$? > $(SIGNOFF_STATUS)/lef_compare
+	@status=0; for level in $(LEVELS) own_checks_900 own_checks_1ghz lef_compare; do \
 	  code=$$(cat $(SIGNOFF_STATUS)/$$level 2>/dev/null || echo missing); \
 	  echo "signoff $$level: exit $$code"; [ "$$code" = 0 ] || status=1; \
 	done; exit $$status
+
+signoff_grade_900 signoff_grade_1ghz: signoff_grade_%:
+	@mkdir -p $(SIGNOFF_STATUS)
+	-$(MAKE) -k GRADE=$* signoff_levels
+
+signoff_levels: signoff_sa signoff_pair signoff_own_checks
 
 # After a change that moves the main figures, SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv from the run, which is then committed.
 SIGNOFF_FLAGS ?=
 
-signoff_sa: finish views release
+signoff_sa: finish views release_grade
 	@mkdir -p $(SIGNOFF_STATUS)
-	signoff run signoff/tern_sa.toml -j $(SIGNOFF_CORES) --out build/signoff/tern_sa $(SIGNOFF_FLAGS); \
-	  echo $$? > $(SIGNOFF_STATUS)/tern_sa
+	signoff run signoff/$(SA_LEVEL).toml -j $(SIGNOFF_CORES) --out build/signoff/$(SA_LEVEL) $(SIGNOFF_FLAGS); \
+	  echo $$? > $(SIGNOFF_STATUS)/$(SA_LEVEL)
 
 signoff_pair: views pair_final signoff_sa
 	@mkdir -p $(SIGNOFF_STATUS)
-	signoff run signoff/tern_pair.toml -j $(SIGNOFF_CORES) --out build/signoff/tern_pair $(SIGNOFF_FLAGS); \
-	  echo $$? > $(SIGNOFF_STATUS)/tern_pair
+	signoff run signoff/$(PAIR_LEVEL).toml -j $(SIGNOFF_CORES) --out build/signoff/$(PAIR_LEVEL) $(SIGNOFF_FLAGS); \
+	  echo $$? > $(SIGNOFF_STATUS)/$(PAIR_LEVEL)
 
 signoff_own_checks: signoff_pair
-	$(MAKE) -k own_checks
+	-$(MAKE) -k own_checks; echo $$? > $(SIGNOFF_STATUS)/own_checks_$(GRADE)
 
 own_checks: checks check_floorplan check_supply flat_timing hold_buffers
 

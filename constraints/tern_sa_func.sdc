@@ -3,7 +3,18 @@
 # ==========================================================================
 
 set mode                func
-set core_period         1111
+# The core period in ps is the one value in which the speed grades differ
+# (Tern-SA architecture plan, section 12.1): 1111 for the 900 MHz grade
+# (tern_sa) and 1000 for the 1.0 GHz grade (tern_sa_1ghz). The flow, the sign-off
+# modes and the project's scripts pass it as TERN_CORE_PERIOD, and the file
+# stops when it is unset or another value.
+if {![info exists ::env(TERN_CORE_PERIOD)]} {
+  error "tern_sa_func.sdc: TERN_CORE_PERIOD is unset (1111 or 1000 ps)"
+}
+set core_period         $::env(TERN_CORE_PERIOD)
+if {$core_period ni {1111 1000}} {
+  error "tern_sa_func.sdc: TERN_CORE_PERIOD is $core_period, not 1111 or 1000 ps"
+}
 set fabric_period       3333
 
 # The flow reads this file with FLOW_TEST_PINS_FREE set and leaves both

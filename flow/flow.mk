@@ -5,18 +5,26 @@
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
-WORK    := build/tern_sa
+# Each grade builds in a folder of its own (flow/grade.mk); the ORFS design
+# keeps the macro's name, tern_sa.
+WORK    := build/$(SA_LEVEL)
 RESULTS := $(WORK)/results/asap7/tern_sa/base
 STAMPS  := $(WORK)/stamps
-PAIR    := build/tern_pair
+PAIR    := build/$(PAIR_LEVEL)
 
 # The platform config overwrites DONT_USE_CELLS, so it is set here on the
 # command line. DFFHQx4 has no scan twin.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# Threads of one instance flow. The two grades' flows run side by side on
+# 15 cores, so each takes 7; the figure is pinned, since a run repeats
+# exactly only at the same thread count.
+FLOW_CORES ?= 7
+
 ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          DESIGN_CONFIG=flow/tern_sa/config.mk WORK_HOME=$(WORK) \
-         NUM_CORES=8 DONT_USE_CELLS="$(DONT_USE)"
+         NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS="$(DONT_USE)" \
+         TERN_CORE_PERIOD=$(CORE_PERIOD) TERN_LIBRARY=$(TERN_LIBRARY)
 
 # ================================================================= Inputs ==
 
@@ -26,7 +34,7 @@ SETTINGS  := flow/tern_sa/config.mk
 
 SYNTH_INPUTS     := $(RTL) $(SDC) $(SETTINGS) flow/scripts/synth_keep.tcl
 FLOORPLAN_INPUTS := flow/scripts/floorplan.tcl flow/scripts/scan.tcl flow/scripts/pdn.tcl flow/scripts/pdn_vias.tcl
-PLACE_INPUTS     := flow/scripts/scan.tcl flow/scripts/regions.tcl flow/scripts/connect_supply.tcl
+PLACE_INPUTS     := flow/scripts/scan.tcl flow/scripts/port_drive.tcl flow/scripts/regions.tcl flow/scripts/connect_supply.tcl
 CTS_INPUTS       := flow/scripts/cts.tcl
 ROUTE_INPUTS     := $(SETTINGS) flow/scripts/route.tcl flow/scripts/hold.tcl
 

@@ -8,13 +8,13 @@ PAIR_STAMPS  := $(PAIR)/stamps
 # tern_sa views and layout: the release package of flow/release.mk, which
 # the chip team integrates from. TERN_VIEWS=build/<folder> selects another
 # set.
-TERN_VIEWS ?= build/release
-TERN_GDS   ?= build/release/tern_sa.gds
+TERN_VIEWS ?= build/release$(GRADE_SUFFIX)
+TERN_GDS   ?= $(TERN_VIEWS)/tern_sa.gds
 PAIR_VIEWS := $(TERN_VIEWS)/tern_sa.lef $(TERN_VIEWS)/tern_sa_ss.lib $(TERN_VIEWS)/tern_sa_ff.lib
 
 PAIR_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
               DESIGN_CONFIG=$(PAIR_CONFIG) WORK_HOME=$(PAIR) NUM_CORES=4 \
-              TERN_VIEWS=$(TERN_VIEWS) TERN_GDS=$(TERN_GDS)
+              TERN_VIEWS=$(TERN_VIEWS) TERN_GDS=$(TERN_GDS) TERN_CORE_PERIOD=$(CORE_PERIOD)
 
 # ================================================================= Inputs ==
 

@@ -10,7 +10,7 @@
 # and the committed views/manifest.tsv gives their sizes and checksums.
 # RELEASE_RUN names the run in the manifest.
 
-RELEASE     := build/release
+RELEASE     := build/release$(GRADE_SUFFIX)
 RELEASE_RUN ?= unrecorded
 RELEASE_PY  := $(PYTHON_EXE) scripts/release.py
 
@@ -19,9 +19,14 @@ RELEASE_VIEWS := tern_sa.lef $(foreach corner,$(VIEW_CORNERS),tern_sa_$(corner).
 RELEASE_BUILT := tern_sa.gds tern_sa.v $(foreach corner,$(VIEW_CORNERS),tern_sa_$(corner).spef)
 RELEASE_FILES := $(addprefix $(RELEASE)/,$(RELEASE_VIEWS) $(RELEASE_BUILT))
 
-.PHONY: release release_views
+.PHONY: release release_grade release_views
 
-release: $(RELEASE)/manifest.tsv
+# make release builds the package of both grades, one after the other.
+release:
+	$(MAKE) GRADE=900 release_grade
+	$(MAKE) GRADE=1ghz release_grade
+
+release_grade: $(RELEASE)/manifest.tsv
 
 release_views: $(addprefix $(RELEASE)/,$(RELEASE_VIEWS))
 

@@ -2,7 +2,7 @@
 # views.mk    Final stage, hand-off views and ECO of tern_sa
 # ==========================================================================
 
-VIEWS   := build/views
+VIEWS   := build/views$(GRADE_SUFFIX)
 FINAL   := $(RESULTS)/6_final.odb
 ECO     := $(WORK)/results/asap7/tern_sa/eco
 ECO_IN  := $(WORK)/eco_in

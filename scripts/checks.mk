@@ -50,11 +50,11 @@ clock_tree: $(CLOCK_TREE_ODB) $(CLOCK_TREE_SPEF)
 # final databases. OpenROAD draws them in its GUI on an offscreen display.
 images: $(SIGNED)
 	@mkdir -p runs/images
-	ODB=$(RESULTS)/3_place.odb IMAGE=runs/images/tern_sa_placed.png RESOLUTION=0.25 VIEW=placed \
+	ODB=$(RESULTS)/3_place.odb IMAGE=runs/images/$(SA_LEVEL)_placed.png RESOLUTION=0.25 VIEW=placed \
 	  QT_QPA_PLATFORM=offscreen openroad -gui -no_splash scripts/layout_image.tcl
-	ODB=$(SIGNED) IMAGE=runs/images/tern_sa_final.png RESOLUTION=0.25 VIEW=routed \
+	ODB=$(SIGNED) IMAGE=runs/images/$(SA_LEVEL)_final.png RESOLUTION=0.25 VIEW=routed \
 	  QT_QPA_PLATFORM=offscreen openroad -gui -no_splash scripts/layout_image.tcl
-	ODB=$(PAIR)/results/asap7/tern_pair/base/3_place.odb IMAGE=runs/images/tern_pair_placed.png RESOLUTION=0.5 VIEW=instances \
+	ODB=$(PAIR)/results/asap7/tern_pair/base/3_place.odb IMAGE=runs/images/$(PAIR_LEVEL)_placed.png RESOLUTION=0.5 VIEW=instances \
 	  QT_QPA_PLATFORM=offscreen openroad -gui -no_splash scripts/layout_image.tcl
-	ODB=$(PAIR)/results/asap7/tern_pair/base/6_final.odb IMAGE=runs/images/tern_pair_final.png RESOLUTION=0.5 VIEW=routed \
+	ODB=$(PAIR)/results/asap7/tern_pair/base/6_final.odb IMAGE=runs/images/$(PAIR_LEVEL)_final.png RESOLUTION=0.5 VIEW=routed \
 	  QT_QPA_PLATFORM=offscreen openroad -gui -no_splash scripts/layout_image.tcl

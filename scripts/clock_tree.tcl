@@ -102,8 +102,7 @@ if {[info exists ::env(SPEF)]} {
 # Arrivals at the core_clk registers
 # ==========================================================================
 
-# Only standard-cell flops count. The SRAM clock pins hang on the leaves of
-# the tree and are judged by sign-off timing, not by this target.
+# Only standard-cell flops count for insertion and skew.
 set scale [expr {[sta::unit_scale time] / 1e-12}]
 set arrivals {}
 foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
@@ -129,6 +128,32 @@ set insertion [expr {$sum / [llength $arrivals]}]
 set skew      [expr {[lindex $latest 0] - [lindex $earliest 0]}]
 
 # ==========================================================================
+# SRAM clock pins
+# ==========================================================================
+
+# The SRAMs are clocked ahead of the registers by a planned offset, which
+# is reported apart from the registers' skew. Each SRAM clock pin must
+# arrive before the registers' mean.
+set srams {}
+foreach inst [$block getInsts] {
+  if {![regexp {^fake} [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {[[$iterm getNet] getSigType] ne "CLOCK"} continue
+    set pin [get_pins -quiet "[get_full_name [get_cells [$inst getName]]]/[[$iterm getMTerm] getName]"]
+    if {![llength $pin]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+      fail "no arrival at [get_full_name $pin]"
+    }
+    lappend srams [list [expr {$insertion - $arrival * $scale}] [get_full_name $pin]]
+  }
+}
+if {[llength $srams] != 5} {
+  fail "found [llength $srams] SRAM clock pins, not 5"
+}
+
+# ==========================================================================
 # Report
 # ==========================================================================
 
@@ -140,6 +165,9 @@ puts [format "earliest      %7.1f ps  %s" {*}$earliest]
 puts [format "latest        %7.1f ps  %s" {*}$latest]
 puts [format "insertion     %7.1f ps  (limit %.0f)" $insertion $insertion_limit]
 puts [format "skew          %7.1f ps  (limit %.0f)" $skew $skew_limit]
+foreach entry [lsort -real -index 0 $srams] {
+  puts [format "SRAM offset   %7.1f ps  %s" {*}$entry]
+}
 
 set misses {}
 if {$insertion > $insertion_limit} {
@@ -148,7 +176,14 @@ if {$insertion > $insertion_limit} {
 if {$skew > $skew_limit} {
   lappend misses [format "skew %.1f ps" $skew]
 }
+set offsets [lsort -real -index 0 $srams]
+set least   [lindex $offsets 0 0]
+set most    [lindex $offsets end 0]
+if {$least <= 0} {
+  lappend misses [format "SRAM clock pin %s %.1f ps after the registers' mean" [lindex $offsets 0 1] [expr {-$least}]]
+}
 if {[llength $misses]} {
   fail [join $misses ", "]
 }
-puts [format "CLOCK_TREE PASS: insertion %.1f ps, skew %.1f ps over %d registers" $insertion $skew [llength $arrivals]]
+puts [format "CLOCK_TREE PASS: insertion %.1f ps, skew %.1f ps over %d registers, SRAM clock pins %.1f to %.1f ps ahead" \
+  $insertion $skew [llength $arrivals] $least $most]

@@ -4,10 +4,10 @@
 
 # ================================================================= Inputs ==
 
-FLAT_SA_OUT   ?= build/signoff/tern_sa
-FLAT_PAIR_OUT ?= build/signoff/tern_pair
-FLAT_VIEWS    ?= build/release
-FLAT_OUT      ?= build/flat_timing
+FLAT_SA_OUT   ?= build/signoff/$(SA_LEVEL)
+FLAT_PAIR_OUT ?= build/signoff/$(PAIR_LEVEL)
+FLAT_VIEWS    ?= $(RELEASE)
+FLAT_OUT      ?= build/flat_timing$(GRADE_SUFFIX)
 
 FLAT_SA_NETLIST   ?= $(FLAT_SA_OUT)/layout/final.v
 FLAT_PAIR_NETLIST ?= $(FLAT_PAIR_OUT)/layout/final.v

@@ -463,6 +463,42 @@ if {$stage eq "ports"} {
       }
     }
   }
+
+  # The same budgets by interface, worst first within each check, so that
+  # the interfaces can be ranked (Tern-SA architecture plan, section 12.2).
+  # These lines inform and judge nothing beyond the checks above.
+  foreach side {max min} name {setup hold} {
+    set ranked {}
+    foreach pattern {load_* xw_* xe_* ahb0_* ahb1_* scan_* *} {
+      foreach direction {-from -to} label {inputs outputs} {
+        set group {}
+        foreach port [expr {$label eq "inputs" ? [get_ports $inputs] : [all_outputs]}] {
+          set port_name [get_full_name $port]
+          if {[string match $pattern $port_name] && ![dict exists $ranked seen $port_name]} {
+            lappend group $port
+            dict set ranked seen $port_name 1
+          }
+        }
+        if {![llength $group]} continue
+        set worst INF
+        set worst_port ""
+        foreach port $group {
+          set slack [worst_slack_ps $side $direction $port]
+          if {$slack ne "INF" && ($worst eq "INF" || $slack < $worst)} {
+            set worst $slack
+            set worst_port [get_full_name $port]
+          }
+        }
+        dict lappend ranked rows [list $worst $label $pattern [llength $group] $worst_port]
+      }
+    }
+    foreach row [lsort -real -index 0 [lmap row [dict get $ranked rows] {
+        if {[lindex $row 0] eq "INF"} continue; set row}]] {
+      lassign $row worst label pattern count worst_port
+      puts [format "Port %s by interface at %s: %-7s %-8s %3d ports, worst %7.1f ps at %s" \
+        $name $corner $label $pattern $count $worst $worst_port]
+    }
+  }
   finish
 }
 

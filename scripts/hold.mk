@@ -8,7 +8,7 @@
 HOLD_CAUSES_ODB    ?= $(RESULTS)/4_1_cts.odb
 HOLD_CAUSES_PARA   ?= placement
 HOLD_CAUSES_MARGIN ?= 8
-HOLD_CAUSES_OUT    ?= build/hold_causes
+HOLD_CAUSES_OUT    ?= build/hold_causes$(GRADE_SUFFIX)
 HOLD_MODES         := flow func shift capture
 HOLD_CORNERS       := ss ff
 
@@ -38,3 +38,28 @@ FLOW_LOGS         := $(WORK)/logs/asap7/tern_sa
 hold_buffers: $(STAMPS)/eco.done
 	$(PYTHON_EXE) scripts/hold_buffers.py --limit $(HOLD_BUFFER_LIMIT) --require grt,eco \
 	  cts=$(FLOW_LOGS)/base/4_1_cts.log grt=$(FLOW_LOGS)/base/5_1_grt.log eco=$(FLOW_LOGS)/eco/6_0_eco.log
+
+# ======================================================== Endpoint classes ==
+
+# Setup endpoints at SS and hold endpoints at FF under a margin, by class
+# (Tern-SA architecture plan, section 12.3), on a stage's database: by
+# default the global-route stage with its own estimates. Each check is a
+# session of its own, on one thread.
+CLASS_ODB        ?= $(RESULTS)/5_1_grt.odb
+CLASS_PARASITICS ?= global_route
+CLASS_MARGIN     ?= 0
+CLASS_OUT        ?= build/endpoint_classes/$(SA_LEVEL)
+
+.PHONY: endpoint_classes
+
+endpoint_classes:
+	@mkdir -p $(CLASS_OUT)
+	@status=0; pids=""; for check in setup hold; do \
+	  $(ORFS) NUM_CORES=1 run RUN_SCRIPT=scripts/endpoint_classes.tcl RUN_LOG_NAME_STEM=classes_$$check \
+	    CLASS_ODB=$(CLASS_ODB) CLASS_PARASITICS=$(CLASS_PARASITICS) CLASS_CHECK=$$check \
+	    CLASS_MARGIN=$(CLASS_MARGIN) CLASS_OUT=$(CLASS_OUT)/$$check.tsv > $(CLASS_OUT)/$$check.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	[ $$status -eq 0 ] || { echo "endpoint_classes: a session failed (logs in $(CLASS_OUT))"; exit 1; }; \
+	for check in setup hold; do sed -n '/^ENDPOINT_CLASSES/,$$p' $(CLASS_OUT)/$$check.log | grep -v '^Took\|^$$'; done | tee $(CLASS_OUT)/table.txt

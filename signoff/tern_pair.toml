@@ -1,8 +1,8 @@
 # ==========================================================================
-# tern_pair.toml    Sign-off configuration of the two-instance test top
+# tern_pair.toml    Sign-off configuration of the two-instance test top, 900 MHz grade
 # ==========================================================================
 
-include = "signoff/tern_pair.limits.toml"
+include = ["signoff/tern_pair.limits.toml", "signoff/tern_pair_common.toml"]
 design  = "designs/tern_pair.json"
 patience = 4
 
@@ -13,9 +13,12 @@ gds   = "build/tern_pair/results/asap7/tern_pair/base/6_final.gds"
 
 # ================================================================== Modes ==
 
+# The functional SDC reads the grade's core period in ps.
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/tern_pair_func.sdc"]
+vars = { TERN_CORE_PERIOD = "1111" }
 
 [[mode]]
 name = "shift"
@@ -28,49 +31,9 @@ sdc  = ["constraints/tern_pair_capture.sdc"]
 # ================================================================= Macros ==
 
 [[macro]]
-name = "tern_sa"
-lef  = "build/release/tern_sa.lef"
-gds  = "build/release/tern_sa.gds"
-lib  = { slow = "build/release/tern_sa_ss.lib", typical = "build/release/tern_sa_tt.lib", fast = "build/release/tern_sa_ff.lib" }
+name   = "tern_sa"
+lef    = "build/release/tern_sa.lef"
+gds    = "build/release/tern_sa.gds"
+report = "build/signoff/tern_sa/report.json"
+lib    = { slow = "build/release/tern_sa_ss.lib", typical = "build/release/tern_sa_tt.lib", fast = "build/release/tern_sa_ff.lib" }
 
-[[macro]]
-name  = "fakeram7_256x256"
-model = ["macros/fakeram7_256x256.v"]
-
-[[macro]]
-name  = "fakeram_256x128"
-model = ["macros/fakeram_256x128.v"]
-
-[[macro]]
-name  = "fakeregfile_64x64"
-model = ["macros/fakeregfile_64x64.v"]
-
-# ============================================================== Crossings ==
-
-# Test modes first: the tester holds the resets and every functional input
-# steady while it shifts and captures.
-[[crossing]]
-scheme = "static"
-from   = ["ahb0_*", "ahb1_*", "load_*", "xw_in_*", "xe_in_*", "scan_in", "rst0_n", "rst1_n", "hresetn0", "hresetn1"]
-modes  = ["shift", "capture"]
-reason = "the tester holds the resets and every functional input steady across the capture pulse and while it shifts"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst0_n", "rst1_n", "hresetn0", "hresetn1"]
-modes  = ["func"]
-reason = "each reset goes straight to its instance, whose own sign-off lists its synchronizers and its direct use of hresetn"
-
-[[crossing]]
-scheme = "other"
-from   = ["scan_in"]
-modes  = ["func"]
-reason = "scan_en holds the scan inputs off every flop in the functional mode"
-
-# =================================================================== Scan ==
-
-[[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan chains of both instances are stitched inside each macro after global placement"

@@ -6,6 +6,11 @@
 # taken off before the tree are what tells the second call from the first.
 global sram_clock_pins
 
+# The SRAM clock pins' planned lead on the mean register arrival, in ps at
+# the slow corner with placement estimates (Tern-SA architecture plan,
+# section 12.5, and the macro specification's clock plan).
+set ::sram_clock_offset_ps 40.0
+
 proc sram_clock_iterms {} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -414,17 +419,25 @@ if {![info exists sram_clock_pins]} {
   balance_branches 15
 
   set scale [expr {[sta::unit_scale time] / 1e-12}]
-  # Every SRAM clock pin gets a BUFx4 of its own at the pin. The SRAM's clock
-  # pin loads 25 fF, as much as 40 flops, which slowed the gates on its net
-  # by 40 ps in R4. An SRAM behind a gate is fed from the gated clock of the
-  # gate instance that keeps the RTL's name, so that it is clocked with the
-  # gate's registers one buffer later. The RTL comparison proves the other
-  # copies as enables of their registers, but a copy that reaches an SRAM
-  # clock pin must match a gate of the RTL by name, and in R4 and R5 the
-  # copies that fed the SRAMs found none. An SRAM on the free clock joins the
-  # tree net of the nearest clock gate, which reaches it one gate delay ahead
-  # of the registers, and the buffer takes the place of that gate delay.
+
+  # SRAM clock arrival (Tern-SA architecture plan, section 12.5, and the
+  # macro specification's clock plan): every SRAM clock pin is reached
+  # ahead of the mean register arrival by a planned offset. Release 1.1
+  # hung each SRAM one buffer below the registers' own gate or leaf, 36 ps
+  # after the registers that drive its inputs (run H1). Here each SRAM
+  # clock pin gets a BUFx4 of its own at the pin, as before, but its clock
+  # is taken from a shallower net of the tree, so that the offset comes
+  # from a shorter branch and never from delay added ahead of the
+  # registers. An SRAM behind a gate is fed from the gate instance that
+  # keeps the RTL's name; that instance hands its registers to a copy of
+  # its own and clocks only its SRAMs, from the tree net that gives the
+  # offset. Both grades build the same clock plan.
+  set sram_clock_offset    $::sram_clock_offset_ps
+  set sram_offset_slack    8.0
+  set sram_reach           120.0
   set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+
   set gates {}
   foreach inst [$block getInsts] {
     if {[regexp {^ICG} [[$inst getMaster] getName]]} {
@@ -470,9 +483,164 @@ if {![info exists sram_clock_pins]} {
       $gate rename $copy_name
       puts "cts.tcl: $copy_name takes the name $gate_name, nearest to its [llength $iterms] SRAM clock pins"
     }
+
+    # The named gate's registers move to a new copy on the same clock net,
+    # where they keep the arrival that the tree gave them.
+    set gate [$block findInst $gate_name]
+    set registers {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend registers $iterm
+      }
+    }
+    if {[llength $registers]} {
+      set number 1
+      while {[$block findInst ${gate_name}_clone_$number] ne "NULL"} {
+        incr number
+      }
+      set name  ${gate_name}_clone_$number
+      set clone [odb::dbInst_create $block [$gate getMaster] $name]
+      foreach pin {CLK ENA SE} {
+        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block ${name}_gclk]
+      $net setSigType CLOCK
+      [$clone findITerm GCLK] connect $net
+      foreach iterm $registers {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      $clone setLocation {*}[$gate getLocation]
+      $clone setPlacementStatus PLACED
+      lappend gates $clone
+      puts "cts.tcl: $name takes the [llength $registers] registers of $gate_name, which clocks only SRAMs"
+    }
+  }
+
+  # The core clock's standard-cell registers: every flop below the root
+  # buffer, through tree buffers and gates.
+  set clk_root_iterm [lindex [[[$block findBTerm clk] getNet] getITerms] 0]
+  set root_net [[[$clk_root_iterm getInst] findITerm Y] getNet]
+  set register_pins {}
+  set frontier [list $root_net]
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(DFF|SDF)} $master]} {
+          lappend register_pins [get_pins "[get_full_name [get_cells [$inst getName]]]/CLK"]
+        } elseif {[regexp {^(BUF|CLKBUF|HB|ICG)} $master]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  if {[llength $register_pins] < 1000} {
+    error "cts.tcl: only [llength $register_pins] registers found below the core clock's root"
+  }
+  proc mean_register_arrival {pins scale} {
+    set sum 0.0
+    foreach pin $pins {
+      set sum [expr {$sum + [get_property $pin arrival_max_rise] * $scale}]
+    }
+    return [expr {$sum / [llength $pins]}]
+  }
+
+  # Nets of the core clock's tree above the gates, with the arrival at
+  # their driver's output and its place.
+  proc tree_nets {root_net scale} {
+    set found    {}
+    set frontier [list $root_net]
+    while {[llength $frontier]} {
+      set next {}
+      foreach net $frontier {
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            set pin [get_pins "[get_full_name [get_cells [$driver getName]]]/[[$iterm getMTerm] getName]"]
+            lassign [$iterm getAvgXY] ok x y
+            lappend found [list $net [expr {[get_property $pin arrival_max_rise] * $scale}] $x $y]
+          } elseif {[regexp {^(BUF|CLKBUF)} [[[$iterm getInst] getMaster] getName]]} {
+            foreach output [[$iterm getInst] getITerms] {
+              if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend next [$output getNet]
+              }
+            }
+          }
+        }
+      }
+      set frontier $next
+    }
+    return $found
+  }
+
+  proc sram_pin_arrival {iterms scale} {
+    set worst ""
+    foreach iterm $iterms {
+      set pin [get_pins "[get_full_name [get_cells [[$iterm getInst] getName]]]/[[$iterm getMTerm] getName]"]
+      set arrival [expr {[get_property $pin arrival_max_rise] * $scale}]
+      if {$worst eq "" || $arrival > $worst} {
+        set worst $arrival
+      }
+    }
+    return $worst
+  }
+
+  # Hangs the driver of one or more SRAM clock pins (its input pin) on the
+  # tree net that brings them nearest the target arrival. The first try is
+  # the net it stands on; the delay from that net to the pins then ranks
+  # the others by arrival, within reach of the driver, and up to eight are
+  # tried and measured.
+  proc hang_sram_driver {driver input iterms target candidates scale dbu reach tolerance} {
+    set terminal [$driver findITerm $input]
+    lassign [$terminal getAvgXY] ok x y
+    set start_net [$terminal getNet]
+    estimate_parasitics -placement
+    set arrival [sram_pin_arrival $iterms $scale]
+    set base ""
+    foreach candidate $candidates {
+      if {[lindex $candidate 0] eq $start_net} {
+        set base [lindex $candidate 1]
+      }
+    }
+    if {$base eq ""} {
+      error "cts.tcl: [$start_net getName] is not a net of the core clock's tree"
+    }
+    set below [expr {$arrival - $base}]
+    set best [list [expr {abs($arrival - $target)}] $start_net $arrival]
+    set ranked {}
+    foreach candidate $candidates {
+      lassign $candidate net net_arrival net_x net_y
+      set distance [expr {double(abs($net_x - $x) + abs($net_y - $y)) / $dbu}]
+      if {$net eq $start_net || $distance > $reach} continue
+      lappend ranked [list [expr {abs($net_arrival + $below - $target)}] $net]
+    }
+    foreach entry [lrange [lsort -real -index 0 $ranked] 0 7] {
+      if {[lindex $best 0] <= $tolerance} break
+      set net [lindex $entry 1]
+      $terminal disconnect
+      $terminal connect $net
+      estimate_parasitics -placement
+      set arrival [sram_pin_arrival $iterms $scale]
+      if {abs($arrival - $target) < [lindex $best 0]} {
+        set best [list [expr {abs($arrival - $target)}] $net $arrival]
+      }
+    }
+    $terminal disconnect
+    $terminal connect [lindex $best 1]
+    return [lrange $best 1 2]
   }
 
   set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+  set drivers {}
   foreach entry $sram_clock_pins {
     lassign $entry iterm root_net
     lassign [$iterm getAvgXY] found x y
@@ -483,7 +651,7 @@ if {![info exists sram_clock_pins]} {
       }
     }
     if {$gate_name ne ""} {
-      lassign [nearest_clock_net [list [$block findInst $gate_name]] GCLK $x $y] leaf dist
+      set leaf [[[$block findInst $gate_name] findITerm GCLK] getNet]
     } else {
       lassign [nearest_clock_net $gates CLK $x $y] leaf dist
     }
@@ -492,11 +660,46 @@ if {![info exists sram_clock_pins]} {
     set buffer [odb::dbInst_create $block $buffer_master $name]
     [$buffer findITerm A] connect $leaf
     drive_at_pin $buffer Y $iterm ${name}_clk $x $y
-    puts [format "cts.tcl: %s/%s on %s%s, %.1f um from its driver" \
-      [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$leaf getName] \
-      [expr {$gate_name ne "" ? ", the gated clock of $gate_name" : ""}] $dist]
+    if {$gate_name eq ""} {
+      lappend drivers [list $buffer A [list $iterm]]
+    }
+  }
+
+  # Each named gate moves to the centre of its SRAM buffers.
+  dict for {gate_name iterms} $sram_gates {
+    set gate [$block findInst $gate_name]
+    set x 0
+    set y 0
+    set count 0
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found load_x load_y
+        incr x $load_x
+        incr y $load_y
+        incr count
+      }
+    }
+    $gate setLocation [expr {$x / $count}] [expr {$y / $count}]
+    lappend drivers [list $gate CLK $iterms]
+  }
+
+  estimate_parasitics -placement
+  set register_mean [mean_register_arrival $register_pins $scale]
+  set target [expr {$register_mean - $sram_clock_offset}]
+  foreach entry $drivers {
+    lassign $entry driver input iterms
+    set candidates [tree_nets $root_net $scale]
+    lassign [hang_sram_driver $driver $input $iterms $target $candidates $scale $dbu \
+               $sram_reach $sram_offset_slack] net arrival
+    foreach iterm $iterms {
+      puts [format "cts.tcl: %s/%s from %s through %s, %.1f ps ahead of the registers' mean of %.1f ps (planned %.0f)" \
+        [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName] [$driver getName] \
+        [expr {$register_mean - $arrival}] $register_mean $sram_clock_offset]
+    }
   }
   estimate_parasitics -placement
+  puts [format "cts.tcl: registers' mean arrival %.1f ps after the SRAM clock pins were hung" \
+    [mean_register_arrival $register_pins $scale]]
 
   set ::clock_tree_built 1
   source $::env(TERN_SDC_FILE)

@@ -117,6 +117,8 @@ foreach side {west east} prefix {xw_* xe_*} box [list $west_box $east_box] {
     set y [on_rows [pin_height $bterm]]
     foreach inst [port_cells $bterm] {
       if {[lsearch -exact $members $inst] >= 0} continue
+      # The fixed port drive (port_drive.tcl) stays at its pin.
+      if {[$inst getPlacementStatus] in {FIRM FIXED}} continue
       lappend members $inst
       $group addInst $inst
       set width [microns [[$inst getMaster] getWidth]]
@@ -177,6 +179,7 @@ foreach bterm [$block getBTerms] {
   [$bterm getNet] setDoNotTouch 1
   incr held
   if {[$inst getGroup] ne "NULL"} continue
+  if {[$inst getPlacementStatus] in {FIRM FIXED}} continue
 
   set box   [[lindex [$bterm getBPins] 0] getBBox]
   set x     [microns [expr {([$box xMin] + [$box xMax]) / 2}]]

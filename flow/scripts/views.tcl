@@ -80,7 +80,9 @@ if {$view eq "sdc"} {
   exit
 }
 
-write_timing_model -library_name tern_sa_$corner -cell_name tern_sa $out
+# The library name tells the grade (tern_sa_ss at 900 MHz, tern_sa_1ghz_ss
+# at 1.0 GHz); the cell keeps the macro's name.
+write_timing_model -library_name $::env(TERN_LIBRARY)_$corner -cell_name tern_sa $out
 
 # ------------------------------------------------- Derated input checks --
 

@@ -10,7 +10,7 @@ PAIR_SCRIPTS = flow/tern_pair
 
 # tern_sa views; the development copies are selected with TERN_VIEWS
 export TERN_VIEWS ?= build/release
-export TERN_GDS   ?= build/release/tern_sa.gds
+export TERN_GDS   ?= $(TERN_VIEWS)/tern_sa.gds
 
 # ================================================================ Sources ==
 

@@ -66,6 +66,10 @@ export POST_PDN_TCL        = $(FLOW_SCRIPTS)/pdn_vias.tcl
 # ============================================================== Placement ==
 
 export PLACE_DENSITY          = 0.60
+# The interface ports' fixed drive (port_drive.tcl; Tern-SA architecture
+# plan, section 12.4) is placed before global placement; buffer_ports then
+# buffers only the other ports, whose pin nets it finds free.
+export PRE_GLOBAL_PLACE_TCL   = $(FLOW_SCRIPTS)/port_drive.tcl
 export PRE_RESIZE_TCL         = $(FLOW_SCRIPTS)/regions.tcl
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/scan.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS)/connect_supply.tcl
