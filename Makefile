@@ -200,7 +200,10 @@ signoff_pair: views pair_final signoff_sa
 signoff_own_checks: signoff_pair
 	-$(MAKE) -k own_checks; echo $$? > $(SIGNOFF_STATUS)/own_checks_$(GRADE)
 
-own_checks: checks check_floorplan check_supply flat_timing hold_buffers
+# The RTL checks (xcheck, reset_mix) are the same for both grades and run
+# with the 900 MHz one.
+own_checks: $(if $(filter 900,$(GRADE)),xcheck reset_mix) scan_shift vt_share clock_tree \
+            check_floorplan check_supply flat_timing hold_buffers
 
 clean_signoff:
 	rm -rf build/signoff

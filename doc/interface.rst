@@ -736,6 +736,18 @@ the order they came in, and none is dropped or repeated. The latency from
 ``load_in`` to ``load_out`` is not specified. The skid buffer lets
 ``load_in_ready`` come from a flop and still take one beat a cycle.
 
+The output register loads the next beat to be forwarded at every edge at
+which it is empty or its beat is taken, so ``load_out_valid`` is raised
+without waiting for ``load_out_ready``. Outside a core reset,
+``load_in_ready`` falls only after an edge at which the east side refuses a
+beat (``load_out_valid`` 1 and ``load_out_ready`` 0), and it is 1 after every
+edge at which a beat leaves on ``load_out``, so each beat that leaves makes
+room for one more at ``load_in`` at the next edge. An unarmed instance
+therefore forwards at the pace of its east neighbor. While the west side holds
+``load_in_valid`` at 1 without gaps, every edge at which ``load_out_ready`` is
+1 moves a beat, from the first beat of the stream that leaves on ``load_out``
+until the last.
+
 5.2 List format
 ---------------
 

@@ -230,7 +230,8 @@ The boundary work of the chain runs in this order:
 A chain is in at most one exchange per epoch and keeps its energy and beta
 from its offer until it applies the decision. Because exchanges happen only at
 epoch boundaries, their outcome depends on the chains' states at fixed step
-counts and not on cycle timing.
+counts and not on cycle timing. The cycles that the boundary work takes are
+derived in section 9.
 
 1.9 Run control and pause
 -------------------------
@@ -261,17 +262,32 @@ RTL with the model.
 2.1 Levels
 ----------
 
-The design has two levels, whose names are used in file names, limits and
+The design is hardened in two speed grades, 900 MHz and 1.0 GHz, each
+with its instance and its test top. The four levels are listed in the
+following table, and their names are used in file names, limits and
 reports.
 
-===============  ==============================================================
-Level            Contents
-===============  ==============================================================
-``tern_sa``      the instance, hardened flat with its four SRAMs
-``tern_pair``    test top of two ``tern_sa`` macros abutted west to east
-                 without a channel, a ladder of two rungs, with a narrow
-                 margin ring for port buffers and the supply
-===============  ==============================================================
+====================  ========================================================
+Level                 Contents
+====================  ========================================================
+``tern_sa``           the instance at 900 MHz, hardened flat with its four
+                      SRAMs
+``tern_pair``         test top of two ``tern_sa`` macros abutted west to east
+                      without a channel, a ladder of two rungs, with a narrow
+                      margin ring for port buffers and the supply
+``tern_sa_1ghz``      the instance at 1.0 GHz
+``tern_pair_1ghz``    test top of two ``tern_sa_1ghz`` macros, timed through
+                      the 1.0 GHz views
+====================  ========================================================
+
+The grades are one design. They share the RTL (top ``tern_sa``), the
+outline, every pin's name, side, offset and layer, the four SRAMs and their
+places, the power grid and bump sites, the port drive, the clock plan, the
+16 scan chains and the modes, so the two LEFs are one footprint and either
+drops into the array's abutment. The core clock's functional period is the
+one value in which they differ. A chip uses one grade, and the grade is
+told by the folder of its views and the name of its Liberty libraries
+(``tern_sa_ss`` and ``tern_sa_1ghz_ss`` at SS, and so on).
 
 2.2 Clocks
 ----------
@@ -286,6 +302,10 @@ SDC clock       Port    Functional   Scan modes   Setup      Hold
 ``core_clk``    clk     1.111 ns     10 ns        30 ps      10 ps
 ``fabric_clk``  hclk    3.333 ns     10 ns        100 ps     10 ps
 ==============  ======  ===========  ===========  =========  ========
+
+The periods in the table are those of the 900 MHz grade. The 1.0 GHz grade
+runs ``core_clk`` at 1.000 ns in the functional mode and keeps every other
+value.
 
 2.3 Modes
 ---------
@@ -385,7 +405,8 @@ in the following table.
      - chain
      - ``tern_weight``, ``tern_weight_lane``, ``tern_exp_table``
      - energy change times beta, shift and table lookup, in four lanes so that
-       a sweep handles one word a cycle
+       a word is weighted in one cycle (a sweep takes two cycles a word,
+       because the variable store has one port, section 9)
    * - Tree
      - chain
      - ``tern_tree``, ``tern_sram_tree``
@@ -623,8 +644,10 @@ their objects by query.
 -----------------------
 
 Port budgets are stated as the share of the clock period that lies outside the
-instance, measured from the mean clock arrival at the registers. The time left
-inside is derived in the following table.
+instance, measured from the mean clock arrival at the registers. Sign-off
+takes the setup uncertainty off the time left inside, so each budget below
+is given after the uncertainty and before the port register's setup time.
+The time left inside is derived in the following table for both grades.
 
 ================  ==========  ==========  ==========  =====================
 Interface         Period      Outside     Inside      Inside less setup
@@ -632,15 +655,53 @@ Interface         Period      Outside     Inside      Inside less setup
 ================  ==========  ==========  ==========  =====================
 Exchange link     1,111 ps    65%, 722    389 ps      359 ps
 Load stream       1,111 ps    35%, 389    722 ps      692 ps
+Exchange link     1,000 ps    65%, 650    350 ps      320 ps
+Load stream       1,000 ps    35%, 350    650 ps      620 ps
 AHB-Lite          3,333 ps    50%, 1,667  1,667 ps    1,567 ps
 ================  ==========  ==========  ==========  =====================
+
+A port register's own clock arrival differs from the mean (21.8 ps in run
+E9, at most 5% of the period, 55.6 ps at 900 MHz and 50.0 ps at 1.0 GHz),
+and that offset adds to or takes from its port's figure. Each instance is held to its own
+half of an abutted path, so the halves are not a shared pool.
 
 An exchange path runs from a flop in one instance to a flop in its abutted
 neighbor. The two instances together use at most 2 x 389 = 778 ps of the
 1,111 ps period, which leaves 333 ps. After the 30 ps setup uncertainty, 303 ps
-remain for the difference in clock arrival between the two instances. The
+remain for the difference in clock arrival between the two instances. At
+1.0 GHz the two use 700 ps of 1,000 ps, and 270 ps remain after the
+uncertainty. The
 insertion delay of each instance appears at both ends of the path and cancels,
 because abutted instances are matched.
+
+5.5 Port drive
+--------------
+
+Every signal port of the load stream, the exchange link and AHB-Lite has
+one buffer of a fixed size next to its pin, so that the chip team sees the
+same pin capacitance and drive at every port of either grade. An input
+buffer drives only the port's register or its handshake logic, and an
+output buffer is driven only by the port's register or its handshake logic.
+The buffers are placed at their pins before global placement and fixed, and
+repair neither resizes, moves nor removes them. The other ports (clocks,
+resets, test and scan) are buffered by the flow as before. The sizes are
+chosen from the SS delay tables at the budgets' loads of 4 fF (10 fF for
+AHB-Lite) and across the load range of the views' tables, 1.44 to 92.16 fF,
+as the following table gives.
+
+=========  =========================  ========  ==============  ==============
+Direction  Cell                       Pin cap   Delay at 4 fF   Delay at 92 fF
+                                                (10 fF)
+=========  =========================  ========  ==============  ==============
+Input      ``BUFx4f_ASAP7_75t_L``     0.98 fF   25.9 ps (32.7)  inside only
+Output     ``BUFx12f_ASAP7_75t_L``    inside    22.7 ps (24.8)  60.6 ps
+=========  =========================  ========  ==============  ==============
+
+The output cell's delay grows by 38 ps over the views' load range, against
+230 ps for the ``BUFx2_ASAP7_75t_L`` that the flow chose in release 1.1. The
+input cell loads the neighbor's driver with under 1 fF and drives up to
+10 fF inside the block within 33 ps. The resulting arcs of the views are
+given in the Tern-SA integration notes, section 1.
 
 6 Power grid
 ============
@@ -727,7 +788,8 @@ until the workload run has given its activity.
 
 The ``clk`` pin sits at the south centre. The core clock tree is built with M5
 wire estimates and strong buffers. The SRAM clock pins join the register tree
-after it is built, so that no macro branch runs ahead of the flops. The target
+after it is built, so that the tree builder puts no SRAM on a macro branch of
+its own. The target
 is at most 350 ps of insertion delay and 80 ps of skew at the registers of
 ``core_clk``, so that abutted instances match and the port budgets of
 section 5.4 hold at both ends of a link. The farthest sinks are the clock pins
@@ -747,8 +809,26 @@ at TT, against the 60 ps limit. A chain gate that drove its 2,000 registers
 as one net would put a subtree behind a single leaf, and the tree builder
 would pad every other branch to match.
 After the tree, the branch of each gate is moved up or delayed to within
-15 ps of the mean arrival, and an SRAM behind a gate is given a copy of that
-gate of its own at its clock pin.
+15 ps of the mean arrival.
+
+The SRAM clock pins are reached ahead of the registers by a planned offset
+of 40 ps at SS, so that the registers that write an SRAM meet hold at its
+inputs without a string of delay cells, while its read data leaves early.
+The offset is chosen from the first 1.0 GHz run, K0. There the SRAM inputs
+kept +90.4 ps of setup and the SRAM outputs +599.6 ps, while hold at the
+SRAM inputs missed by up to 69 ps before repair, because the SRAMs were
+clocked after the registers. An offset of 40 ps leaves the SRAM inputs
+about 50 ps of setup. Every SRAM clock pin has a BUFx4 of its own at the
+pin, fed from the tree net above its own leaf that brings it nearest the
+target, through a tap buffer at that net's driver, which keeps the long
+wire off the tree. The offset thus comes from a shorter branch and never
+from delay added ahead of the registers, so the insertion delay at the
+registers keeps its 350 ps target. An SRAM behind a gate is clocked by the
+gate instance that keeps the RTL's name. That instance hands its registers
+to a copy of its own and clocks only its SRAMs. The skew target of 80 ps
+applies to the registers, and the SRAM offset is reported apart from it by
+``make clock_tree``, which fails if an SRAM pin arrives after the
+registers' mean. Both grades use the same clock plan.
 
 ``hclk`` also enters at the south centre and clocks only the AHB-Lite slave
 and its side of the crossing, which sit next to the pin.
@@ -795,6 +875,48 @@ least ``EPOCH_LENGTH`` that the hardware accepts. At 256 the requirement holds
 while the average step stays at or below 29.9 cycles. If every step took the
 full 32 cycles, a flip would cost 34.2 cycles, or 26.3 million a second.
 
+A boundary with a re-weighting sweep and no link wait, at which no exchange
+runs over a link, holds the chain out of stepping for 522 cycles when the
+chain has no exchange role, as at the first boundary after ``START``.
+``STATUS`` shows state 1 in all 522. The following table derives this
+figure from the chain's states. A role that is dropped because its link is
+disabled or its neighbor is not live adds one cycle in ``WAIT_GO``, and an
+exchange over a link adds its handshake, its decision and any wait for the
+neighbor.
+
+=============  ======  ========================================================
+Chain state    Cycles  Work
+=============  ======  ========================================================
+``SCHEDULE``   1       schedule step and boundary draw
+``WAIT_GO``    3       barrier met, epoch closed by the exchange unit and
+                       ``boundary_go`` registered
+``APPLY``      1       beta compared with its value before the boundary
+``REWEIGHT``   1       sweep started and sum tree cleared
+``SWEEP``      504     42 bursts of six words at 12 cycles each
+``SWEEP``      9       last burst of four words, up to its last write
+``SWEEP``      3       last tree repair and the update unit going idle
+Total          522
+=============  ======  ========================================================
+
+The variable store has a single port, and a burst of reads starts only when
+every write of the previous burst is done, so each of the 256 words costs one
+read cycle and one write cycle. A word is written five cycles after its read.
+The writes of a full burst therefore follow its six reads without a gap, and
+the last burst ends with its last write five cycles after its last read.
+
+The testbench times the boundary between the last ``STATUS`` read that shows
+state 2 before it and the first read that shows state 2 after it. The core
+samples ``STATUS`` in the cycle in which it performs the read (Tern-SA
+interface specification, section 3.2). A read has six wait states, or seven
+when the synchronizer of the acknowledge resolves late, so reads issued back
+to back with one idle ``hclk`` cycle between transfers, as in the testbench,
+are sampled every 10 ``hclk`` cycles. That is 30 cycles at 900 MHz and at
+most 34 at 1.0 GHz. Each of the two stepping reads lies within one read of a
+change of state, so the timed interval is below 522 + 2 x 30 = 582 cycles at
+900 MHz and below 522 + 2 x 34 = 590 cycles at 1.0 GHz. A boundary with a
+re-weighting sweep and no link wait must take at most 700 cycles on this
+measure, which leaves a margin of at least 110 cycles.
+
 The planned run ``tern_sa_tb +test=workload`` measures the throughput with
 exchanges and the schedule active at ``EPOCH_LENGTH`` = 256. It prints
 ``FIGURE workload_cycles``, ``FIGURE workload_flips`` (the chain's flips in
@@ -817,7 +939,7 @@ that gave it, are in the targets table of the README.
    * - Target
      - Limit
    * - Core clock
-     - 900 MHz
+     - 900 MHz (``tern_sa``), 1.0 GHz (``tern_sa_1ghz``)
    * - Fabric clock
      - 300 MHz, asynchronous
    * - Scan shift clock
@@ -854,7 +976,8 @@ that gave it, are in the targets table of the README.
    * - Step
      - at most 32 cycles
    * - Chain throughput
-     - at least 28 million flips a second
+     - at least 28 million flips a second at 900 MHz, 31.25 million at
+       1.0 GHz
    * - Liberty port timing
      - within 10 ps of the instance's sign-off timing
 
