@@ -476,3 +476,66 @@ floorplan.
        259 are the abutted links. A driver of a loaded net with no
        parasitics fails the check.
      - ``make flat_timing`` in R15: the groups at SS, TT and FF, and no loaded driver without parasitics
+
+7 Review of the 1.0 GHz speed grade
+===================================
+
+The speed grade of the Tern-SA architecture plan, section 12, was reviewed
+against the budgets of the new levels' limits before the work began. The
+findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-33
+     - Release 1.1's pair kept +43.0 ps from its inputs at SS (T14). At
+       1.0 GHz an exchange input loses 39 ps and a load input 72 ps of it,
+       which leaves an exchange input under the 10 ps by which the views may
+       differ from flat timing and can make ``load_out_ready``, which drives
+       the output register's enable, miss.
+     - serious
+     - The pair's inputs and outputs are a class of their own in the first
+       run's table, ranked by interface at 1.000 ns, and
+       ``tern_pair_1ghz`` meets setup and hold through the 1.0 GHz views on
+       every matched path, not only in flat timing.
+     - V1 (``runs/2026-12-26-1ghz.rst``, section 3): exchange inputs
+       +4.1 ps and ``load_out_ready`` +11.2 ps at SS; ``make flat_timing``
+       of ``tern_pair_1ghz`` with its views session
+   * - DR-34
+     - The budgets of the plan were stated before the setup uncertainty,
+       so a path that used the stated 350 ps of an exchange port failed by
+       10 ps at the mean arrival and by 32 ps at a port register 21.8 ps
+       off it, and the abutted 700 ps read as a pool shared by both
+       instances.
+     - moderate
+     - The budgets are given after the uncertainty (320 ps exchange,
+       620 ps load stream, 1,567 ps AHB-Lite at 1.0 GHz) with the port
+       register's offset counted against them, and each instance is held to
+       its own half (Tern-SA macro specification, section 5.4).
+     - K0's class table (``runs/2026-12-26-1ghz.rst``, section 2) and the
+       port drive of the macro specification, section 5.5
+   * - DR-35
+     - Reaching the SRAMs ahead by adding delay before the registers, with
+       the SRAM taps left where they were, would raise the insertion delay
+       to 227 + 36 + X ps, over 350 ps once X passes 87 ps, and sign-off's
+       clock figures count only one level's registers.
+     - moderate
+     - The offset is made by a shorter branch to the SRAMs (Tern-SA macro
+       specification, section 7), and ``make clock_tree`` reports
+       insertion, skew and the SRAM offset at both grades against 350 ps
+       and 80 ps.
+     - ``make clock_tree`` on both grades' routed databases
+   * - DR-36
+     - The IR analysis of the new grade took the SRAMs' 900 MHz power
+       (9 mW), and a flip-rate bar of 28 million accepted 35.7 cycles a
+       flip at 1.0 GHz.
+     - minor
+     - ``tern_sa_1ghz`` takes 3.333, 2.222 and 1.111 mW per SRAM and a bar
+       of 31.25 million flips a second, the 32-cycle step at 1.0 GHz.
+     - sign-off's ir check and the flip-rate goal of ``tern_sa_1ghz``

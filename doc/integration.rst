@@ -83,6 +83,31 @@ same parasitics and have the same checksum; each is named for the corner
 that it serves. Their ``*DATE`` line is left empty so that a rebuild gives
 the same bytes.
 
+The macro comes in two speed grades, which are one design built twice: the
+same RTL, outline, pins, pin layers, supply pins, port drive, clock plan,
+scan chains and modes, with ``core_clk`` at 1.111 ns or at 1.000 ns. A chip
+uses one grade for every instance, since the row's link budgets assume
+abutted instances of one timing. The grade is chosen by the views that the
+chip team reads, as the following table gives.
+
+=========  ================  =======================  ======================
+Grade      Views             Liberty libraries        Sign-off levels
+=========  ================  =======================  ======================
+900 MHz    ``views/``        ``tern_sa_ss``,          ``tern_sa``,
+                             ``_tt``, ``_ff``         ``tern_pair``
+1.0 GHz    ``views_1ghz/``   ``tern_sa_1ghz_ss``,     ``tern_sa_1ghz``,
+                             ``_tt``, ``_ff``         ``tern_pair_1ghz``
+=========  ================  =======================  ======================
+
+The cell in both Liberty sets is ``tern_sa`` and the LEF macro is
+``tern_sa``, so a netlist and a floorplan made for one grade take the other
+unchanged. ``make lef_compare`` holds the two LEFs to the same size, pins,
+layers and obstructions. ``make release`` builds both packages, into
+``build/release/`` and ``build/release_1ghz/``. The 1.0 GHz grade leaves less
+of each link's budget to the chip: the exchange link keeps 350 ps outside
+each instance and the load stream 650 ps (Tern-SA macro specification,
+section 5.4).
+
 2 Placing instances in a row
 ============================
 

@@ -875,6 +875,11 @@ least ``EPOCH_LENGTH`` that the hardware accepts. At 256 the requirement holds
 while the average step stays at or below 29.9 cycles. If every step took the
 full 32 cycles, a flip would cost 34.2 cycles, or 26.3 million a second.
 
+The 1.0 GHz grade runs the same cycles on a 1.000 ns clock. Its bar is the
+32-cycle step at its own clock, 31.25 million flips a second, which a flip
+of at most 32.0 cycles meets. At ``EPOCH_LENGTH`` = 256 with 28-cycle steps
+a flip costs 30.2 cycles, or 33.1 million a second.
+
 A boundary with a re-weighting sweep and no link wait, at which no exchange
 runs over a link, holds the chain out of stepping for 522 cycles when the
 chain has no exchange role, as at the first boundary after ``START``.

@@ -160,27 +160,58 @@ set route_args [list \
                      -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
                      -verbose 1]
 
-# The router can stop with DRT-1231 on pins that it finds no access to, on
-# nets the repair never touched. Their wires are destroyed as well, and the
-# route is run once more.
-if {[catch {detailed_route {*}$route_args} message]} {
-  puts "eco: detailed_route stopped: $message"
-  set blocked {}
-  foreach token [regexp -all -inline {[^\s()]+/[^\s()]+} $message] {
-    set split [string last / $token]
-    set inst  [[ord::get_db_block] findInst [string range $token 0 [expr {$split - 1}]]]
+# The router can stop with DRT-1231 on a pin that it finds no access to,
+# on a net that the repair never touched, and its message names no pin.
+# In K1 the pin was a scan input beside a new hold cell. The wires of every
+# net of the cells within 3 um of a changed cell are destroyed as well and
+# the route is run once more, and should that stop too, every signal wire
+# goes and the route runs on the global-route guides.
+proc neighbour_nets {names margin} {
+  set block [ord::get_db_block]
+  set reach [expr {round($margin * [$block getDbUnitsPerMicron])}]
+  set boxes {}
+  foreach name $names {
+    set inst [$block findInst $name]
     if {$inst eq "NULL"} continue
-    set iterm [$inst findITerm [string range $token [expr {$split + 1}] end]]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      lappend blocked [$iterm getNet]
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+                        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+  }
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    foreach area $boxes {
+      lassign $area left bottom right top
+      if {[$box xMax] < $left || [$box xMin] > $right || [$box yMax] < $bottom || [$box yMin] > $top} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set nets [$net getName] $net
+        }
+      }
+      break
     }
   }
-  if {![llength $blocked]} {
-    error $message
-  }
-  puts "eco: wires of [llength $blocked] more nets destroyed"
+  return [dict values $nets]
+}
+
+if {[catch {detailed_route {*}$route_args} message]} {
+  puts "eco: detailed_route stopped: $message"
+  set blocked [neighbour_nets [dict keys $moved] 3.0]
+  puts "eco: wires of [llength $blocked] nets around the changed cells destroyed"
   destroy_wires $blocked
-  detailed_route {*}$route_args
+  if {[catch {detailed_route {*}$route_args} message]} {
+    puts "eco: detailed_route stopped again: $message"
+    set signal {}
+    foreach net [[ord::get_db_block] getNets] {
+      if {![$net isSpecial]} {
+        lappend signal $net
+      }
+    }
+    puts "eco: wires of all [llength $signal] signal nets destroyed"
+    destroy_wires $signal
+    detailed_route {*}$route_args
+  }
 }
 
 # ----------------------------------------------------------------- Close --
