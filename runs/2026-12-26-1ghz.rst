@@ -164,3 +164,102 @@ the load stream's ``load_out_ready`` 11.2 ps, which is the case of the
 Tern-SA design review, DR-33. The budgets after the setup uncertainty are
 320 ps for the exchange link and 620 ps for the load stream (DR-34), and the
 fixed port drive of section 3 is sized against them.
+
+4 Port drive
+============
+
+``flow/scripts/port_drive.tcl`` runs before global placement in both
+grades. It puts one ``BUFx4f_ASAP7_75t_L`` on each of the 310 inputs and
+one ``BUFx12f_ASAP7_75t_L`` on each of the 293 outputs of the load stream,
+the exchange link and AHB-Lite, on the free site nearest the pin, and fixes
+it with its pin net held (``ahb_htrans[0]``, which the RTL leaves unread,
+has no net and no buffer). The stock legalizer, run with every other cell
+locked, had not ended after 15 minutes on 1.1's placement, so the script
+places the buffers itself:
+
+.. code-block:: text
+
+   port_drive.tcl: 603 port buffers fixed at their pins (BUFx4f_ASAP7_75t_L in,
+     BUFx12f_ASAP7_75t_L out), legalized up to 1.35 um from the pin's site (mean 0.51 um)
+   regions.tcl: 36 port buffers moved to their pins, 639 pin nets held
+
+The 36 buffers that ``regions.tcl`` still moves are the flow's own, on the
+clock, reset, test and scan ports. On R16's delivered database every one
+of the 603 buffers keeps its cell and place (``FIRM``, dont_touch), and
+every interface pin net holds the pin and its buffer alone. Of the 310
+input buffers, 306 drive one HB4xp67 hold cell, which drives the port's
+register, and 4 drive the handshake gates (3 AND4x1, 1 NOR2x1): the input
+ports still need hold delay, because their budget lets an input change at
+the registers' mean clock arrival.
+
+The clock-to-output arcs of the 129 exchange outputs in the SS views are
+given in the following table, before (release 1.1, ``views/`` at 794de17)
+and after (R16, the 900 MHz grade). The output cell's table starts at
+5.76 fF, so the views' load index now runs from 5.76 to 368.64 fF where
+1.1's ran from 1.44 to 92.16 fF, and the table gives both at the loads they
+share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Clock-to-output at SS, worst of rise and fall
+     - 5.76 fF
+     - 11.52 fF
+     - 92.16 fF
+   * - Release 1.1 (BUFx2 and the flow's own sizing)
+     - 339.7 to 486.8 ps
+     - 354.5 to 501.8 ps
+     - 559.6 to 707.1 ps
+   * - R16 (fixed BUFx12f)
+     - 339.7 to 408.9 ps
+     - 342.9 to 412.3 ps
+     - 379.6 to 449.4 ps
+
+The arcs grow by 213 to 234 ps over 1.1's table and by about 40 ps from
+5.76 to 92.16 fF now, and the spread across the outputs at one load falls
+from 147 ps to 69 ps. The slowest output is ``xw_out_ack`` in both, whose
+register sits behind the acknowledge logic, and the fastest
+``xe_out_live``. The figures were read from the Liberty tables by a short
+script outside the repository.
+
+5 SRAM clock arrival
+====================
+
+``flow/scripts/cts.tcl`` hangs each SRAM clock pin on the tree net above
+its own leaf that brings it nearest 40 ps ahead of the registers' mean
+arrival, through a BUFx8 tap at that net's driver and a BUFx4 at the pin.
+The chain gate instance that keeps the RTL's name gives its 16 registers
+to a new copy and clocks only the three chain SRAMs. The tree stage of
+each grade reported the following offsets at SS with placement estimates.
+
+.. code-block:: text
+
+   R16 (900 MHz)
+   cts.tcl: chains\[0\].chain/chain_gate/gate_clone_135 takes the 16 registers of chains\[0\].chain/chain_gate/gate, which clocks only SRAMs
+   cts.tcl: .../tree/store/memory/rclk from clk_root8293 through chains\[0\].chain/chain_gate/gate, 36.6 ps ahead of the registers' mean of 255.8 ps (planned 40)
+   cts.tcl: .../update/store/memory/clk from clk_root8293 through chains\[0\].chain/chain_gate/gate, 36.6 ps ahead ...
+   cts.tcl: coupling_store/store\[0\].sram/memory/clk from clk_root8293 through sram_clock_buffer_4, 44.8 ps ahead ...
+   cts.tcl: coupling_store/store\[1\].sram/memory/clk from clk_root8293 through sram_clock_buffer_5, 44.9 ps ahead ...
+   cts.tcl: registers' mean arrival 257.4 ps after the SRAM clock pins were hung
+   K1 (1.0 GHz)
+   cts.tcl: .../tree/store/memory/rclk from clk_root8482 through chains\[0\].chain/chain_gate/gate, 34.9 ps ahead of the registers' mean of 253.5 ps (planned 40)
+   cts.tcl: coupling_store/store\[0\].sram/memory/clk from clk_root8482 through sram_clock_buffer_4, 42.6 ps ahead ...
+   cts.tcl: coupling_store/store\[1\].sram/memory/clk from clknet_0_clk_root8482 through sram_clock_buffer_5, 37.4 ps ahead ...
+   cts.tcl: registers' mean arrival 255.2 ps after the SRAM clock pins were hung
+
+Two earlier versions of the choice, tried on K0's placement outside the
+flow, hung the driver straight on a tree net within 90 um and then 120 um
+of the pin, chosen by arrival, and left the north-west coupling store
+29.2 ps and then 0.5 ps after the mean, because the long wire slowed the
+shallow net itself. The taps keep
+that wire off the tree, and the registers' mean moved by 1.6 to 1.7 ps.
+Global routing then repaired hold at fewer endpoints than in R15 (1,561
+endpoints, 1,669 cells):
+
+.. code-block:: text
+
+   R16  [INFO RSZ-0046] Found 1168 endpoints with hold violations.
+        [INFO RSZ-0032] Inserted 1172 hold buffers.
+   K1   [INFO RSZ-0046] Found 1149 endpoints with hold violations.
+        [INFO RSZ-0032] Inserted 1165 hold buffers.

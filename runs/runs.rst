@@ -613,6 +613,26 @@ not produce.
      - 0
      - 109
      - 2026-12-26-mutants
+   * - K0
+     - 1.0 GHz first run: release 1.1's RTL and flow at 1.000 ns through global routing, endpoints by class
+     - b018d4d
+     - +10.5
+     - 0
+     - +1.8
+     - 0
+     - ``-``
+     - ``-``
+     - 2026-12-26-1ghz
+   * - V1
+     - release 1.1's pair (R15, E9, T14) timed at 1.000 ns, flat and through the views, ports ranked by interface
+     - b018d4d
+     - -40.0
+     - ``-``
+     - +21.0
+     - ``-``
+     - ``-``
+     - ``-``
+     - 2026-12-26-1ghz
 
 Area is the design area that the flow reports (standard cells and SRAMs);
 R10's, E5's to E9's and T10's to T14's are sign-off's standard-cell area, and

@@ -161,57 +161,65 @@ set route_args [list \
                      -verbose 1]
 
 # The router can stop with DRT-1231 on a pin that it finds no access to,
-# on a net that the repair never touched, and its message names no pin.
-# In K1 the pin was a scan input beside a new hold cell. The wires of every
-# net of the cells within 3 um of a changed cell are destroyed as well and
-# the route is run once more, and should that stop too, every signal wire
-# goes and the route runs on the global-route guides.
-proc neighbour_nets {names margin} {
+# and its message names no pin. In K1 it stopped on a scan-enable pin of a
+# net that a slew buffer had split, whose old access was taken by the
+# routed wires of its neighbours. The wires of every net of the cells near
+# a pin of a changed net are destroyed as well, within 2 um and then
+# within 5 um, and the route is run again. K1 also showed that destroying
+# every signal wire and routing on the guides alone leaves hundreds of
+# shorts after 64 passes, so that is not tried.
+proc neighbour_nets {nets margin} {
   set block [ord::get_db_block]
-  set reach [expr {round($margin * [$block getDbUnitsPerMicron])}]
-  set boxes {}
-  foreach name $names {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} continue
-    set box [$inst getBBox]
-    lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-                        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-  }
-  set nets [dict create]
+  set units [$block getDbUnitsPerMicron]
+  set reach [expr {round($margin * $units)}]
+  set bin   [expr {10 * $units}]
+
+  # Cells by 10 um bin of their lower-left corner.
+  set bins [dict create]
   foreach inst [$block getInsts] {
     set box [$inst getBBox]
-    foreach area $boxes {
-      lassign $area left bottom right top
-      if {[$box xMax] < $left || [$box xMin] > $right || [$box yMax] < $bottom || [$box yMin] > $top} continue
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-          dict set nets [$net getName] $net
+    dict lappend bins [expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}] $inst
+  }
+
+  set found [dict create]
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set box    [[$iterm getInst] getBBox]
+      set left   [expr {[$box xMin] - $reach}]
+      set bottom [expr {[$box yMin] - $reach}]
+      set right  [expr {[$box xMax] + $reach}]
+      set top    [expr {[$box yMax] + $reach}]
+      for {set column [expr {$left / $bin - 1}]} {$column <= $right / $bin} {incr column} {
+        for {set row [expr {$bottom / $bin - 1}]} {$row <= $top / $bin} {incr row} {
+          if {![dict exists $bins $column,$row]} continue
+          foreach inst [dict get $bins $column,$row] {
+            set other [$inst getBBox]
+            if {[$other xMax] < $left || [$other xMin] > $right || [$other yMax] < $bottom || [$other yMin] > $top} continue
+            foreach pin [$inst getITerms] {
+              set pin_net [$pin getNet]
+              if {$pin_net ne "NULL" && ![$pin_net isSpecial]} {
+                dict set found [$pin_net getName] $pin_net
+              }
+            }
+          }
         }
       }
-      break
     }
   }
-  return [dict values $nets]
+  return [dict values $found]
 }
 
-if {[catch {detailed_route {*}$route_args} message]} {
+set routed [expr {![catch {detailed_route {*}$route_args} message]}]
+foreach margin {2.0 5.0} {
+  if {$routed} break
   puts "eco: detailed_route stopped: $message"
-  set blocked [neighbour_nets [dict keys $moved] 3.0]
-  puts "eco: wires of [llength $blocked] nets around the changed cells destroyed"
+  set blocked [neighbour_nets $changed $margin]
+  puts "eco: wires of [llength $blocked] nets within $margin um of the changed nets' pins destroyed"
   destroy_wires $blocked
-  if {[catch {detailed_route {*}$route_args} message]} {
-    puts "eco: detailed_route stopped again: $message"
-    set signal {}
-    foreach net [[ord::get_db_block] getNets] {
-      if {![$net isSpecial]} {
-        lappend signal $net
-      }
-    }
-    puts "eco: wires of all [llength $signal] signal nets destroyed"
-    destroy_wires $signal
-    detailed_route {*}$route_args
-  }
+  set routed [expr {![catch {detailed_route {*}$route_args} message]}]
+}
+if {!$routed} {
+  error "eco: detailed_route stopped: $message"
 }
 
 # ----------------------------------------------------------------- Close --
