@@ -432,9 +432,7 @@ if {![info exists sram_clock_pins]} {
   # keeps the RTL's name; that instance hands its registers to a copy of
   # its own and clocks only its SRAMs, from the tree net that gives the
   # offset. Both grades build the same clock plan.
-  set sram_clock_offset    $::sram_clock_offset_ps
-  set sram_offset_slack    8.0
-  set sram_reach           120.0
+  set sram_clock_offset $::sram_clock_offset_ps
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
 
@@ -554,32 +552,24 @@ if {![info exists sram_clock_pins]} {
     return [expr {$sum / [llength $pins]}]
   }
 
-  # Nets of the core clock's tree above the gates, with the arrival at
-  # their driver's output and its place.
-  proc tree_nets {root_net scale} {
-    set found    {}
-    set frontier [list $root_net]
-    while {[llength $frontier]} {
-      set next {}
-      foreach net $frontier {
-        foreach iterm [$net getITerms] {
-          if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-            set pin [get_pins "[get_full_name [get_cells [$driver getName]]]/[[$iterm getMTerm] getName]"]
-            lassign [$iterm getAvgXY] ok x y
-            lappend found [list $net [expr {[get_property $pin arrival_max_rise] * $scale}] $x $y]
-          } elseif {[regexp {^(BUF|CLKBUF)} [[[$iterm getInst] getMaster] getName]]} {
-            foreach output [[$iterm getInst] getITerms] {
-              if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                lappend next [$output getNet]
-              }
-            }
-          }
+  # The tree nets above a leaf, from the leaf up to the root buffer's
+  # output.
+  proc tree_ancestors {net} {
+    set chain [list $net]
+    while {1} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
         }
       }
-      set frontier $next
+      if {$driver eq "" || ![regexp {^(BUF|CLKBUF)} [[$driver getMaster] getName]]} break
+      set input [[$driver findITerm A] getNet]
+      if {$input eq "NULL" || [llength [$input getBTerms]]} break
+      set net $input
+      lappend chain $net
     }
-    return $found
+    return $chain
   }
 
   proc sram_pin_arrival {iterms scale} {
@@ -594,48 +584,57 @@ if {![info exists sram_clock_pins]} {
     return $worst
   }
 
-  # Hangs the driver of one or more SRAM clock pins (its input pin) on the
-  # tree net that brings them nearest the target arrival. The first try is
-  # the net it stands on; the delay from that net to the pins then ranks
-  # the others by arrival, within reach of the driver, and up to eight are
-  # tried and measured.
-  proc hang_sram_driver {driver input iterms target candidates scale dbu reach tolerance} {
+  # The driver of one or more SRAM clock pins (its input pin) is tried on
+  # its own leaf and, through a tap buffer placed at each net's driver, on
+  # every net above it. The tap keeps the long wire to the SRAM off the
+  # tree net, whose other loads then keep their arrival. The net that
+  # brings the pins nearest the target arrival is kept.
+  proc hang_sram_driver {driver input iterms target tap_master tap_name scale} {
+    set block    [ord::get_db_block]
     set terminal [$driver findITerm $input]
-    lassign [$terminal getAvgXY] ok x y
-    set start_net [$terminal getNet]
+    set leaf     [$terminal getNet]
     estimate_parasitics -placement
-    set arrival [sram_pin_arrival $iterms $scale]
-    set base ""
-    foreach candidate $candidates {
-      if {[lindex $candidate 0] eq $start_net} {
-        set base [lindex $candidate 1]
+    set arrival  [sram_pin_arrival $iterms $scale]
+    set best     [list [expr {abs($arrival - $target)}] $leaf $arrival]
+
+    set tap     [odb::dbInst_create $block $tap_master $tap_name]
+    set tap_net [odb::dbNet_create $block ${tap_name}_clk]
+    $tap_net setSigType CLOCK
+    [$tap findITerm Y] connect $tap_net
+    $terminal disconnect
+    $terminal connect $tap_net
+    foreach net [tree_ancestors $leaf] {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          $tap setLocation {*}[[$iterm getInst] getLocation]
+        }
       }
-    }
-    if {$base eq ""} {
-      error "cts.tcl: [$start_net getName] is not a net of the core clock's tree"
-    }
-    set below [expr {$arrival - $base}]
-    set best [list [expr {abs($arrival - $target)}] $start_net $arrival]
-    set ranked {}
-    foreach candidate $candidates {
-      lassign $candidate net net_arrival net_x net_y
-      set distance [expr {double(abs($net_x - $x) + abs($net_y - $y)) / $dbu}]
-      if {$net eq $start_net || $distance > $reach} continue
-      lappend ranked [list [expr {abs($net_arrival + $below - $target)}] $net]
-    }
-    foreach entry [lrange [lsort -real -index 0 $ranked] 0 7] {
-      if {[lindex $best 0] <= $tolerance} break
-      set net [lindex $entry 1]
-      $terminal disconnect
-      $terminal connect $net
+      $tap setPlacementStatus PLACED
+      [$tap findITerm A] disconnect
+      [$tap findITerm A] connect $net
       estimate_parasitics -placement
       set arrival [sram_pin_arrival $iterms $scale]
       if {abs($arrival - $target) < [lindex $best 0]} {
         set best [list [expr {abs($arrival - $target)}] $net $arrival]
       }
     }
-    $terminal disconnect
-    $terminal connect [lindex $best 1]
+
+    # The tap stays only where it feeds a net above the leaf.
+    set chosen [lindex $best 1]
+    if {$chosen eq $leaf} {
+      $terminal disconnect
+      $terminal connect $leaf
+      odb::dbInst_destroy $tap
+      odb::dbNet_destroy $tap_net
+    } else {
+      foreach iterm [$chosen getITerms] {
+        if {[$iterm isOutputSignal]} {
+          $tap setLocation {*}[[$iterm getInst] getLocation]
+        }
+      }
+      [$tap findITerm A] disconnect
+      [$tap findITerm A] connect $chosen
+    }
     return [lrange $best 1 2]
   }
 
@@ -686,11 +685,12 @@ if {![info exists sram_clock_pins]} {
   estimate_parasitics -placement
   set register_mean [mean_register_arrival $register_pins $scale]
   set target [expr {$register_mean - $sram_clock_offset}]
+  set tap_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
+  set taps 0
   foreach entry $drivers {
     lassign $entry driver input iterms
-    set candidates [tree_nets $root_net $scale]
-    lassign [hang_sram_driver $driver $input $iterms $target $candidates $scale $dbu \
-               $sram_reach $sram_offset_slack] net arrival
+    lassign [hang_sram_driver $driver $input $iterms $target $tap_master sram_clock_tap_[incr taps] $scale] \
+      net arrival
     foreach iterm $iterms {
       puts [format "cts.tcl: %s/%s from %s through %s, %.1f ps ahead of the registers' mean of %.1f ps (planned %.0f)" \
         [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName] [$driver getName] \
