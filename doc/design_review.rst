@@ -505,8 +505,9 @@ findings are listed in the following table.
        ``tern_pair_1ghz`` meets setup and hold through the 1.0 GHz views on
        every matched path, not only in flat timing.
      - V1 (``runs/2026-12-26-1ghz.rst``, section 3): exchange inputs
-       +4.1 ps and ``load_out_ready`` +11.2 ps at SS; ``make flat_timing``
-       of ``tern_pair_1ghz`` with its views session
+       +4.1 ps and ``load_out_ready`` +11.2 ps at SS. ``make flat_timing``
+       of ``tern_pair_1ghz`` with its views session is not run yet, since
+       K1's ECO did not finish (section 7 of the same record)
    * - DR-34
      - The budgets of the plan were stated before the setup uncertainty,
        so a path that used the stated 350 ps of an exchange port failed by
@@ -530,7 +531,10 @@ findings are listed in the following table.
        specification, section 7), and ``make clock_tree`` reports
        insertion, skew and the SRAM offset at both grades against 350 ps
        and 80 ps.
-     - ``make clock_tree`` on both grades' routed databases
+     - ``make clock_tree`` at SS with extracted parasitics: R16 insertion
+       244.3 ps, skew 55.1 ps, SRAM pins 33.5 to 61.7 ps ahead; K1 before
+       its ECO 240.6 ps, 54.0 ps, 28.9 to 64.4 ps ahead; on 1.1's R15 the
+       check fails (SRAM pins 19.6 to 79.0 ps after the mean)
    * - DR-36
      - The IR analysis of the new grade took the SRAMs' 900 MHz power
        (9 mW), and a flip-rate bar of 28 million accepted 35.7 cycles a
@@ -538,4 +542,7 @@ findings are listed in the following table.
      - minor
      - ``tern_sa_1ghz`` takes 3.333, 2.222 and 1.111 mW per SRAM and a bar
        of 31.25 million flips a second, the 32-cycle step at 1.0 GHz.
-     - sign-off's ir check and the flip-rate goal of ``tern_sa_1ghz``
+     - the flip-rate goal of ``tern_sa_1ghz``: the bench at
+       ``+period_ns=1.0`` gives 2,150 flips in 57,438 cycles, 37.4 million
+       a second (``signoff run --only lock,design,bench``); sign-off's ir
+       check at 1.0 GHz waits for K1's delivered database

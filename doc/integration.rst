@@ -10,6 +10,9 @@ specification, and these notes point to it rather than repeat it. The
 release, its commit and the checksums of its files are given in the Tern-SA
 release notes. Unless a figure names another run, it comes from the sign-off
 of the release run (runs R15, E9 and T14, ``runs/2026-12-25-r15.rst``).
+Section 1 also describes the two speed grades and the port drive of
+release 1.2, whose release run has not been made; the sign-off figures of
+its development runs are in the README.
 
 1 Delivered files
 =================
@@ -107,6 +110,20 @@ layers and obstructions. ``make release`` builds both packages, into
 of each link's budget to the chip: the exchange link keeps 350 ps outside
 each instance and the load stream 650 ps (Tern-SA macro specification,
 section 5.4).
+
+From release 1.2 every signal port of the load stream, the exchange link
+and AHB-Lite is driven through one fixed buffer at its pin (Tern-SA macro
+specification, section 5.5), so the pin capacitance and drive are the same
+at every port of either grade. The clock-to-output arcs of the 129 exchange
+outputs at SS are given in the following table for release 1.1 and for the
+900 MHz development run R16, at the loads that both views' tables share.
+
+=============================  ==================  ==================  ==================
+Exchange outputs, SS           5.76 fF             11.52 fF            92.16 fF
+=============================  ==================  ==================  ==================
+Release 1.1                    339.7 to 486.8 ps   354.5 to 501.8 ps   559.6 to 707.1 ps
+Release 1.2, 900 MHz (R16)     339.7 to 408.9 ps   342.9 to 412.3 ps   379.6 to 449.4 ps
+=============================  ==================  ==================  ==================
 
 2 Placing instances in a row
 ============================

@@ -2,7 +2,75 @@
 Tern-SA release notes
 ======================
 
-1 Release 1.1
+1 Release 1.2
+=============
+
+Release 1.2 adds the 1.0 GHz speed grade of the ``tern_sa`` macro beside
+the 900 MHz grade, and changes the layout of both. These notes describe the
+development runs R16 (900 MHz) and K1 (1.0 GHz) and their sign-off runs;
+the release run of 1.2 has not been made, so 1.2 has no release commit yet
+and its checksums are not given.
+
+1.1 What changed for the chip team
+----------------------------------
+
+* A second grade. ``views_1ghz/`` will hold the 1.0 GHz views, whose Liberty
+  libraries are ``tern_sa_1ghz_ss``, ``_tt`` and ``_ff``. The cell, the LEF
+  macro, the outline, the pins and their layers, the supply pins and the
+  modes are those of the 900 MHz grade, and ``make lef_compare`` holds the
+  two LEFs to one footprint. A chip uses one grade (integration notes,
+  section 1).
+* Fixed port drive. Every signal port of the load stream, the exchange link
+  and AHB-Lite has one buffer at its pin, ``BUFx4f_ASAP7_75t_L`` at an
+  input and ``BUFx12f_ASAP7_75t_L`` at an output (Tern-SA macro
+  specification, section 5.5). An input pin loads its driver with the
+  buffer's 0.98 fF and its short wire, and an output's clock-to-output arc
+  grows by about 40 ps from 5.76 to 92.16 fF, against 213 to 234 ps in 1.1.
+  The output tables of the views now run from 5.76 to 368.64 fF.
+* SRAM clock. The SRAM clock pins lead the registers' mean arrival (33.5 to
+  61.7 ps at SS in R16) where 1.1 clocked them 19.6 to 79.0 ps after it.
+  Nothing at the pins changes, and the hold cells over the flow fall from
+  1,681 to 1,178 at 900 MHz.
+
+The largest change of each kind between 1.1's 900 MHz views and R16's,
+from ``scripts/liberty_diff.py``, is given in the following table (ps, fF).
+Of the 3,790 arcs at each corner, 1,446 compare directly. The other 2,344
+are the arcs of the signal outputs, whose load index changed with the
+output buffer, so they are compared above at the loads that both tables
+share.
+
+============  ==========  ==========  ==========  ==========================================================
+Kind          SS          TT          FF          Largest arc
+============  ==========  ==========  ==========  ==========================================================
+any           +171.9      +106.2      -69.8       ``scan_in[13]`` setup, fall, at 160 ps (SS, TT); ``load_out_ready`` hold, rise, at 10 ps (FF)
+delay         -92.8       -57.2       -41.6       ``scan_out[5]`` clock-to-output
+transition    +6.5        +3.5        +2.4        ``scan_out[8]`` output transition
+capacitance   -5.57       -5.55       -5.50       ``load_in_data[94]``, 6.66 to 1.09 fF at SS
+============  ==========  ==========  ==========  ==========================================================
+
+The setup time of ``scan_in[13]`` grew from -78.4 to +93.5 ps at SS and the
+hold value of ``load_out_ready`` at FF fell from 101.0 to 31.2 ps. The paths
+behind these two pins were not read, and both pins meet their budgets in
+E10. The 1.0 GHz views
+differ from the 900 MHz ones by the period of ``core_clk`` in their SDC and
+by their layout.
+
+1.2 Figures
+-----------
+
+The sign-off figures of both grades and of 1.1 are in the README's tables,
+each with its run.
+
+1.3 Known limits
+----------------
+
+* The release run has not been made, and ``tern_pair_1ghz`` has not been
+  laid out.
+* The SRAMs are the platform's abstract models, with a typical corner only,
+  so every figure that rests on an SRAM path is an estimate.
+* The open items of the README stand.
+
+2 Release 1.1
 =============
 
 Release 1.1 of the ``tern_sa`` macro is commit 62db562. The RTL is frozen at
@@ -21,7 +89,7 @@ The verdicts of the release run are the following.
   two ``tool:`` rows, ``tern_pair:slack`` and ``tern_pair:parasitics``, as
   in 1.0 (T14).
 
-1.1 What changed for the chip team
+2.1 What changed for the chip team
 ----------------------------------
 
 The macro keeps its outline, pins, pin layers, supply pins, clock pins and
@@ -88,7 +156,7 @@ routing to 8 ps and on the routed database to 5 ps, with HB4xp67 delay
 cells. Sign-off keeps its 10 ps hold uncertainty and 5% OCV in every mode
 at SS, TT and FF.
 
-1.2 Timing views
+2.2 Timing views
 ----------------
 
 The views keep every pin and every arc of 1.0 (3,790 arcs at each corner),
@@ -117,7 +185,7 @@ of the period outside (E9, ``slack``), and flat timing of ``tern_pair``
 agrees with the views within 5.3 ps. The integrator's flat timing of a row
 must be run again with the 1.1 views.
 
-1.3 Files and checksums
+2.3 Files and checksums
 -----------------------
 
 ``make release`` writes the package into ``build/release/``, and
@@ -174,7 +242,7 @@ extraction rules, and their ``*DATE`` line is left empty, so they share one
 checksum. Every checksum of R15 repeated that of R14, the development run
 of the same commit's flow.
 
-1.4 Known limits
+2.4 Known limits
 ----------------
 
 * The SRAMs are the platform's abstract models, with a typical corner only,
@@ -186,7 +254,7 @@ of the same commit's flow.
   ``tern_pair``, the scope of ``make reset_mix`` and the limits of the link
   model.
 
-2 Release 1.0
+3 Release 1.0
 =============
 
 Release 1.0 of the ``tern_sa`` macro is commit 0aef31c. The repository
@@ -208,7 +276,7 @@ The verdicts of the release run are the following.
   two ``tool:`` rows, ``tern_pair:slack`` and ``tern_pair:parasitics``
   (README, "What is closed and what is open").
 
-2.1 What 1.0 delivers
+3.1 What 1.0 delivers
 ---------------------
 
 * The ``tern_sa`` hard macro at one chain per instance, 900 MHz core clock,
@@ -223,7 +291,7 @@ The verdicts of the release run are the following.
   protocol models and the project's own checks, with the flow that
   rebuilds every result from the committed files (README).
 
-2.2 Files and checksums
+3.2 Files and checksums
 -----------------------
 
 At commit 0aef31c, ``views/`` holds the LEF, the Liberty files, the SDC
@@ -281,7 +349,7 @@ the same package built from the database of run R12 (E6): the flow is
 deterministic at a fixed thread count, and the GDS of R13 is byte for byte
 that of R12 (105,813,924 bytes, SHA-256 beginning 22031b77).
 
-2.3 Known limits
+3.3 Known limits
 ----------------
 
 * The SRAMs are the platform's abstract models, with a typical corner only,

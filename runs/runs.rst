@@ -633,6 +633,36 @@ not produce.
      - ``-``
      - ``-``
      - 2026-12-26-1ghz
+   * - R16, E10
+     - 900 MHz layout with the fixed port drive and the SRAM clock offset, to GDS; E10 sign-off SIGNOFF PASS, own checks pass
+     - c2d8527
+     - +71.1
+     - ``-``
+     - +5.7
+     - 0
+     - 0
+     - 8,696
+     - 2026-12-26-1ghz
+   * - T16
+     - tern_pair on R16's views, to GDS and sign-off (SIGNOFF OPEN on exactly its two tool rows); flat timing passes
+     - c2d8527
+     - -174.9
+     - ``-``
+     - -198.8
+     - 0
+     - 0
+     - ``-``
+     - 2026-12-26-1ghz
+   * - K1, E11b
+     - 1.0 GHz layout with the port drive and the SRAM clock, detailed route clean; ECO stopped (DRT-1231, then 39 violations); E11b timing-only sign-off of the routed database
+     - c2d8527
+     - +30.6
+     - ``-``
+     - -0.1
+     - 0
+     - 0
+     - ``-``
+     - 2026-12-26-1ghz
 
 Area is the design area that the flow reports (standard cells and SRAMs);
 R10's, E5's to E9's and T10's to T14's are sign-off's standard-cell area, and

@@ -4,28 +4,28 @@ tern_pair,core_area_um2,66844.9
 tern_pair,die_area_um2,68044
 tern_pair,excepted_endpoints,2202
 tern_pair,exceptions,11
-tern_pair,hold_slack_ns,-0.204114
+tern_pair,hold_slack_ns,-0.198834
 tern_pair,max_delays_ns,24.5885
 tern_pair,period_ns,1.111
-tern_pair,power_mw,71.2054
-tern_pair,setup_slack_ns,-0.249644
+tern_pair,power_mw,71.3576
+tern_pair,setup_slack_ns,-0.17487
 tern_pair,synth_cells,0
 tern_pair,timed_endpoints,3001
 tern_pair,wire_length_um,9659.74
 tern_sa,bench_step_cycles,26
 tern_sa,bench_workload_cycles,57430
 tern_sa,bench_workload_flips,2150
-tern_sa,cell_area_um2,8684.23
+tern_sa,cell_area_um2,8696.14
 tern_sa,chain_flip_rate_mhz,33.6966
 tern_sa,core_area_um2,28619.6
 tern_sa,die_area_um2,29356
-tern_sa,excepted_endpoints,7686
+tern_sa,excepted_endpoints,7610
 tern_sa,exceptions,12
-tern_sa,hold_slack_ns,0.005011
+tern_sa,hold_slack_ns,0.005679
 tern_sa,max_delays_ns,17.7775
 tern_sa,period_ns,1.111
-tern_sa,power_mw,35.4565
-tern_sa,setup_slack_ns,0.070726
+tern_sa,power_mw,35.5433
+tern_sa,setup_slack_ns,0.071115
 tern_sa,synth_cells,58672
-tern_sa,timed_endpoints,52660
-tern_sa,wire_length_um,385423
+tern_sa,timed_endpoints,52603
+tern_sa,wire_length_um,370267
