@@ -426,7 +426,12 @@ Setup at 1.000 ns is met with +30.6 ps at SS, +127.3 ps at TT and
 ECO is for: one hold endpoint 0.1 ps short and 32 pins up to 6.2 ps over the
 320 ps slew limit at FF. ``make clock_tree`` on the same database with its
 extracted SPEF at SS reads insertion 240.6 ps and skew 54.0 ps, with the
-SRAM clock pins 28.9 to 64.4 ps ahead of the registers' mean. The next
-attempt repairs the slew of that net before detailed routing, so that the
-ECO has no net to split, or refreshes the pin access of the changed nets'
-cells before its route; neither was run.
+SRAM clock pins 28.9 to 64.4 ps ahead of the registers' mean. A probe of the ECO up to its placement, outside the flow, lists what it
+changed: the slew repair put a ``BUFx16f_ASAP7_75t_R`` (``wire9725``) on
+``spins/net9724``, a net of 79 pins, 8 HB4xp67 hold cells and one BUFx2
+went in across the chain and the load unit, and the nets
+``scan_chain_5_head``, ``scan_chain_12_head`` and ``scan_chain_13_head`` at
+the south scan-in pins were among the 18 rerouted. The next attempt repairs
+the slew of the high-fanout nets before detailed routing, with more margin
+in the repair after global routing, so that the ECO has no such net to
+split; it was not run.
