@@ -164,12 +164,25 @@ set crossing_bound $core_period
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports $core_reset_ports]
 set_false_path -hold -from [get_ports $core_reset_ports]
 
-# hresetn comes from an hclk register of the fabric at both edges and is used
-# directly by the fabric domain, and it reaches the core only through a
-# synchronizer. It has no port budget, so its paths are bounded to the inside
-# half of the fabric period, as an AHB input's, and carry no hold check.
-set_max_delay [expr {0.50 * $fabric_period}] -ignore_clock_latency -from [get_ports $fabric_reset_ports]
-set_false_path -hold -from [get_ports $fabric_reset_ports]
+# hresetn comes from an hclk register of the fabric at both edges and is the
+# synchronous reset of the fabric flops (Tern-SA interface specification,
+# section 7.1). In the functional mode it is timed as an AHB-Lite input:
+# the AHB-Lite budget, setup and hold against hclk. Its one path into the
+# core, to the fabric-reset synchronizer, is a crossing: bounded to one core
+# period inside, counted from the fabric register's edge, so after the
+# budget outside, and without a hold check. In the scan modes the tester
+# holds it static, and its paths are bounded to the inside half of the
+# fabric period without a hold check.
+if {$mode eq "func"} {
+  set fabric_reset_budget [expr {0.50 * $fabric_period}]
+  set_port_budget $fabric_outside $fabric_period 0.50 [get_ports $fabric_reset_ports] {}
+  set_max_delay [expr {$crossing_bound + $fabric_reset_budget}] -ignore_clock_latency \
+    -from [get_ports $fabric_reset_ports] -to [get_clocks core_clk]
+  set_false_path -hold -from [get_ports $fabric_reset_ports] -to [get_clocks core_clk]
+} else {
+  set_max_delay [expr {0.50 * $fabric_period}] -ignore_clock_latency -from [get_ports $fabric_reset_ports]
+  set_false_path -hold -from [get_ports $fabric_reset_ports]
+}
 
 # The crossings lie inside tern_sa. At tern_pair, which times the instances
 # through their views, these bounds would match no path.

@@ -278,8 +278,8 @@ of +71.0 ps at SS.
 6 Resets
 ========
 
-``rst_n`` resets the core asynchronously and is released through a
-two-stage synchronizer on ``clk``; ``hresetn`` is the synchronous reset of
+``rst_n`` enters the core through a two-stage synchronizer on ``clk``, for
+its assertion and its release; ``hresetn`` is the synchronous reset of
 the AHB-Lite fabric on ``hclk``. Their effects, minimum lengths and the
 rules after release are in the Tern-SA interface specification, sections 7.1
 to 7.5. The minimum lengths are repeated in the following table.

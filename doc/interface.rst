@@ -198,7 +198,10 @@ in the following table.
      - ``ahb_haddr``, ``ahb_hwrite``, ``ahb_hsize`` and ``ahb_hwdata`` are
        registered, and the outputs come from flops. ``ahb_hsel``,
        ``ahb_htrans`` and ``ahb_hready`` are decoded into the ``ahb_hreadyout``
-       and ``ahb_hresp`` flops.
+       and ``ahb_hresp`` flops. ``hresetn`` takes this budget too, with
+       setup and hold against ``hclk``, and is the fabric flops' synchronous
+       reset. Its one path into the core, to the fabric reset synchronizer,
+       is bounded to one ``clk`` period inside the instance.
    * - Scan
      - both
      - set in the SDC of each test mode
@@ -709,13 +712,15 @@ register and the coupling lists when it uses them, as the reference model does.
 The other configuration registers are meant to be written before ``START``. A
 write while the chain is paused is taken. ``SCHEDULE_STEPS``, ``BETA_STEP``,
 ``SCHEDULE_PERIOD`` and ``EXCHANGE_ENABLE`` then apply from the next epoch
-boundary, while a new ``PROBLEM_SIZE``, ``EPOCH_LENGTH`` or coupling store
+boundary that the chain begins, which for a chain held in boundary work is
+the one after it, while a new ``PROBLEM_SIZE``, ``EPOCH_LENGTH`` or coupling store
 content gives defined results only after the next ``START``.
 
 ``CONTROL`` can be written at any time, also while ``RUN`` is 1, to pause,
 resume or change ``CHAIN_ENABLE``. Each accepted write sets ``RUN`` and
 ``CHAIN_ENABLE`` together. ``START`` acts only when ``CHAIN_ENABLE`` is 1 in
-the value being written, and otherwise leaves the chain as it is. A chain
+the value being written, and otherwise has no effect, while the write still
+clears ``CHAIN_ENABLE``, so the chain becomes idle. A chain
 whose enable bit is cleared becomes idle after its current step or sweep, its
 clock is gated and its run cannot be continued. A chain whose bit is set
 again stays idle until the next ``START``.
@@ -739,7 +744,7 @@ the order they came in, and none is dropped or repeated. The latency from
 The output register loads the next beat to be forwarded at every edge at
 which it is empty or its beat is taken, so ``load_out_valid`` is raised
 without waiting for ``load_out_ready``. Outside a core reset,
-``load_in_ready`` falls only after an edge at which the east side refuses a
+``load_in_ready`` falls only at an edge at which the east side refuses a
 beat (``load_out_valid`` 1 and ``load_out_ready`` 0), and it is 1 after every
 edge at which a beat leaves on ``load_out``, so each beat that leaves makes
 room for one more at ``load_in`` at the next edge. An unarmed instance
@@ -790,8 +795,9 @@ so the next beat is the list of variable 0 and a half-assembled word is
 dropped. The host loads at least ``PROBLEM_SIZE`` lists and starts the chain
 only after ``LOADING`` has returned to 0.
 
-In a row, the first armed instance from the west takes the beats, and the
-instances west of it forward them. The host can therefore arm all instances of
+An armed instance takes its lists whether or not the east side takes the
+beats it forwards. In a row, the first armed instance from the west takes
+the beats, and the instances west of it forward them. The host can therefore arm all instances of
 a row and send their problems one after another, from the west end.
 
 6 Exchange link
@@ -849,7 +855,9 @@ of a row within one epoch of each other, as follows:
 * after a reset of the row, ``START`` is written no sooner than 8 ``hclk``
   cycles after the last ``rst_n`` of the row rises (section 7.4),
 * they are paused from west to east and resumed from east to west, each
-  write completing before the next and at least 3 ``clk`` cycles after it,
+  write completing before the next and at least 3 ``clk`` cycles after it.
+  After the pause an instance can stay in state 1, held in boundary work
+  with its offer or its wait open, until the row is resumed,
 * ``EXCHANGE_ENABLE`` and ``CHAIN_ENABLE`` are written only before the row's
   ``START``,
 * after a core reset of any instance, the whole row is reset, loaded and
@@ -883,9 +891,9 @@ the internal pairs of a design with more chains, has no effect.
 started and running (``RUN`` 1) or it waits at a boundary at which it is the
 responder. The rules below keep it at 1 in two further cases.
 
-``xe_out_live`` is 1 while the east link is enabled and the chain has been
-started since the last core reset. It stays 1 while the chain is paused
-or does boundary work, so a responder waits for a paused initiator and the
+``xe_out_live`` is 1 while the east link is enabled and the chain is not
+idle (state other than 0). It stays 1 while the chain is paused or does
+boundary work, so a responder waits for a paused initiator and the
 pairing survives a pause. It is also 1 from the raising of ``xe_out_req``
 until the initiator has seen ``xe_in_ack`` fall, whatever ``RUN`` and the
 enables do. An initiator that will never ask (not started, link disabled, in
@@ -954,10 +962,25 @@ labels refer to section 6.5.
 * Each side decides on its own values registered at its boundary and on the
   partner's values taken with the request or the acknowledge, so a ``START``
   or a partner reset during the decision cannot change them (X5).
-* A ``START`` during the boundary work of an instance (with ``RUN`` 0) voids
-  that epoch for the instance. Its open link handshake still completes at the
-  ports, but the chain does not apply its result and begins with its
-  ``START_BETA`` (X1).
+* A ``START`` ends the previous run's link work of the instance (X1). If the
+  chain is held in boundary work (with ``RUN`` 0), that boundary is voided.
+  A role whose request is not yet raised (initiator) or not yet taken
+  (responder) ends at once, so a responder that waits at a boundary with no
+  request taken has no open link handshake. A handshake that is open at the
+  ports, with the request raised or taken, completes there, and the
+  partner sees a normal exchange or withdrawal, but the restarted chain
+  does not apply its result. The responder side is also disarmed, so a
+  request that rose before the ``START`` is never taken, and unless it has
+  taken a request it holds ``xw_out_live`` at 0 from the ``START`` write
+  until the chain has initialized, so ``live`` does not rise with ``RUN``
+  ahead of the restart. An initiator
+  whose raised request it had not taken therefore withdraws it and counts
+  the exchange as skipped. The new run begins with its ``START_BETA`` and
+  a fresh token, its boundary 0 takes no role, and its first exchange on
+  each link pairs its own boundary 1 or 2 with its own values. A request
+  of the restarted instance that is still raised at its boundary 0 holds
+  that boundary until the partner answers or lets ``live`` fall, which a
+  row started again by the rules of section 6.1 does within one epoch.
 * A core reset sets every link output to 0 at the ``clk`` edge at which the
   synchronized core reset takes effect, all of them at the same edge. The link
   flops use the synchronous core reset, so the partner samples the last
@@ -1725,6 +1748,7 @@ address or resource, or states that their order is free.
        spins, energies and flip counts read as one consistent set only while
        the chain is stopped, either paused (state 3) or held in boundary
        work with ``RUN`` 0 (state 1), because they do not change then.
+       ``BETA`` then shows the beta after the boundary's schedule step.
    * - ``LOAD_COUNT`` write while ``RUN`` is 1
      - ERROR, the load is not armed.
    * - ``RUN`` or ``START`` set while ``LOADING`` is 1
@@ -1740,9 +1764,13 @@ address or resource, or states that their order is free.
        including a link exchange that waits for its partner. Setting ``RUN``
        again continues from the same state, and the schedule step and the
        boundary draw happen once either way.
-   * - ``START`` with ``RUN`` 0 while a link exchange of the instance is open
-     - The handshake completes at the ports, but the chain does not apply its
-       result and begins with its ``START_BETA`` (section 6.2).
+   * - ``START`` with ``RUN`` 0 while the instance has link work of the
+       previous run (a role at a held boundary, a raised or taken request,
+       or a neighbor's request waiting)
+     - Roles not yet raised or taken end, an open handshake completes at the
+       ports without being applied by the restarted chain, and a request
+       that the responder had not taken is withdrawn. The new run begins
+       with its ``START_BETA`` and its own values (section 6.2, X1).
    * - ``RUN``, ``CHAIN_ENABLE`` or ``EXCHANGE_ENABLE`` changed on a
        responder that has taken a request
      - ``xw_out_live`` stays 1 until the acknowledge falls, the handshake

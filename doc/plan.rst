@@ -242,7 +242,8 @@ started, and boundary work that has started is completed. The chain is then
 paused, and it continues from the same state when ``RUN`` is set again, so a
 pause does not change its results. The order in which the instances of a row
 are paused and resumed is given in the Tern-SA interface specification,
-section 6.1.
+section 6.1. After the pause an instance can stay in state 1, held in
+boundary work with its offer or its wait open, until the row is resumed.
 
 1.10 Host errors
 ----------------
@@ -845,8 +846,8 @@ scan load takes about 5.6 us at the 100 MHz shift clock.
 Plain flops are replaced by SDFH scan flops by script after the floorplan, and
 the scan chains are stitched in placement order after global placement, because
 the flow maps flops that have no scan twin. In test mode the reset pin drives
-the core reset directly and bypasses the synchronizer, whose asynchronous
-second stage has no scan twin in ASAP7.
+the core reset directly and bypasses the synchronizer, whose two stages are
+kept off the scan chains.
 
 Clock gates are ICG cells behind ``tern_clock_gate``, with their test enable
 on ``scan_en``. They gate each group of tree-node registers, each 32-bit group

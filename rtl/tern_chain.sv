@@ -34,6 +34,7 @@ module tern_chain #(parameter int INDEX = 0) (
 
   // epoch boundary
   output logic         boundary_ready,
+  output logic         restart,
   output logic [23:0]  energy,
   output logic [15:0]  beta,
   output logic [15:0]  step_index,
@@ -296,9 +297,15 @@ module tern_chain #(parameter int INDEX = 0) (
       INIT, REWEIGHT: begin
         state_next = SWEEP;
       end
+      // With RUN at 0 the chain is shown paused only once it is quiet,
+      // and never stepping (Tern-SA interface specification, section 4.3).
       SWEEP: begin
-        if (!update_busy)
-          state_next = RUN;
+        if (!update_busy) begin
+          if (run)
+            state_next = RUN;
+          else if (quiet)
+            state_next = PAUSE;
+        end
       end
       RUN, PAUSE: begin
         if (quiet) begin
@@ -330,14 +337,21 @@ module tern_chain #(parameter int INDEX = 0) (
       APPLY: begin
         if (beta != beta_before)
           state_next = REWEIGHT;
-        else
+        else if (run)
           state_next = RUN;
+        else if (quiet)
+          state_next = PAUSE;
       end
       default: state_next = IDLE;
     endcase
   end
 
   assign swap = state == WAIT_GO && boundary_go && exchange_swap;
+
+  // A START ends what the exchange holds for the previous run (Tern-SA
+  // interface specification, section 6.2, X1), from the write, which also
+  // sets RUN, until the chain has initialized.
+  assign restart = start_now || initialize;
 
   always_ff @(posedge chain_clock) begin
     if (!reset_n) begin

@@ -10,6 +10,7 @@ module tern_exchange #(parameter int CHAINS = 1) (
   input  logic [CHAINS-1:0]    chain_live,
   input  logic [CHAINS-1:0]    chain_started,
   input  logic [CHAINS-1:0]    boundary_ready,
+  input  logic [CHAINS-1:0]    chain_restart,
   input  logic [CHAINS*24-1:0] energy,
   input  logic [CHAINS*16-1:0] beta,
   input  logic [CHAINS*16-1:0] step_index,
@@ -269,8 +270,14 @@ module tern_exchange #(parameter int CHAINS = 1) (
 
   logic barrier_met;
   logic epoch_finished;
+  logic epoch_void;
 
   assign barrier_met    = epoch_state == EPOCH_WAIT && all_ready;
+  // A START during boundary work drops boundary_ready and voids the
+  // boundary (Tern-SA interface specification, section 6.2, X1). Its roles
+  // end at once unless their request is raised or taken: such a handshake
+  // completes at the ports, and the void keeps its result from the chains.
+  assign epoch_void     = epoch_state == EPOCH_EXCHANGE && !(epoch_valid && all_ready);
   assign epoch_finished = epoch_state == EPOCH_EXCHANGE && internal_state == INTERNAL_DONE &&
                           !east_pending && !west_pending;
 
@@ -394,7 +401,7 @@ module tern_exchange #(parameter int CHAINS = 1) (
   logic east_open;
 
   assign east_raise = east_state == EAST_IDLE && east_pending && epoch_state == EPOCH_EXCHANGE &&
-                      east_link && east_live && !east_ack;
+                      !epoch_void && !chain_restart[LAST] && east_link && east_live && !east_ack;
 
   // The handshake is open from the raised request until the acknowledge is
   // seen falling. Live covers it whatever RUN and the enables do, so the
@@ -433,7 +440,7 @@ module tern_exchange #(parameter int CHAINS = 1) (
       case (east_state)
         EAST_IDLE: begin
           if (east_pending && epoch_state == EPOCH_EXCHANGE) begin
-            if (!east_link || !east_live) begin
+            if (!east_link || !east_live || epoch_void) begin
               east_pending <= 1'b0;
             end else if (east_raise) begin
               east_state    <= EAST_OFFER;
@@ -489,7 +496,11 @@ module tern_exchange #(parameter int CHAINS = 1) (
   west_state_t west_state_next;
   logic        west_pending_next;
 
-  assign west_accept = west_state == WEST_WAIT && west_link && west_live && armed && west_req && xw_out_live;
+  logic        west_restart;
+
+  assign west_restart = chain_restart[0];
+  assign west_accept  = west_state == WEST_WAIT && west_link && west_live && armed && west_req && xw_out_live &&
+                        !epoch_void && !west_restart;
 
   always_comb begin
     west_state_next   = west_state;
@@ -501,14 +512,14 @@ module tern_exchange #(parameter int CHAINS = 1) (
       // An initiator that is not live will never ask, so skip at once.
       WEST_IDLE: begin
         if (west_pending && epoch_state == EPOCH_EXCHANGE) begin
-          if (west_link && west_live)
+          if (west_link && west_live && !epoch_void)
             west_state_next = WEST_WAIT;
           else
             west_pending_next = 1'b0;
         end
       end
       WEST_WAIT: begin
-        if (!west_link || !west_live) begin
+        if (!west_link || !west_live || epoch_void) begin
           west_state_next   = WEST_IDLE;
           west_pending_next = 1'b0;
         end else if (west_accept) begin
@@ -580,13 +591,18 @@ module tern_exchange #(parameter int CHAINS = 1) (
         xw_out_step   <= '0;
       end
 
-      // Only a request that rose while live was high is answered.
-      armed <= xw_out_live && (armed || !west_req) && !west_accept;
+      // Only a request that rose while live was high is answered. A START
+      // disarms the responder, so that a request raised before it is never
+      // taken by the new run.
+      armed <= xw_out_live && (armed || !west_req) && !west_accept && !west_restart;
 
       // Once a request is taken, live stays high until the acknowledge
-      // whatever RUN and the enable do, or the initiator would withdraw from
-      // an exchange that this side completes.
-      xw_out_live <= (west_link && (all_live || west_pending_next || (armed && west_req))) ||
+      // whatever RUN, the enable and a START do, or the initiator would
+      // withdraw from an exchange that this side completes. Otherwise live
+      // stays low from a START until the chain has initialized, and the
+      // initiator withdraws a request that this side has not taken.
+      xw_out_live <= (west_link && !west_restart &&
+                      (all_live || west_pending_next || (armed && west_req))) ||
                      west_state_next == WEST_DECIDE || west_state_next == WEST_ACK;
     end
   end

@@ -225,10 +225,13 @@ module tern_host_ahb (
     status_okay_seen <= status_okay;
   end
 
+  // Only the end of an OKAY read loads the read data, which then holds
+  // through writes and ERROR responses (Tern-SA interface specification,
+  // section 3.1).
   always_ff @(posedge hclk) begin
     if (!hresetn)
       read_data_out <= '0;
-    else if (fabric_state == FABRIC_WAIT && level && !core_reset_sync)
+    else if (fabric_state == FABRIC_WAIT && level && !core_reset_sync && status_okay_seen && !transfer_write)
       read_data_out <= response_data;
   end
 

@@ -267,6 +267,7 @@ module tern_sa #(
   // ==========================================================================
 
   logic [CHAINS-1:0]    boundary_ready;
+  logic [CHAINS-1:0]    chain_restart;
   logic [CHAINS*12-1:0] exchange_rand;
   logic [CHAINS-1:0]    boundary_go;
   logic [CHAINS-1:0]    exchange_swap;
@@ -299,6 +300,7 @@ module tern_sa #(
       .couple_valid    (couple_valid[c]),
       .couple_list     (couple_list[128*c +: 128]),
       .boundary_ready  (boundary_ready[c]),
+      .restart         (chain_restart[c]),
       .energy          (chain_energy[24*c +: 24]),
       .beta            (chain_beta[16*c +: 16]),
       .step_index      (chain_step[16*c +: 16]),
@@ -336,6 +338,7 @@ module tern_sa #(
     .chain_live      (chain_live),
     .chain_started   (chain_started),
     .boundary_ready  (boundary_ready),
+    .chain_restart   (chain_restart),
     .energy          (chain_energy),
     .beta            (chain_beta),
     .step_index      (chain_step),

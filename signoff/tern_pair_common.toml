@@ -6,6 +6,17 @@
 # (1.0 GHz), which differ only in their limits, design, files, the modes'
 # core period and the grade of the tern_sa views.
 
+# ========================================================== Port budgets ==
+
+# Each hresetn comes from an hclk register of the fabric, as the AHB-Lite
+# inputs do, and takes their budget in the functional mode.
+[[timing.port]]
+name       = "hresetn*"
+modes      = ["func"]
+input_pct  = [0, 50]
+driver     = "BUFx2_ASAP7_75t_R"
+load_ff    = 4
+
 # ================================================================= SRAMs ==
 
 [[macro]]

@@ -27,6 +27,15 @@ output_pct = [0, 50]
 driver     = "BUFx2_ASAP7_75t_R"
 load_ff    = 4
 
+# hresetn comes from an hclk register of the fabric, as the AHB-Lite inputs
+# do, and takes their budget in the functional mode.
+[[timing.port]]
+name       = "hresetn"
+modes      = ["func"]
+input_pct  = [0, 50]
+driver     = "BUFx2_ASAP7_75t_R"
+load_ff    = 4
+
 # ================================================================= Macros ==
 
 [[macro]]
@@ -189,12 +198,6 @@ scheme = "reset"
 from   = ["hresetn"]
 to     = ["host_crossing.fabric_reset_synchronizer.sync_stage1"]
 reason = "the core sees the fabric reset through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "other"
-from   = ["hresetn"]
-modes  = ["func"]
-reason = "hresetn is driven from an hclk register of the fabric at both edges and is the synchronous reset of the fabric flops, bounded to half the fabric period"
 
 [[crossing]]
 scheme = "reset"

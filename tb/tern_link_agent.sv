@@ -70,7 +70,12 @@ module tern_link_agent
   int                fault_cycles = 40;
   localparam int     WEST_FAULT_DELAY = 500;
 
-  typedef enum int {LINK_IDLE, LINK_WAIT, LINK_RELEASE, LINK_RESET} link_state_t;
+  // With east_hold set, the east answer stays up after the request falls
+  // until east_release, as a slow neighbour's acknowledge would
+  bit                east_hold = 1'b0;
+  bit                east_release = 1'b0;
+
+  typedef enum int {LINK_IDLE, LINK_WAIT, LINK_RELEASE, LINK_RESET, LINK_HOLD} link_state_t;
 
   link_state_t west_state = LINK_IDLE;
   link_state_t east_state = LINK_IDLE;
@@ -130,7 +135,7 @@ module tern_link_agent
     return 2 * count + (position_odd ? 1 : 2);
   endfunction
 
-  // Called at START, with both sides idle
+  // Called at START, with both sides idle or the east answer held
   function automatic void restart();
     west_count = 0;
     east_count = 0;
@@ -306,9 +311,21 @@ module tern_link_agent
           east_reset_left = fault_cycles;
           east_state      = LINK_RESET;
         end
+        else if (xe_out_req !== 1'b1 && east_hold) begin
+          east_count++;
+          east_state = LINK_HOLD;
+        end
         else if (xe_out_req !== 1'b1) begin
           {xe_in_ack, xe_in_energy, xe_in_beta, xe_in_step} <= '0;
           east_count++;
+          east_state = LINK_IDLE;
+        end
+      end
+      LINK_HOLD: begin
+        if (xe_out_req === 1'b1 && out_of_reset())
+          fail("xe_out_req raised while xe_in_ack was still high");
+        if (east_release) begin
+          {xe_in_ack, xe_in_energy, xe_in_beta, xe_in_step} <= '0;
           east_state = LINK_IDLE;
         end
       end

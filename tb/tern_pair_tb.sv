@@ -2339,6 +2339,144 @@ module tern_pair_tb;
   endtask
 
   // ==========================================================================
+  // Test: row started again while a link role is open
+  // ==========================================================================
+
+  // Both instances with their two links on and the row ends dead, and a
+  // new seed and start beta set for each instance and chain
+  task automatic restart_settings(int variant);
+    for (int unit = 0; unit < 2; unit++) begin
+      settings[unit].exchange_enable = 3'b110;
+      for (int c = 0; c < 3; c++) begin
+        settings[unit].seed[c]       = mix64(64'(seed) * 64'd37 + 64'(variant * 8 + unit * 4 + c));
+        settings[unit].start_beta[c] = 16'h0B00 + 16'(variant * 2 * chains + unit * chains + c) * 16'h02C0;
+      end
+    end
+    configure(0);
+    configure(1);
+  endtask
+
+  task automatic start_together();
+    int ids [2];
+    ids[0] = ahb0.post(word_request(REG_CONTROL, 1'b1, (enable_mask() << 8) | CONTROL_START | CONTROL_RUN));
+    ids[1] = ahb1.post(word_request(REG_CONTROL, 1'b1, (enable_mask() << 8) | CONTROL_START | CONTROL_RUN));
+    ahb0.wait_done(ids[0]);
+    ahb1.wait_done(ids[1]);
+    check_value("instance 0 START response", AHB_OKAY, ahb0.result_kind[ids[0]]);
+    check_value("instance 1 START response", AHB_OKAY, ahb1.result_kind[ids[1]]);
+  endtask
+
+  // Every chain of a unit waiting at one boundary in state 1
+  task automatic check_unit_held(string tag, int unit, int boundary);
+    logic [47:0] flips;
+    logic [31:0] count;
+    logic [31:0] status;
+    bit          reached;
+
+    reach_epochs(unit, boundary, 60.0, reached);
+    if (reached)
+      for (int c = 0; c < chains; c++)
+        wait_flips(unit, c, 256 * (boundary + 1));
+    repeat (400) @(posedge clk);
+    read_reg(unit, REG_STATUS, status);
+    for (int c = 0; c < chains; c++) begin
+      read_wide(unit, chain_register(c, CHAIN_FLIPS_LO), flips);
+      read_reg(unit, chain_register(c, CHAIN_EPOCHS), count);
+      check_true($sformatf("%s: instance %0d chain %0d at FLIPS %0d, EPOCHS %0d, state %0d, expected to wait at boundary %0d in state 1",
+                           tag, unit, c, flips, count, chain_state(status, c), boundary),
+                 flips == 48'(256 * (boundary + 1)) && count == 32'(boundary)
+                 && chain_state(status, c) == STATE_SWEEPING);
+    end
+  endtask
+
+  // The row run on from its new START and paused. Its epoch counts must lie
+  // within one, every beta must be a start beta of the new run, and the
+  // row must match the model of a fresh run.
+  task automatic check_fresh_row(string tag, int unit, int target, bit with_spins);
+    logic [31:0] betas  [2][3];
+    logic [31:0] epochs [2][3];
+    logic [31:0] data;
+    int          start_values [$];
+    bit          reached;
+
+    reach_epochs(unit, target, 80.0, reached);
+    check_true($sformatf("%s: instance %0d did not reach epoch %0d", tag, unit, target), reached);
+    pause_pair();
+    for (int side = 0; side < 2; side++)
+      for (int c = 0; c < chains; c++) begin
+        read_reg(side, chain_register(c, CHAIN_EPOCHS), epochs[side][c]);
+        start_values.push_back(int'(settings[side].start_beta[c]));
+      end
+    for (int c = 0; c < chains; c++)
+      check_true($sformatf("%s: chain %0d EPOCHS %0d in instance 0 and %0d in instance 1, expected within one", tag, c,
+                           epochs[0][c], epochs[1][c]),
+                 epochs[0][c] <= epochs[1][c] + 1 && epochs[1][c] <= epochs[0][c] + 1);
+    for (int side = 0; side < 2; side++)
+      for (int c = 0; c < chains; c++) begin
+        read_reg(side, chain_register(c, CHAIN_BETA), data);
+        check_true($sformatf("%s: instance %0d chain %0d BETA %h is no start beta of the new run", tag, side, c, data),
+                   start_values.find_first with (item == int'(data)).size() > 0);
+      end
+    compare_pair(tag, with_spins, betas, epochs);
+  endtask
+
+  // At strap 0, instance 0 is paused in epoch 0, so that instance 1 waits
+  // as the responder at its boundary 2 for an initiator that stays live.
+  // Instance 1 is then stopped there, both are given new seeds and start
+  // betas, and START and RUN go to both together. The START must end the
+  // wait, and the row must run as a fresh one.
+  task automatic test_restartresponder();
+    prepare_ladder();
+    set_strap(1'b0);
+    restart_settings(0);
+    start_together();
+    repeat (3000) @(posedge clk);
+    control(0, 1'b0, 1'b0);
+    check_unit_held("restartresponder, previous run", 1, 2);
+    control(1, 1'b0, 1'b0);
+    repeat (300) @(posedge clk);
+    check_unit_held("restartresponder, previous run with RUN = 0", 1, 2);
+
+    restart_settings(1);
+    start_together();
+    check_fresh_row("restartresponder, new run", 0, 3, 1'b1);
+  endtask
+
+  // At strap 1, instance 0 is started 3000 cycles ahead, reaches its
+  // boundary 1, raises its request and waits, and is stopped there.
+  // Instance 1 is stopped 20 cycles later in mid-epoch, with the request
+  // still raised. Both get new start betas, and START and RUN go to
+  // instance 0 and 3000 cycles later to instance 1. No chain may take the
+  // old request's values, and the row must run as a fresh one.
+  task automatic test_restartinitiator();
+    logic [31:0] status;
+
+    prepare_ladder();
+    set_strap(1'b1);
+    restart_settings(2);
+    control(0, 1'b1, 1'b1);
+    repeat (3000) @(posedge clk);
+    control(1, 1'b1, 1'b1);
+    check_unit_held("restartinitiator, previous run", 0, 1);
+    control(0, 1'b0, 1'b0);
+    repeat (20) @(posedge clk);
+    control(1, 1'b0, 1'b0);
+    repeat (300) @(posedge clk);
+    read_reg(0, REG_STATUS, status);
+    check_value("restartinitiator, previous run: instance 0 state with RUN = 0 at boundary 1", STATE_SWEEPING,
+                chain_state(status, 0));
+    read_reg(1, REG_STATUS, status);
+    check_value("restartinitiator, previous run: instance 1 state with RUN = 0 in mid-epoch", STATE_PAUSED,
+                chain_state(status, 0));
+
+    restart_settings(3);
+    control(0, 1'b1, 1'b1);
+    repeat (3000) @(posedge clk);
+    control(1, 1'b1, 1'b1);
+    check_fresh_row("restartinitiator, new run", 1, 3, 1'b0);
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -2390,6 +2528,8 @@ module tern_pair_tb;
       model[unit]   = new(chains);
     end
 
+    // Sign-off takes at most twelve runs, so the two restart tests of a row
+    // also run inside restart
     case (test_name)
       "load":   test_load();
       "ladder": test_ladder();
@@ -2399,10 +2539,16 @@ module tern_pair_tb;
       "live":   test_live();
       "steps":  test_steps();
       "initreset": test_initreset();
-      "restart": test_restart();
+      "restart": begin
+        test_restart();
+        test_restartresponder();
+        test_restartinitiator();
+      end
       "waits":  test_waits();
       "regs":   test_regs();
       "ends":   test_ends(id_value);
+      "restartresponder": test_restartresponder();
+      "restartinitiator": test_restartinitiator();
       default:  fail($sformatf("unknown test %s", test_name));
     endcase
 

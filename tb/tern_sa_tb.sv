@@ -2,6 +2,32 @@
 // tern_sa_tb.sv    Self-checking testbench of one instance
 // ==========================================================================
 
+// ==========================================================================
+// West neighbour whose every request is rejected
+// ==========================================================================
+
+// The class stands outside the bench module, as in the pair testbench,
+// because Verilator compiles a module that declares one far more slowly.
+// The request lies 0x1000 above the answer's beta and 2000 below its
+// energy, so its weight is 0 and even rand 0 rejects it.
+class tern_rejected_partner extends tern_bench_pkg::tern_bench_partner;
+  function new(logic [63:0] salt);
+    super.new(salt, 1'b0);
+  endfunction
+
+  virtual function tern_model_pkg::tern_link_t west_request(logic [31:0] epoch, tern_model_pkg::tern_link_t answer);
+    tern_model_pkg::tern_link_t request;
+    request.valid             = 1'b1;
+    request.energy            = answer.energy - 24'd2000;
+    request.beta              = answer.beta + 16'h1000;
+    request.random_value      = 12'd0;
+    request.step              = answer.step;
+    west_log[int'(epoch)]     = request;
+    west_answers[int'(epoch)] = answer;
+    return request;
+  endfunction
+endclass
+
 module tern_sa_tb;
 
   import tern_model_pkg::*;
@@ -2663,6 +2689,506 @@ module tern_sa_tb;
   endtask
 
   // ==========================================================================
+  // Test: read data held through writes and resets
+  // ==========================================================================
+
+  // ahb_hrdata is compared with the held value at every falling hclk edge
+  // while hrdata_watch is set. Only the first miss of each step is printed.
+  bit          hrdata_watch = 1'b0;
+  logic [31:0] hrdata_held;
+  string       hrdata_step;
+
+  always @(negedge hclk)
+    if (hrdata_watch && hresetn === 1'b1 && ahb_hrdata !== hrdata_held) begin
+      fail($sformatf("hrdata, %s: ahb_hrdata %h, expected %h", hrdata_step, ahb_hrdata, hrdata_held));
+      hrdata_watch = 1'b0;
+    end
+
+  task automatic watched_write(string step, logic [11:0] address, logic [31:0] data, ahb_result_t expected);
+    hrdata_step  = step;
+    hrdata_watch = 1'b1;
+    write_expect(address, data, expected);
+    repeat (3) @(posedge hclk);
+    hrdata_watch = 1'b0;
+  endtask
+
+  // An access refused for its size, which never reaches the core
+  task automatic watched_refusal(string step);
+    ahb_request_t request;
+    ahb_result_t  result;
+    logic [31:0]  data;
+    hrdata_step  = step;
+    hrdata_watch = 1'b1;
+    request      = word_request(REG_BETA_STEP, 1'b1, 32'h0000_0777);
+    request.size = 3'b000;
+    ahb.transfer(request, data, result);
+    check_value({step, ": response"}, AHB_ERROR, result);
+    repeat (3) @(posedge hclk);
+    hrdata_watch = 1'b0;
+  endtask
+
+  // The read's data is then the value held
+  task automatic watched_read(string step, logic [11:0] address, logic [31:0] expected);
+    logic [31:0] data;
+    hrdata_watch = 1'b0;
+    read_reg(address, data);
+    check_value({step, ": read data"}, expected, data);
+    hrdata_held = data;
+    hrdata_step = {"after ", step};
+    @(negedge hclk);
+    hrdata_watch = 1'b1;
+    repeat (3) @(posedge hclk);
+    hrdata_watch = 1'b0;
+  endtask
+
+  task automatic test_hrdata();
+    logic [31:0] id_value;
+
+    id_value = 32'h5445_0000 | 32'(chains);
+
+    // Both resets after a read, then writes alone
+    watched_read("ID read before both resets", REG_ID, id_value);
+    fork
+      core_reset(core_reset_ns);
+      ahb.reset_fabric(fabric_reset_cycles, 1'b0);
+    join
+    repeat (8) @(posedge hclk);
+    hrdata_held = '0;
+    watched_write("SCHEDULE_PERIOD write after both resets", REG_SCHEDULE_PERIOD, 32'h0BAD_F00D, AHB_OKAY);
+    watched_write("RUN = 1 after both resets", REG_CONTROL, control_value(1'b1, 1'b0), AHB_OKAY);
+    watched_write("BETA_STEP write refused with RUN = 1 after both resets", REG_BETA_STEP, 32'h0000_0111,
+                  AHB_ERROR);
+    watched_write("RUN = 0 after both resets", REG_CONTROL, control_value(1'b0, 1'b0), AHB_OKAY);
+    watched_read("first read after both resets", REG_SCHEDULE_PERIOD, 32'h0BAD_F00D);
+
+    // Fabric reset alone after a read
+    watched_write("RUN = 1 before the fabric reset", REG_CONTROL, control_value(1'b1, 1'b0), AHB_OKAY);
+    watched_read("ID read before the fabric reset", REG_ID, id_value);
+    ahb.reset_fabric(fabric_reset_cycles, 1'b0);
+    hrdata_held = '0;
+    watched_write("BETA_STEP write refused with RUN = 1 after the fabric reset", REG_BETA_STEP, 32'h0000_0222,
+                  AHB_ERROR);
+    watched_write("RUN = 0 after the fabric reset", REG_CONTROL, control_value(1'b0, 1'b0), AHB_OKAY);
+    watched_write("SCHEDULE_STEPS write after the fabric reset", REG_SCHEDULE_STEPS, 32'h0000_0033, AHB_OKAY);
+    watched_read("first read after the fabric reset", REG_SCHEDULE_STEPS, 32'h0000_0033);
+
+    // The last read's data through writes and ERROR responses
+    watched_write("BETA_STEP write after a read", REG_BETA_STEP, 32'h0000_0444, AHB_OKAY);
+    watched_refusal("byte write after a read");
+    watched_write("RUN = 1 after a read", REG_CONTROL, control_value(1'b1, 1'b0), AHB_OKAY);
+    watched_write("BETA_STEP write refused with RUN = 1 after a read", REG_BETA_STEP, 32'h0000_0555, AHB_ERROR);
+    watched_write("START refused with RUN = 1 after a read", REG_CONTROL, control_value(1'b1, 1'b1), AHB_ERROR);
+    watched_write("RUN = 0 after a read", REG_CONTROL, control_value(1'b0, 1'b0), AHB_OKAY);
+    watched_read("BETA_STEP read", REG_BETA_STEP, 32'h0000_0444);
+  endtask
+
+  // ==========================================================================
+  // Test: START during a link role
+  // ==========================================================================
+
+  localparam real WAIT_LIMIT_US = 40.0;
+
+  // Chain 0's FLIPS_LO polled until it reaches target or limit_us has
+  // passed, and its EPOCHS then
+  task automatic flips_within(longint target, real limit_us, output logic [31:0] flips, output logic [31:0] epochs);
+    realtime deadline;
+    deadline = $realtime + limit_us * 1000.0;
+    forever begin
+      read_reg(chain_register(0, CHAIN_FLIPS_LO), flips);
+      if (longint'(flips) >= target || $realtime > deadline)
+        break;
+    end
+    read_reg(chain_register(0, CHAIN_EPOCHS), epochs);
+  endtask
+
+  task automatic epochs_within(int target, real limit_us, output logic [31:0] epochs);
+    realtime deadline;
+    deadline = $realtime + limit_us * 1000.0;
+    forever begin
+      read_reg(chain_register(0, CHAIN_EPOCHS), epochs);
+      if (int'(epochs) >= target || $realtime > deadline)
+        break;
+    end
+  endtask
+
+  // Chain 0 waiting in the work of the given boundary, with its flip count
+  // and epoch count standing still
+  task automatic check_held(string tag, int boundary);
+    logic [31:0] flips;
+    logic [31:0] epochs;
+    logic [31:0] status;
+    longint      target;
+
+    target = longint'(config_now.epoch_length) * longint'(boundary + 1);
+    flips_within(target, WAIT_LIMIT_US, flips, epochs);
+    repeat (400) @(posedge clk);
+    read_reg(chain_register(0, CHAIN_FLIPS_LO), flips);
+    read_reg(chain_register(0, CHAIN_EPOCHS), epochs);
+    read_reg(REG_STATUS, status);
+    check_true($sformatf("%s: FLIPS %0d, EPOCHS %0d, state %0d, expected to wait at boundary %0d with FLIPS %0d, EPOCHS %0d and state 1",
+                         tag, flips, epochs, chain_state(status, 0), boundary, target, boundary),
+               longint'(flips) == target && int'(epochs) == boundary && chain_state(status, 0) == STATE_SWEEPING);
+  endtask
+
+  // A schedule step at every boundary, so that the step index of the
+  // previous run differs from the new run's
+  function automatic run_config_t restart_config(bit [2:0] exchange_enable, int variant);
+    run_config_t settings;
+    settings = default_config(256);
+    settings.exchange_enable = exchange_enable;
+    settings.schedule_steps  = 16'd6;
+    settings.beta_step       = 16'h0100;
+    settings.schedule_period = 32'd1;
+    settings.seed[0]         = mix64(64'(seed) * 64'd173 + 64'(variant));
+    settings.start_beta[0]   = 16'h0C00 + 16'(variant) * 16'h0340;
+    return settings;
+  endfunction
+
+  // A neighbour of its own for each run, with the model run ahead
+  function automatic void restart_partner(run_config_t settings, int variant, int epochs);
+    int scheduled;
+    int swapped;
+    partner            = new(mix64(64'(seed) + 64'(181 + variant)), 1'b1);
+    partner.step_limit = int'(settings.schedule_steps);
+    model.link         = partner;
+    link.partner       = partner;
+    predict(settings, epochs, scheduled, swapped);
+  endfunction
+
+  // RUN = 0 on a chain waiting at a link boundary, which must stay there
+  task automatic stop_at_boundary(string tag);
+    logic [31:0] status;
+    write_reg(REG_CONTROL, control_value(1'b0, 1'b0));
+    repeat (300) @(posedge clk);
+    read_reg(REG_STATUS, status);
+    check_value({tag, ": state with RUN = 0 at the link boundary"}, STATE_SWEEPING, chain_state(status, 0));
+  endtask
+
+  task automatic wait_link_idle(string tag, real limit_us);
+    realtime deadline;
+    deadline = $realtime + limit_us * 1000.0;
+    while ((link.west_busy() || link.east_busy()) && $realtime < deadline)
+      @(posedge clk);
+    check_true({tag, ": link handshake still open"}, !link.west_busy() && !link.east_busy());
+  endtask
+
+  // At position 0 the chain answers its west neighbour at boundary 1, and
+  // the link agent holds that request back. The previous run waits there
+  // with RUN = 0 when START and RUN are written. In trial 0 the neighbour
+  // stays live and silent, so the new run must pass boundary 0 and wait at
+  // its own boundary 1. In trial 1 the request rises 1000 cycles into the
+  // new run, and must be answered at the new run's boundary 1 with the
+  // values registered there.
+  task automatic test_restartresponder();
+    run_config_t settings;
+    logic [31:0] flips;
+    string       tag;
+
+    problem.build_random(mix64(64'(seed) + 64'd171), 256);
+    load_lists(problem, 256);
+    link.west_enable = 1'b0;
+    link.east_enable = 1'b0;
+    while (link.west_busy() || link.east_busy())
+      @(posedge clk);
+    xw_in_odd = 1'b0;
+    repeat (8) @(posedge clk);
+    link.east_predicted = 1'b0;
+    link.west_manual    = 1'b1;
+    link.west_go        = 1'b0;
+    link.west_enable    = 1'b1;
+
+    for (int trial = 0; trial < 2; trial++) begin
+      if (trial == 0)
+        tag = "restartresponder, silent neighbour";
+      else
+        tag = "restartresponder, request in epoch 0";
+
+      // Previous run held at its boundary 1
+      settings = restart_config(3'b010, 2 * trial);
+      restart_partner(settings, 2 * trial, 2);
+      start_run(settings);
+      check_held({tag, ", previous run"}, 1);
+      check_value({tag, ": xw_out_live of the previous run at boundary 1"}, 1'b1, xw_out_live);
+      stop_at_boundary(tag);
+      check_value({tag, ": xw_out_live after RUN = 0 at boundary 1"}, 1'b1, xw_out_live);
+
+      // New run, answered at its own boundary 1
+      settings = restart_config(3'b010, 2 * trial + 1);
+      restart_partner(settings, 2 * trial + 1, 3);
+      start_run(settings);
+      link.west_manual_epoch = 1;
+      link.west_acked        = 1'b0;
+      if (trial == 0) begin
+        check_held({tag, ", new run"}, 1);
+        link.west_go = 1'b1;
+      end
+      else begin
+        repeat (1000) @(posedge clk);
+        link.west_go = 1'b1;
+        repeat (2000) @(posedge clk);
+        read_reg(chain_register(0, CHAIN_FLIPS_LO), flips);
+        check_true($sformatf("%s: request answered before the new run's boundary 1, FLIPS %0d", tag, flips),
+                   !link.west_acked);
+      end
+      wait_link_idle(tag, WAIT_LIMIT_US);
+      check_true({tag, ": request of boundary 1 not answered"}, link.west_acked);
+      pause_run();
+      compare_state(tag, trial == 1);
+    end
+    link.west_manual = 1'b0;
+    link.west_enable = 1'b0;
+  endtask
+
+  // At position 1 the chain offers east at boundaries 1 and 3. The east
+  // neighbour keeps its answer of boundary 1 up, so the previous run waits
+  // at boundary 3 for it to fall, and there RUN = 0 and then START and RUN
+  // are written. In trial 0 the answer falls 1000 cycles into the new run,
+  // and no offer may follow before the new run's boundary 1. In trial 1 it
+  // stays up, so the new run must pass boundary 0, wait at its boundary 1
+  // and offer its own values once it falls.
+  task automatic test_restartinitiator();
+    run_config_t settings;
+    logic [31:0] flips;
+    logic [31:0] epochs;
+    tern_link_t  offer;
+    string       tag;
+
+    problem.build_random(mix64(64'(seed) + 64'd191), 256);
+    load_lists(problem, 256);
+    link.west_enable = 1'b0;
+    link.east_enable = 1'b0;
+    while (link.west_busy() || link.east_busy())
+      @(posedge clk);
+    link.west_manual = 1'b0;
+    xw_in_odd = 1'b1;
+    repeat (8) @(posedge clk);
+    link.east_predicted = 1'b1;
+    link.east_enable    = 1'b1;
+
+    for (int trial = 0; trial < 2; trial++) begin
+      if (trial == 0)
+        tag = "restartinitiator, answer falls in epoch 0";
+      else
+        tag = "restartinitiator, answer held";
+
+      // Previous run held at its boundary 3 by the answer of boundary 1
+      settings = restart_config(3'b100, 4 + 2 * trial);
+      restart_partner(settings, 4 + 2 * trial, 4);
+      link.east_hold    = 1'b1;
+      link.east_release = 1'b0;
+      start_run(settings);
+      check_held({tag, ", previous run"}, 3);
+      check_value({tag, ": east handshakes of the previous run"}, 1, link.east_count);
+      check_value({tag, ": xe_out_req of the previous run at boundary 3"}, 1'b0, xe_out_req);
+      stop_at_boundary(tag);
+
+      // New run
+      settings = restart_config(3'b100, 5 + 2 * trial);
+      restart_partner(settings, 5 + 2 * trial, 3);
+      start_run(settings);
+      if (trial == 0) begin
+        repeat (1000) @(posedge clk);
+        link.east_hold    = 1'b0;
+        link.east_release = 1'b1;
+        repeat (2000) @(posedge clk);
+        read_reg(chain_register(0, CHAIN_FLIPS_LO), flips);
+        foreach (link.east_log[boundary]) begin
+          offer = link.east_log[boundary];
+          fail($sformatf("%s: offer of energy %h, beta %h, rand %h, step index %0d made at FLIPS %0d of the new run, before its boundary 1",
+                         tag, offer.energy, offer.beta, offer.random_value, offer.step, flips));
+        end
+      end
+      else begin
+        check_held({tag, ", new run"}, 1);
+        check_value({tag, ": xe_in_ack still held"}, 1'b1, xe_in_ack);
+        link.east_hold    = 1'b0;
+        link.east_release = 1'b1;
+      end
+
+      // One offer, at the new run's boundary 1
+      epochs_within(2, WAIT_LIMIT_US, epochs);
+      wait_link_idle(tag, WAIT_LIMIT_US);
+      link.east_release = 1'b0;
+      check_value({tag, ": EPOCHS of the new run"}, 2, epochs);
+      check_value({tag, ": east handshakes of the new run"}, 1, link.east_count);
+      check_true({tag, ": no offer at the new run's boundary 1"}, link.east_log.exists(1));
+      pause_run();
+      compare_state(tag, trial == 1);
+    end
+    link.east_enable    = 1'b0;
+    link.east_predicted = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // Test: states of a chain with RUN = 0
+  // ==========================================================================
+
+  // A read samples STATUS in one clk cycle, some 30 cycles after the read
+  // before it, so a state shown for one cycle is missed by most reads. The
+  // trials therefore move the reads against the event, and a search finds
+  // the two delays between which the first read that shows state 3 changes.
+  // At one of them the read before that one samples the last cycle before
+  // the pause, where a chain that steps with RUN = 0 shows state 2. Every
+  // trial starts at an hclk edge of one phase of the beat between the two
+  // clocks, so that it meets the same pattern of edges.
+  localparam int SEARCH_DELAY = 40;
+
+  task automatic align_beat();
+    do begin
+      @(posedge hclk);
+      #(0.01);
+    end while (hclk_edges % 3 != 0);
+  endtask
+
+  // Lengthens the next hclk cycle by shift. The shift is set while hclk is
+  // low, because the clock loop reads it at the rising edge and clears it
+  // at the falling one.
+  task automatic stretch_hclk(real shift);
+    @(negedge hclk);
+    #(0.01);
+    hclk_shift_ns = shift;
+    @(posedge hclk);
+    @(posedge hclk);
+  endtask
+
+  // STATUS read back to back until the chain shows paused. Returns each
+  // new state read, and the number of reads before the first paused one.
+  task automatic states_until_paused(output string seen, output int reads);
+    logic [31:0] status;
+    int          state;
+    int          previous;
+    seen     = "";
+    previous = -1;
+    for (reads = 0; reads < 400; reads++) begin
+      read_reg(REG_STATUS, status);
+      state = chain_state(status, 0);
+      if (state != previous)
+        seen = {seen, $sformatf(" %0d", state)};
+      previous = state;
+      if (state == STATE_PAUSED)
+        return;
+    end
+  endtask
+
+  // With boundary 0, a START with RUN = 0 and the reads delay clk cycles
+  // later. Otherwise the chain waits at that responder boundary, RUN = 0 is
+  // written, the held-back request rises 40 + delay clk cycles after the
+  // first read is posted, and boundary moves on to the next one.
+  task automatic status_trial(inout int boundary, input int delay, output int reads);
+    string seen;
+    string tag;
+
+    if (boundary == 0) begin
+      tag = $sformatf("startpaused, START with RUN = 0, reads %0d clk later", delay);
+      model_start(model, config_now);
+      align_beat();
+      write_reg(REG_CONTROL, control_value(1'b0, 1'b1));
+      stretch_hclk(period_ns * delay);
+      states_until_paused(seen, reads);
+    end
+    else begin
+      tag = $sformatf("startpaused, boundary %0d ended with RUN = 0, request %0d clk after the first read", boundary,
+                      40 + delay);
+      check_held(tag, boundary);
+      write_reg(REG_CONTROL, control_value(1'b0, 1'b0));
+      link.west_manual_epoch = boundary;
+      link.west_acked        = 1'b0;
+      align_beat();
+      fork
+        states_until_paused(seen, reads);
+        begin
+          repeat (40 + delay) @(posedge clk);
+          link.west_go = 1'b1;
+        end
+      join
+      check_true({tag, ": request not answered"}, link.west_acked);
+      resume_run();
+      boundary += 2;
+    end
+    check_true($sformatf("%s: states read%s, expected 1 and then 3", tag, seen), seen == " 1 3");
+  endtask
+
+  task automatic status_search(string tag, inout int boundary);
+    int reads_first;
+    int reads;
+    int low;
+    int high;
+    int middle;
+
+    status_trial(boundary, 0, reads_first);
+    status_trial(boundary, SEARCH_DELAY, reads);
+    check_true($sformatf("%s: the reads showed paused at read %0d both with and without a delay of %0d clk", tag,
+                         reads, SEARCH_DELAY), reads != reads_first);
+    low  = 0;
+    high = SEARCH_DELAY;
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      status_trial(boundary, middle, reads);
+      if (reads != reads_first)
+        high = middle;
+      else
+        low = middle;
+    end
+    note($sformatf("%s: the first read that shows paused changes between delays of %0d and %0d clk", tag, low,
+                   high));
+  endtask
+
+  // START with RUN = 0 sweeps and pauses. Then, at position 0 with the
+  // west neighbour's requests held back and certain to be rejected, RUN = 0
+  // is written while the chain waits at its responder boundaries, so that
+  // the boundary work ends with RUN = 0 and no sweep.
+  task automatic test_startpaused();
+    run_config_t          settings;
+    tern_rejected_partner rejecting;
+    logic [31:0]          flips;
+    int                   scheduled;
+    int                   swapped;
+    int                   boundary;
+
+    problem.build_random(mix64(64'(seed) + 64'd201), 64);
+    load_lists(problem, 64);
+    link.west_enable = 1'b0;
+    link.east_enable = 1'b0;
+    while (link.west_busy() || link.east_busy())
+      @(posedge clk);
+    partner      = new(64'd0, 1'b0);
+    model.link   = partner;
+    link.partner = partner;
+    settings = default_config(64);
+    write_config(settings);
+    problem.set_size(settings.size);
+    config_now = settings;
+
+    boundary = 0;
+    status_search("startpaused, START with RUN = 0", boundary);
+    read_reg(chain_register(0, CHAIN_FLIPS_LO), flips);
+    check_value("startpaused, after the STARTs with RUN = 0: FLIPS_LO", 32'd0, flips);
+    compare_state("startpaused, after the STARTs with RUN = 0", 1'b1);
+
+    // Boundary work ended with RUN = 0
+    xw_in_odd = 1'b0;
+    repeat (8) @(posedge clk);
+    rejecting    = new(mix64(64'(seed) + 64'd211));
+    partner      = rejecting;
+    model.link   = partner;
+    link.partner = partner;
+    settings.exchange_enable = 3'b010;
+    settings.seed[0]         = mix64(64'(seed) + 64'd213);
+    predict(settings, 20, scheduled, swapped);
+    check_value("startpaused: beta swaps predicted", 0, swapped);
+    link.west_manual = 1'b1;
+    link.west_go     = 1'b0;
+    link.west_enable = 1'b1;
+    start_run(settings);
+    boundary = 1;
+    status_search("startpaused, boundary work ended with RUN = 0", boundary);
+    pause_run();
+    compare_state("startpaused, after the boundary trials", 1'b1);
+    link.west_manual = 1'b0;
+    link.west_enable = 1'b0;
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -2722,20 +3248,36 @@ module tern_sa_tb;
     link.partner = partner;
     config_now = default_config(1024);
 
+    // Sign-off takes at most twelve runs, so hrdata, startpaused and the two
+    // restart tests also run inside ahb, pause and linkreset
     case (test_name)
       "workload": test_workload();
       "reweight": test_reweight();
       "threshold": test_threshold();
-      "ahb":      test_ahb();
+      "ahb": begin
+        test_ahb();
+        test_hrdata();
+      end
       "load":     test_load();
       "resets":   test_resets();
       "hosterr":  test_hosterr();
-      "pause":    test_pause();
-      "linkreset": test_linkreset();
+      "pause": begin
+        test_pause();
+        test_startpaused();
+      end
+      "linkreset": begin
+        test_linkreset();
+        test_restartresponder();
+        test_restartinitiator();
+      end
       "fabricreset": test_fabricreset();
       "corereset": test_corereset();
       "staleack":  stale_ack_sweep();
       "pairing":  test_pairing();
+      "hrdata":   test_hrdata();
+      "startpaused": test_startpaused();
+      "restartresponder": test_restartresponder();
+      "restartinitiator": test_restartinitiator();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -60,10 +60,11 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram7_256x256
   -orient {R0 MY} -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid sram -layers {M4 M5} -max_rows 1
 
-# The tree store draws 6 mW in 8.4 by 28 um, and the core's M5 straps cross
-# it only once or twice, so its current ran along its own M4 stripes: R3
-# read 22.1 mV at its supply pins against 12.8 mV at the worst cell. M5
-# straps every 1.08 um take its M4 stripes up at every crossing.
+# The tree store draws 1 mW in 8.4 by 28 um, the SRAMs' highest density,
+# and the core's M5 straps cross it only once or twice, so its current ran
+# along its own M4 stripes: R3 read 22.1 mV at its supply pins against
+# 12.8 mV at the worst cell. M5 straps every 1.08 um take its M4 stripes up
+# at every crossing.
 define_pdn_grid -name regfile -voltage_domains CORE -macro -cells {fakeregfile_64x64} \
   -orient {R0 MY} -halo {2.0 2.0 2.0 2.0}
 add_pdn_stripe -grid regfile -layer M5 -width 0.120 -spacing 0.072 -pitch 1.08 -offset 0.3

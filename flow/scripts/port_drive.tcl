@@ -96,6 +96,12 @@ foreach bterm [lsort -dictionary -command {apply {{a b} {string compare [$a getN
   set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_w) * $site_w}]
   set y [expr {[$core yMin] + (($y - [$core yMin]) / $row_h) * $row_h}]
   $net setDoNotTouch 1
+  # Held through global placement as well, because its timing-driven repair
+  # stops with RSZ-3006 when it tries to buffer ahead of a held buffer.
+  # regions.tcl releases it before repair.
+  if {!$input} {
+    $inner setDoNotTouch 1
+  }
   lappend buffers [list $buffer $bterm $x $y]
 }
 

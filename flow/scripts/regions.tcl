@@ -11,6 +11,19 @@ global block dbu core_left core_bottom site_width row_height
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+# Inner nets of the output port buffers, held through global placement
+# (port_drive.tcl)
+set released 0
+foreach inst [$block getInsts] {
+  if {![string match port_drive_* [$inst getName]]} continue
+  set inner [[$inst findITerm A] getNet]
+  if {$inner ne "NULL" && [$inner isDoNotTouch] && [llength [$inner getBTerms]] == 0} {
+    $inner setDoNotTouch 0
+    incr released
+  }
+}
+puts "regions.tcl: $released inner nets of output port buffers released for repair"
+
 proc microns {value} {
   global dbu
   return [expr {$value / double($dbu)}]

@@ -107,6 +107,9 @@ proc input_margins {port} {
             error "views: $name reaches [get_full_name [$end pin]] by a path that is not bounded by set_max_delay"
           }
           set latency 0.0
+        } elseif {$name in $::fabric_reset_ports && [$end is_path_delay]} {
+          # hresetn's crossing into the core's synchronizer
+          set latency 0.0
         }
         if {$min_max eq "max"} {
           set check  setup
@@ -127,17 +130,19 @@ proc input_margins {port} {
   return $margins
 }
 
-# The reset inputs are bounded by set_max_delay -ignore_clock_latency,
-# which counts no clock latency at either end, at the top as inside, so
-# their setup values leave out the latency to the capturing register. With
-# it taken off, the views gave rst_n 224.5 ps and hresetn 58.9 ps more setup
-# slack than flat timing at SS (run T5). The SDC names these ports.
+# rst_n is bounded by set_max_delay -ignore_clock_latency, which counts no
+# clock latency at either end, at the top as inside, so its setup values
+# leave out the latency to the capturing register. With it taken off, the
+# views gave rst_n 224.5 ps more setup slack than flat timing at SS (run
+# T5). hresetn is timed as an hclk input with setup and hold, and only its
+# crossing into the core's synchronizer is bounded so. The SDC names these
+# ports.
 foreach list {core_reset_ports fabric_reset_ports} {
   if {![info exists ::$list] || ![llength [set ::$list]]} {
     error "views: the SDC sets no $list"
   }
 }
-set latency_free_inputs [concat $::core_reset_ports $::fabric_reset_ports]
+set latency_free_inputs $::core_reset_ports
 
 # Each margin is found at several transitions at the input, and the arc
 # becomes a table over the input's transition. With one value found at an

@@ -9,7 +9,7 @@ source $::env(TERN_SDC_FILE)
 
 # The top has no registers of its own, so its port budgets count from the
 # clock port, while the tern_sa views count from the clk pin through about
-# 550 ps of clock tree inside each instance. No buffering can make up that
+# 240 ps of clock tree inside each instance. No buffering can make up that
 # difference, so repair leaves the top's port paths alone in this session,
 # and sign-off reports them as they are.
 set_false_path -hold -from [all_inputs]
