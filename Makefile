@@ -77,8 +77,11 @@ LINK_RUNS := pause stop restart enable pair_stop pair_restart pair_restart_p pai
 # within the limit on one (stopped at 6.69 million states), and the others
 # took 206 to 257 s on one thread, over the limit on a loaded machine.
 WIDE_LINK_RUNS := pause_reset0_before pause_reset0_pausing pause_reset0_resuming \
-                  pause_reset1_before pause_reset2_before
+                  pause_reset1_before pause_reset2_before pause_reset2_resuming
 $(foreach run,$(WIDE_LINK_RUNS),build/model/exchange_link_$(run).log): MODEL_THREADS = 4
+# pause_reset0_before's liveness check did not end within the limit on four
+# threads beside a layout run (run L1), so it takes eight.
+build/model/exchange_link_pause_reset0_before.log: MODEL_THREADS = 8
 
 model_events: $(foreach run,$(LINK_RUNS),build/model/exchange_link_$(run).log)
 
@@ -106,8 +109,12 @@ LINK_FAULTS := pair_pause:live_in_pause stop:no_x2_x8 \
                stop_reset1_before:no_x2_x8 stop_reset1_after:no_x2_x8 \
                stop_reset2_before:no_x2_x8 stop_reset2_after:no_x2_x8 \
                pause_reset0_before:keep_wait stop_reset0_after:keep_wait \
-               pause_reset2_after:keep_offer stop_reset2_after:keep_offer
+               pause_reset2_after:keep_offer stop_reset2_after:keep_offer \
+               restart:stale_start pair_restart:stale_start pair_restart_p:stale_start
 
+# On eight threads, since keep_offer's runs took 354 to 439 s on one and
+# stop_reset2_after's over 300 s on four beside a layout run (run L1).
+model_faults: MODEL_THREADS = 8
 model_faults:
 	@mkdir -p build/model/faults
 	@status=0; for pair in $(LINK_FAULTS); do \

@@ -441,16 +441,13 @@ registers of the two instances.
   transition (10, 40, 80 and 160 ps), derated as at sign-off, and adds an
   early clock-to-output arc to each clocked output for hold. An input edge
   slower than 160 ps is read by extrapolation and must be avoided.
-* The reset inputs are bounded by ``set_max_delay -ignore_clock_latency``
-  and their setup values leave out the tree's latency to the capturing
-  register.
-* ``hresetn`` keeps write_timing_model's own setup value against ``clk``
-  (rise and fall, a scalar of -70.3 and -89.8 ps at SS), because the
-  derate step finds no timed path from it to a ``clk`` register: it reaches
-  the core only through the fabric reset synchronizer. The views session
-  says so at each corner
-  (``views: hresetn keeps the setup value of write_timing_model``). Its
-  checks against ``hclk`` are derated as for the other inputs.
+* ``rst_n`` is bounded by ``set_max_delay -ignore_clock_latency``, and its
+  setup values leave out the tree's latency to the capturing register.
+* ``hresetn`` is timed as an AHB-Lite input in the functional mode, and its
+  setup and hold values against ``hclk`` are derated as for the other
+  inputs. Against ``clk`` it has only the setup value of its crossing into
+  the fabric reset synchronizer, bounded to one ``clk`` period inside the
+  instance and without the tree's latency, and no hold value.
 * The views' port timing was compared with flat timing of ``tern_pair``
   through both netlists and SPEF: every one of the 1,280 instance pins
   agrees within 5.3 ps at SS, 4.3 ps at TT and 3.5 ps at FF (limit 10 ps,

@@ -1060,7 +1060,14 @@ boundaries of the same residue.
 
 A beta is an abstract token that stands for the beta and its schedule step
 index, which are registered, sent and applied together. ``START`` hands out a
-fresh token. Every exchange is accepted, which is the case that moves tokens,
+fresh token, and a restart frees the token of the chain's previous run,
+unless a request that is raised or taken at the ports still carries it to
+the partner. At the edge after a ``START`` the model voids the held
+boundary, ends its roles that are not raised or taken, disarms the responder
+and holds its ``xw_out_live`` at 0, as section 6.2 (X1) states. The design
+holds ``xw_out_live`` at 0 from the ``START`` write until the chain has
+initialized, at least two edges, which the model folds into that one edge,
+since it sets ``RUN`` with the ``START``. Every exchange is accepted, which is the case that moves tokens,
 and a decision takes one edge, or two in the responder in some of the runs
 below. A chain reaches its next boundary only after its own decision,
 acknowledge and ``boundary_go`` are complete, because an epoch outlasts them.
@@ -1075,6 +1082,7 @@ The model checks the following properties.
   link swap counted for both sides at the responder's acknowledge edge.
 * A stepping chain holds the token it owns, and a chain applies only a token
   that it owns.
+* A token that a ``START`` has freed is never applied again, to any chain.
 * Both sides decide on identical values, taken at their current boundary.
 * A link exchange between positions p and p + 1 happens only at a boundary
   whose parity equals that of p on both sides, and never at boundary 0.
@@ -1120,22 +1128,23 @@ Each run other than ``make model`` is a copy of the model with other counts,
 written by ``model/exchange_link_runs.sh``, which lists the counts of each run
 under the name given in the table. The table gives one run of each with rumur
 2025.02.02 on one thread, with unpacked states and no scalarset schedules
-(run R12, two runs side by side, beside a CI run).
+(run L1, two runs side by side beside a layout run, whose load made the
+times about 1.5 to 2 times those of a quiet machine).
 
 ============================================================  =========  ==========  ===========  =========  ========
 Run and configuration                                         Instances  States      Rules fired  Wall time  Result
 ============================================================  =========  ==========  ===========  =========  ========
-``make model`` (reset)                                        3          957,081     1,919,880    31 s       no error
-``pause``: pause order, spacing 3                             3          2,591,517   5,564,200    163 s      no error
-``stop``: ``RUN`` cleared                                     3          1,282,893   2,912,102    74 s       no error
-``restart``: restart after ``RUN`` cleared                    3          1,460,656   3,790,633    94 s       no error
-``enable``: enable change after ``RUN`` cleared               3          3,180,379   6,920,084    168 s      no error
-``pair_stop``: reset, pause, ``RUN`` cleared                  2          944,565     2,406,678    26 s       no error
-``pair_restart``: reset, restart after ``RUN`` cleared        2          160,576     449,533      6 s        no error
-``pair_restart_p``: reset, restart in a pause                 2          507,699     1,491,825    14 s       no error
-``pair_enable``: reset, enable change after ``RUN`` cleared   2          331,108     766,730      7 s        no error
-``pair_enable_p``: reset, enable change in a pause            2          1,167,036   2,875,527    31 s       no error
-``pair_pause``: reset and pause                               2          151,955     325,906      4 s        no error
+``make model`` (reset)                                        3          1,049,022   2,117,316    63 s       no error
+``pause``: pause order, spacing 3                             3          2,645,533   5,676,756    246 s      no error
+``stop``: ``RUN`` cleared                                     3          1,384,899   3,169,311    111 s      no error
+``restart``: restart after ``RUN`` cleared                    3          1,566,019   4,072,718    148 s      no error
+``enable``: enable change after ``RUN`` cleared               3          3,406,306   7,453,144    287 s      no error
+``pair_stop``: reset, pause, ``RUN`` cleared                  2          955,152     2,434,273    43 s       no error
+``pair_restart``: reset, restart after ``RUN`` cleared        2          162,290     459,405      6 s        no error
+``pair_restart_p``: reset, restart in a pause                 2          526,023     1,541,398    27 s       no error
+``pair_enable``: reset, enable change after ``RUN`` cleared   2          341,319     792,483      13 s       no error
+``pair_enable_p``: reset, enable change in a pause            2          1,180,460   2,906,043    66 s       no error
+``pair_pause``: reset and pause                               2          154,384     330,761      7 s        no error
 ============================================================  =========  ==========  ===========  =========  ========
 
 Runs with the pause spacings changed gave the results in the following table.
@@ -1169,38 +1178,40 @@ is a path of ``pause`` or ``stop``, so the splits together reach every state
 of the unsplit run. This rests on that argument, since no unsplit run
 finishes to compare with. The pause runs decide in one edge, as ``pause``
 does, and the ``RUN`` cleared runs in two, as ``stop`` does. The following
-table gives the split runs of R12, each with one reset.
+table gives the split runs of L1, each with one reset.
 
 ==========================  =====  =======  ==========  ===========  =========  ========
 Run                         Reset  Window   States      Rules fired  Wall time  Result
 ==========================  =====  =======  ==========  ===========  =========  ========
-``pause_reset0_pausing``    0      1 to 2   6,468,327   14,828,175   120 s (4)  no error
-``pause_reset0_paused``     0      3        4,249,409   9,903,489    225 s      no error
-``pause_reset0_resuming``   0      4 to 5   4,793,002   10,680,093   98 s (4)   no error
-``pause_reset0_after``      0      6        2,930,272   6,203,961    166 s      no error
-``pause_reset1_before``     1      0        5,156,215   11,086,865   135 s (4)  no error
-``pause_reset1_pausing``    1      1 to 2   4,264,848   9,754,718    173 s      no error
-``pause_reset1_paused``     1      3        3,381,780   8,043,281    152 s      no error
-``pause_reset1_resuming``   1      4 to 5   4,508,006   10,076,470   200 s      no error
-``pause_reset1_after``      1      6        2,906,917   6,163,519    154 s      no error
-``pause_reset2_before``     2      0        4,201,158   9,169,278    116 s (4)  no error
-``pause_reset2_pausing``    2      1 to 2   3,285,251   7,662,384    152 s      no error
-``pause_reset2_paused``     2      3        2,881,107   6,907,997    161 s      no error
-``pause_reset2_resuming``   2      4 to 5   4,075,552   9,265,040    226 s      no error
-``pause_reset2_after``      2      6        2,799,566   5,974,269    180 s      no error
-``pause_reset0_before``     0      0        6,695,234   14,423,065   200 s (4)  no error
-``stop_reset0_before``      0      0        3,551,918   8,481,347    193 s      no error
-``stop_reset0_after``       0      6        3,619,940   8,377,156    174 s      no error
-``stop_reset1_before``      1      0        3,005,449   7,337,532    158 s      no error
-``stop_reset1_after``       1      6        3,239,466   7,564,664    149 s      no error
-``stop_reset2_before``      2      0        2,260,355   5,552,838    123 s      no error
-``stop_reset2_after``       2      6        2,853,449   6,805,410    126 s      no error
+``pause_reset0_pausing``    0      1 to 2   6,573,871   15,068,783   222 s (4)  no error
+``pause_reset0_paused``     0      3        4,303,425   10,016,045   291 s      no error
+``pause_reset0_resuming``   0      4 to 5   4,847,018   10,792,649   171 s (4)  no error
+``pause_reset0_after``      0      6        2,984,288   6,316,517    266 s      no error
+``pause_reset1_before``     1      0        5,357,138   11,524,955   250 s (4)  no error
+``pause_reset1_pausing``    1      1 to 2   4,388,972   10,028,674   289 s      no error
+``pause_reset1_paused``     1      3        3,452,488   8,185,383    258 s      no error
+``pause_reset1_resuming``   1      4 to 5   4,578,714   10,218,572   291 s      no error
+``pause_reset1_after``      1      6        2,977,625   6,305,621    248 s      no error
+``pause_reset2_before``     2      0        4,341,885   9,483,138    205 s (4)  no error
+``pause_reset2_pausing``    2      1 to 2   3,395,721   7,911,590    244 s      no error
+``pause_reset2_paused``     2      3        2,942,876   7,034,189    230 s      no error
+``pause_reset2_resuming``   2      4 to 5   4,137,321   9,391,232    147 s (4)  no error
+``pause_reset2_after``      2      6        2,861,335   6,100,461    282 s      no error
+``pause_reset0_before``     0      0        6,811,860   14,685,588   247 s (8)  no error
+``stop_reset0_before``      0      0        3,781,867   9,098,935    270 s      no error
+``stop_reset0_after``       0      6        3,846,000   8,964,460    294 s      no error
+``stop_reset1_before``      1      0        3,275,216   8,074,920    275 s      no error
+``stop_reset1_after``       1      6        3,484,275   8,184,681    238 s      no error
+``stop_reset2_before``      2      0        2,454,650   6,083,394    196 s      no error
+``stop_reset2_after``       2      6        3,072,992   7,368,712    198 s      no error
 ==========================  =====  =======  ==========  ===========  =========  ========
 
-The five largest splits, marked (4), run on four threads. On one thread
+The largest splits run on more threads, marked (4) or (8). On one thread
 ``pause_reset0_before`` was stopped at the limit with 6.69 million states,
 and ``pause_reset0_pausing`` took 257 s alone and over 300 s beside a CI
-run.
+run. In L1 ``pause_reset2_resuming`` on one thread and
+``pause_reset0_before`` on four stopped at the limit in their liveness
+check, and they passed on four and eight.
 
 Two deliberate faults were checked to make the model fail. A chain that read
 its live strap register in place of its ``START`` copy made a link exchange
@@ -1211,7 +1222,11 @@ Tern-SA design review.
 
 Each run of host writes and the two-instance run of a reset and a pause fail
 with the deliberate faults given in the following table, which gives the
-states explored up to the error.
+states explored up to the error. These faults were written by hand into the
+model before the repaired ``START`` rule (run R12) and were not run again.
+The earlier ``START`` rule, which left the voided boundary's roles open and
+kept the responder armed and live, is written by script as ``stale_start``
+(below).
 
 .. list-table::
    :header-rows: 1
@@ -1249,12 +1264,11 @@ and without X2 the acknowledge rises at the edge at which ``live`` falls and
 wins (X8). When the west link enable is cleared, X2 alone keeps the exchange
 (CE-X2).
 
-``make model_faults`` writes five of these faults into the copies by script
-and runs each of its 29 listed pairs of run and fault, which must report an
-error. Its results in run R12 are given in the following table, and every
-pair gave its error. Its versions of two
-faults stop at other state counts than the table above (``pair_pause``
-95,594, ``stop`` 101,841), because they are written differently.
+``make model_faults`` writes six faults into the copies by script and runs
+each of its 32 listed pairs of run and fault, which must report an error.
+Its results in run L1, on eight threads, are given in the following table,
+and every pair gave its error. With several threads the states explored up
+to an error vary from run to run.
 
 .. list-table::
    :header-rows: 1
@@ -1266,22 +1280,27 @@ faults stop at other state counts than the table above (``pair_pause``
      - Error
    * - ``live_in_pause``: an initiator not live while its ``RUN`` is 0
      - ``pair_pause`` and the 15 split pause runs
-     - 95,594, and 218,474 to 667,779
+     - 46,743, and 15,844 to 175,776
      - partners decided on different epochs
    * - ``no_x2_x8``: X2 and X8 removed
      - ``stop`` and the 6 split ``RUN`` cleared runs
-     - 101,841, and 208,069 to 232,477
+     - 94,602, and 80,181 to 235,892
      - chain applied a beta it does not own
    * - ``keep_offer``: no withdrawal when the responder's ``live`` falls
      - ``pause_reset1_after``, ``pause_reset2_after``,
        ``stop_reset2_after``
-     - 2,956,850, 2,835,754, 2,766,686 (all)
+     - 3,028,716, 2,898,663, 2,987,911 (all), in 175 to 287 s
      - initiator leaves its offer (liveness)
    * - ``keep_wait``: no withdrawal when the initiator's ``live`` falls
      - ``pause_reset0_after``, ``pause_reset0_before``,
        ``stop_reset0_after``
-     - 274,894, 28,610, 121,801
+     - 40,677, 25,789, 68,624
      - responder waits with ``xw_in_live`` at 0
+   * - ``stale_start``: the earlier ``START``, which left the roles of the
+       voided boundary open and kept the responder armed and live
+     - ``restart``, ``pair_restart``, ``pair_restart_p``
+     - 43,055, 20,707, 110,166
+     - a token freed by ``START`` is applied again
 
 The liveness check alone did not catch the ``keep_wait`` fault (no error in
 2,937,208 states), because a responder stuck in its wait after a reset of
@@ -1294,8 +1313,14 @@ pause alone, with no reset in its trace, so it does not show that the reset
 part of those runs is reached. The ``no_x2_x8`` errors come from the ``RUN``
 cleared write. The trace of ``keep_wait`` on ``pause_reset0_after`` holds
 the reset of instance 0. The other ``keep_offer`` and ``keep_wait`` traces
-were not read. ``x9_removed`` on ``pause_reset1_after`` reaches the same 2,906,917
-states as the run without it.
+were not read. ``x9_removed`` on ``pause_reset1_after`` reached the same
+2,906,917 states as the run without it in R12, and was not run again. Of
+the ``stale_start`` traces, two show an initiator that raises its freed
+token after the ``START`` and one a responder that answers with it. Removing
+only the disarm and the drop of ``live`` gives no error in the three restart
+runs, because no run holds a restart of both partners, which is the case
+that needs them. The ``keep_offer`` run of ``stop_reset2_after`` reported
+its error after 287 s of the 300 s limit.
 
 The model leaves out the energies and the decision arithmetic. It clears the
 ``xw_in_odd`` pin register in reset, where the design keeps loading the pin,

@@ -97,7 +97,7 @@ type
     held          : values_t;
     epoch_valid   : boolean;
     held_current  : boolean;      -- checker
-    fresh         : boolean;      -- checker
+    restart       : boolean;      -- START since the last edge
     go            : boolean;
     go_swap       : boolean;
     go_beta       : token_t;
@@ -156,6 +156,7 @@ var
   enables_left  : 0..ENABLE_EVENTS;
   restarts_left : 0..RESTART_EVENTS;
   rounds_left   : 0..PAUSE_ROUNDS;
+  freed         : array [token_t] of boolean;  -- checker
 
 -- --------------------------------------------------------------------------
 -- Decision and pairing
@@ -256,7 +257,7 @@ begin
   undefine x.held;
   x.epoch_valid   := false;
   x.held_current  := false;
-  x.fresh         := false;
+  x.restart       := false;
   x.go            := false;
   x.go_swap       := false;
   undefine x.go_beta;
@@ -332,8 +333,10 @@ end;
 -- responder's commit is a checker update only.
 procedure clock_instance(i : position_t; var n : row_t);
 var
-  cur  : instance_rec;
-  live : boolean;
+  cur          : instance_rec;
+  live         : boolean;
+  epoch_void   : boolean;
+  west_restart : boolean;
 begin
   cur := inst[i];
 
@@ -415,6 +418,11 @@ begin
 
   live := cur.run & cur.chain.phase != CHAIN_IDLE;
 
+  -- A START drops the chain from its boundary, which voids the boundary
+  -- work, and restarts the responder side.
+  epoch_void   := cur.epoch_state = EPOCH_EXCHANGE & !(cur.epoch_valid & cur.chain.phase = CHAIN_READY);
+  west_restart := cur.restart;
+
   -- Barrier
   switch cur.epoch_state
   case EPOCH_WAIT:
@@ -438,8 +446,8 @@ begin
     end;
 
   case EPOCH_EXCHANGE:
-    -- A START during the exchange voids the epoch. The link handshakes still
-    -- run to their end, but the chain does not take the result.
+    -- A handshake that was open at the ports when a START voided the epoch
+    -- still runs to its end, but the chain does not take the result.
     n[i].epoch_valid := cur.epoch_valid & cur.chain.phase = CHAIN_READY;
     if !cur.east_pending & !cur.west_pending then
       n[i].epoch_state := EPOCH_GO;
@@ -467,7 +475,7 @@ begin
   switch cur.east_state
   case EAST_IDLE:
     if cur.east_pending & cur.epoch_state = EPOCH_EXCHANGE then
-      if !cur.east_enable | !cur.xe_in_live then
+      if !cur.east_enable | !cur.xe_in_live | epoch_void then
         n[i].east_pending := false;
       elsif !cur.xe_in_ack then
         n[i].east_state    := EAST_OFFER;
@@ -514,7 +522,7 @@ begin
   switch cur.west_state
   case WEST_IDLE:
     if cur.west_pending & cur.epoch_state = EPOCH_EXCHANGE then
-      if cur.west_enable & cur.xw_in_live then
+      if cur.west_enable & cur.xw_in_live & !epoch_void then
         n[i].west_state := WEST_WAIT;
       else
         n[i].west_pending := false;
@@ -522,7 +530,7 @@ begin
     end;
 
   case WEST_WAIT:
-    if !cur.west_enable then
+    if !cur.west_enable | epoch_void then
       n[i].west_state   := WEST_IDLE;
       n[i].west_pending := false;
     elsif cur.armed & cur.xw_in_req & cur.xw_out_live then
@@ -590,14 +598,16 @@ begin
 
   -- The west end's outputs reach nothing and are left at 0 to save states.
   if i > 0 then
-    -- A request counts only if it rose while live was high.
-    n[i].armed := cur.xw_out_live & (cur.armed | !cur.xw_in_req) &
+    -- A request counts only if it rose while live was high, and a START
+    -- disarms the responder, so the new run never takes an older request.
+    n[i].armed := cur.xw_out_live & (cur.armed | !cur.xw_in_req) & !west_restart &
                   !(cur.west_state = WEST_WAIT & n[i].west_state = WEST_DECIDE);
 
     -- Once a request is taken, live stays up until the acknowledge falls
-    -- whatever RUN and the link enable do, because the initiator would
-    -- withdraw while this side commits.
-    n[i].xw_out_live := (cur.west_enable & (live | n[i].west_pending | (cur.armed & cur.xw_in_req))) |
+    -- whatever RUN, the link enable and a START do, because the initiator
+    -- would withdraw while this side commits. Otherwise a START drops live
+    -- for one edge, so the initiator withdraws a request that is not taken.
+    n[i].xw_out_live := (cur.west_enable & !west_restart & (live | n[i].west_pending | (cur.armed & cur.xw_in_req))) |
                         n[i].west_state = WEST_DECIDE | n[i].west_state = WEST_ACK;
   end;
 
@@ -637,6 +647,9 @@ startstate "row in reset"
   enables_left  := ENABLE_EVENTS;
   restarts_left := RESTART_EVENTS;
   rounds_left   := PAUSE_ROUNDS;
+  for t : token_t do
+    freed[t] := false;
+  end;
 end;
 
 -- --------------------------------------------------------------------------
@@ -653,13 +666,21 @@ begin
   n := inst;
   any_reset := false;
   for i : position_t do
-    n[i].fresh := false;
-    any_reset  := any_reset | inst[i].reset;
+    n[i].restart := false;
+    any_reset    := any_reset | inst[i].reset;
   end;
   for i : position_t do
     clock_instance(i, n);
   end;
   inst := n;
+
+  -- Checker: a freed token that has left every register can be handed out
+  -- again.
+  for t : token_t do
+    if freed[t] then
+      freed[t] := token_in_use(t);
+    end;
+  end;
 
   if any_reset then
     settle := 0;
@@ -680,16 +701,16 @@ end;
 
 -- An epoch of at least 256 steps outlasts every bounded part of the link, so
 -- a chain reaches its next boundary only after its own decision, acknowledge
--- and boundary_go have completed, and never in the cycle of START. An offer
--- or a wait that depends on a partner can still be open at that point after
--- a START during boundary work. Chains started within one epoch of each
--- other are at least a sweep apart from the other's boundary 1, so no chain
--- reaches its boundary 1 within START_MARGIN edges of an aligned START. An
--- initiator draws 1, so every exchange is accepted, which is the case that
--- moves tokens. Every other draw is 0.
+-- and boundary_go have completed, and never in the cycle of START. A request
+-- raised before a START during boundary work can still be open at that
+-- point, and the new run's boundary 0 then waits for it. Chains started
+-- within one epoch of each other are at least a sweep apart from the other's
+-- boundary 1, so no chain reaches its boundary 1 within START_MARGIN edges of
+-- an aligned START. An initiator draws 1, so every exchange is accepted,
+-- which is the case that moves tokens. Every other draw is 0.
 ruleset i : position_t; d : draw_t do
   rule "chain reaches an epoch boundary"
-    !inst[i].reset & inst[i].run & inst[i].chain.phase = CHAIN_STEP & !inst[i].fresh & !inst[i].go &
+    !inst[i].reset & inst[i].run & inst[i].chain.phase = CHAIN_STEP & !inst[i].restart & !inst[i].go &
     inst[i].epoch_state != EPOCH_GO & inst[i].east_state != EAST_DECIDE &
     inst[i].west_state != WEST_DECIDE & inst[i].west_state != WEST_ACK &
     (inst[i].xe_out_req | !inst[i].east_open) &
@@ -709,20 +730,35 @@ end;
 -- enables, because a reset clears them. It reaches a core only after the
 -- strap of the whole row has settled. The first START of an instance also
 -- sets RUN. A second START of a started instance is a restart while RUN is 0
--- and leaves the row's pairing.
+-- and leaves the row's pairing. At the next edge it voids the boundary at
+-- which the chain was held and restarts the responder side.
 ruleset i : position_t; t : token_t; with_run : boolean do
   rule "START"
     !inst[i].reset & !inst[i].run & settle = SETTLE_EDGES & !token_in_use(t) &
     ((inst[i].chain.phase = CHAIN_IDLE & with_run & pause_step = 0) |
      (inst[i].chain.phase != CHAIN_IDLE & restarts_left > 0))
   ==>
+  var
+    previous : token_t;
+    carried  : boolean;
+  begin
+    carried := true;
     if inst[i].chain.phase = CHAIN_IDLE then
       inst[i].aligned := start_window(i);
       since_start     := 0;
     else
       inst[i].aligned := false;
       restarts_left   := restarts_left - 1;
+
+      -- Checker: the previous run's token is freed, unless a request that
+      -- is raised or taken still carries it to the partner.
+      previous := inst[i].chain.logical;
+      carried  := inst[i].west_state = WEST_DECIDE;
+      if inst[i].east_state = EAST_OFFER then
+        carried := carried | (inst[i].xe_out.beta = previous);
+      end;
     end;
+
     inst[i].chain.phase   := CHAIN_STEP;
     inst[i].chain.epoch   := 0;
     inst[i].chain.odd     := inst[i].odd_pin;
@@ -732,10 +768,14 @@ ruleset i : position_t; t : token_t; with_run : boolean do
     inst[i].chain.swapped := false;
     inst[i].held_current  := false;
     inst[i].offer_current := false;
-    inst[i].fresh         := true;
+    inst[i].restart       := true;
     inst[i].run           := with_run;
     inst[i].west_enable   := true;
     inst[i].east_enable   := true;
+
+    if !carried then
+      freed[previous] := token_in_use(previous);
+    end;
   end;
 end;
 
@@ -838,6 +878,13 @@ invariant "a stepping chain holds its own beta"
 
 invariant "a free token for START"
   exists t : token_t do !token_in_use(t) end;
+
+-- A token counts as applied once the exchange takes effect, at the
+-- responder's acknowledge edge.
+invariant "a token freed by START is never applied again"
+  forall i : position_t do
+    inst[i].chain.phase != CHAIN_IDLE -> !freed[inst[i].chain.logical]
+  end;
 
 invariant "link outputs low in reset"
   forall i : position_t do

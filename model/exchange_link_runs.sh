@@ -56,6 +56,9 @@
 #   keep_offer      an initiator that keeps its request when xe_in_live falls
 #   keep_wait       a responder that keeps waiting when xw_in_live falls
 #   x9_removed      an initiator that offers while xe_in_ack is still 1
+#   stale_start     a START that leaves the roles of the voided boundary
+#                   open and neither disarms the responder nor drops its
+#                   xw_out_live, so a freed token can be applied again
 
 set -e
 run=$1
@@ -154,6 +157,11 @@ case $fault in
     sed -i -e 's/^      elsif !cur.xe_in_ack then$/      else/' "$out"
     marks='      else
         n[i].east_state    := EAST_OFFER;' ;;
+  stale_start)
+    sed -i -e 's/^  epoch_void   := cur\.epoch_state = .*;$/  epoch_void   := false;/' \
+           -e 's/^  west_restart := cur\.restart;$/  west_restart := false;/' "$out"
+    marks='  epoch_void   := false;
+  west_restart := false;' ;;
   *) echo "$0: unknown fault $fault" >&2; exit 2 ;;
 esac
 if [ -n "$fault" ]; then

@@ -663,6 +663,36 @@ not produce.
      - 0
      - ``-``
      - 2026-12-26-1ghz
+   * - B1
+     - benches of all four levels before and after the repair of four faults, with the six new tests (each fails before, all 16 bench items pass after)
+     - 47c1b7f
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 2026-12-26-repair
+   * - L1
+     - link model with the repaired START rule: make model, model_events and model_faults (every run passes, every fault gives its error)
+     - 47c1b7f
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 2026-12-26-repair
+   * - R17
+     - an earlier version of the repair through the ECO and views; read for the sign-off configuration only (crossings, slack, clocks and electrical pass; setup +24.3 ps SS, hold +5.1 ps FF)
+     - 40cb1c3 and the uncommitted first version
+     - +24.3
+     - ``-``
+     - +5.1
+     - 0
+     - 0
+     - ``-``
+     - 2026-12-26-repair
 
 Area is the design area that the flow reports (standard cells and SRAMs);
 R10's, E5's to E9's and T10's to T14's are sign-off's standard-cell area, and

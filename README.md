@@ -24,6 +24,22 @@ layout of the ECO stage, `runs/images/tern_pair_placed.png` and
 `tern_pair_final.png` the test top, and `runs/images/tern_sa_1ghz_placed.png`
 the placement of the 1.0 GHz grade (K1).
 
+## Repair of four faults
+
+Four faults of the laid-out design are repaired in the RTL and constraints
+of commit 47c1b7f, each with a test that fails on the RTL before it
+(`runs/2026-12-26-repair.rst`). The 1.0 GHz grade takes the same RTL and
+constraints when its work resumes.
+
+| Fault | Repair | Test |
+|---|---|---|
+| A `START` left the roles of the voided boundary open, so a restarted row could pair epochs two apart or apply a value of the previous run | A `START` ends every role whose request is not raised or taken, disarms the responder and holds `xw_out_live` low until the chain has initialized; an open handshake completes at the ports without being applied (interface specification, section 6.2, X1) | `restartresponder`, `restartinitiator` in both benches; the link model's property that a token freed by `START` is never applied again |
+| `ahb_hrdata` changed at the end of a write or an ERROR response | the read data loads only at the end of an OKAY read | `hrdata` (tern_sa) |
+| `STATUS` showed state 2 for a cycle after a sweep or boundary work with `RUN` 0 | the chain goes to its paused state once quiet | `startpaused` (tern_sa) |
+| `hresetn` had no hold check and no hold arc in the views | timed as an AHB-Lite input with setup and hold in the functional mode; its crossing into the core's synchronizer stays bounded to one core period inside | sign-off `slack` and `crossings`; the views' hold arc |
+
+The repair is laid out once in run R18, whose sign-off is recorded below.
+
 ## Release 1.2, in development
 
 Release 1.1 (commit 62db562) is the released design. Release 1.2 adds the
@@ -283,8 +299,8 @@ area, the testbench are copied unchanged from the project's lock folder with
 | `make [GRADE=1ghz] endpoint_classes` | the endpoints under a margin (`CLASS_MARGIN`, 0 ps), setup at SS and hold at FF, by class: SRAM outputs and inputs, register to register by unit, port inputs and outputs by interface (`CLASS_ODB`, by default the global-route database) |
 | `make lef_compare` | the two grades' LEFs (`views/` and `views_1ghz/`) compared for size, pins, layers and obstructions; `make lef_compare_selftest` shows it failing on twelve altered copies |
 | `make model` | the Murphi models of the host crossing and the exchange link (outside CI) |
-| `make model_events` | 31 further runs of the link model with host writes outside the row rule and resets during a pause or with `RUN` cleared (outside CI, about 40 minutes with -j2, the five largest runs on four threads and the others on one) |
-| `make model_faults` | 29 runs, each with a deliberate fault, which must give an error (outside CI, about 20 minutes) |
+| `make model_events` | 31 further runs of the link model with host writes outside the row rule and resets during a pause or with `RUN` cleared (outside CI, about 40 minutes with -j2, the largest runs on four or eight threads and the others on one) |
+| `make model_faults` | 32 runs, each with a deliberate fault, which must give an error (outside CI, about 20 minutes on eight threads) |
 | `make [GRADE=1ghz] xcheck reset_mix scan_shift vt_share clock_tree check_floorplan check_supply hold_buffers` | the own checks: four-state reset run, case CE-H8 with mixed synchronizer latencies, scan shift through every chain, SLVT share, clock insertion, skew and SRAM offset at SS with the extracted SPEF, floorplan and utilization, supply connections, and the hold cells of the flow |
 | `make [GRADE=1ghz] flat_timing` | flat timing of the pair from both levels' netlists and SPEF, against the timing through the release views, and the top's port budgets from the instances' registers, ranked by interface, at SS, TT and FF |
 | `make mutant_proofs` | formal miters of the RTL against a patched copy for the mutant survivors that no test reaches, into `build/proofs` (outside CI, about 30 minutes; open proofs are reported and may time out) |
