@@ -159,3 +159,99 @@ model drops ``live`` for one edge after the ``START``, where the design
 holds it low from the write until the chain has initialized, and a request
 raised before a ``START`` still holds the new run's boundary 0 until the
 partner answers it or lets ``live`` fall.
+
+5 Layout R18 and sign-off E12 and T18
+=====================================
+
+R18 ran ``make views`` at 47c1b7f in a worktree of its own, with seven
+threads, and ``make release_grade RELEASE_RUN=R18``; E12 is ``signoff run
+signoff/tern_sa.toml --record`` and T18 the tern_pair flow and sign-off on
+R18's release views, both at 7a2f063 with R18's views in ``views/``. The
+flow files of the two commits are equal. Global routing read +58.3 ps of
+setup and +3.6 ps of hold, detailed routing ended with no violation, and
+the ECO added 13 cells (``eco: 13 cells added, moved or resized, 26 nets to
+reroute``, ``eco: 0 routing violations``) and read hold +5.1 ps after its
+repair.
+
+E12 fails on one endpoint:
+
+.. code-block:: text
+
+   FAIL  slack        45 of 48 items passed
+     fail hold/func/SS: -0.004651 ns (at least 0), scan_in[7] to
+       chains[0].chain/update/weight/lanes[0].weight_lane/sum_2[4]$_DFF_P_/SI;
+       1 of 17242 endpoints miss
+     fail hold/func/TT: -0.000999 ns ... fail hold/func/FF: -0.002477 ns
+
+The scan input's budget counts from the registers' mean clock arrival
+(202.6 ps at SS), and this chain head is clocked behind a clone of the
+chain's clock gate at 240.5 ps. The input reaches the head through its
+BUFx2 port buffer and 13 fF of wire in 52.9 ps after the mean arrival, and
+the hold requirement, with the uncertainty, is 57.6 ps. The ECO's hold
+repair, which reads the flow's own parasitics with a margin of 5 ps, left
+the endpoint without a delay cell; its timing of this path was not read. The next layout or ECO needs a hold
+cell at this head. tern_sa is therefore not signed off on R18.
+
+Every other check of E12 passes: setup +85.5 ps at SS, +194.8 ps at TT and
++239.8 ps at FF, hold in the scan modes +18.5 ps at SS and +5.1 ps at FF,
+power 35.79 mW at TT on the workload, IR drop 1.143%, drc 0 markers on its
+draw, LVS 7 of 7, crossings 13 of 13 (no longer listing ``hresetn``),
+mutants 100% and 95% (survivor 106 as before), coverage 97.9% of lines and
+97.0% of branches. The own checks on R18's delivered database:
+
+.. code-block:: text
+
+   SCAN_SHIFT PASS: 16 chains shifted over 586 cycles
+   VT_SHARE PASS: SLVT 23.91% of 62053 cells, limit 25.0%
+   CLOCK_TREE PASS: insertion 239.0 ps, skew 43.4 ps over 7823 registers,
+     SRAM clock pins 30.3 to 56.9 ps ahead
+   HOLD_BUFFERS PASS: 1243 hold buffers, limit 3000
+   check_floorplan: all checks passed on build/tern_sa/placed.odb
+   check_supply: all checks passed on build/tern_sa/placed.odb
+   XCHECK PASS: 472 core-clock samples, 2 reads, every control output known
+   RESET_MIX PASS: rst_n 23.331 ns passes and 17.716 ns fails in 13 seeds each
+
+``make xcheck`` and ``make reset_mix`` ran on the repaired RTL at 7a2f063 in
+the main checkout.
+
+The figures against R16, the layout before the repair, are given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - R16 (E10)
+     - R18 (E12)
+   * - Setup, func, SS / TT / FF
+     - +71.1 / +165.3 / +218.5 ps
+     - +85.5 / +194.8 / +239.8 ps
+   * - Hold, func, SS / TT / FF
+     - +14.6 / +12.1 / +5.7 ps
+     - -4.7 / -1.0 / -2.5 ps (one endpoint)
+   * - Hold cells over the flow
+     - 1,178
+     - 1,243
+   * - Placed cells, SLVT share
+     - 61,773, 21.6%
+     - 62,053, 23.9%
+   * - Power at TT on the workload
+     - 35.54 mW
+     - 35.79 mW
+   * - Insertion and skew at SS (``make clock_tree``)
+     - 244.3, 55.1 ps
+     - 239.0, 43.4 ps
+   * - SRAM clock pins against the registers' mean at SS
+     - 33.5 to 61.7 ps ahead
+     - 30.3 to 56.9 ps ahead
+   * - Static IR drop
+     - 1.141%
+     - 1.143%
+
+T18 is the tern_pair flow on R18's release views (``make pair_final``) and
+its sign-off. Its two ``tool:`` rows stand, tried again with signoff 1.6d:
+the 259 abutted nets read as unextracted, and the port budgets counted from
+the clock port miss output setup by 160.9 ps at SS (``instance0/xw_out_ack``)
+and input hold by 208.4 ps at SS, 174.1 ps at TT and 157.8 ps at FF
+(``load_in_data[1]``).

@@ -693,9 +693,19 @@ not produce.
      - 0
      - ``-``
      - 2026-12-26-repair
+   * - R18, E12
+     - the repair laid out once, to GDS, ECO and views; E12 sign-off FAIL on one functional hold endpoint (scan_in[7] to its chain head), every other check passes
+     - 47c1b7f (flow), 7a2f063 (sign-off)
+     - +85.5
+     - ``-``
+     - -2.5
+     - 0
+     - 0
+     - 8,716
+     - 2026-12-26-repair
 
 Area is the design area that the flow reports (standard cells and SRAMs);
-R10's, E5's to E9's and T10's to T14's are sign-off's standard-cell area, and
+R10's, E5's to E9's, E12's and T10's to T14's are sign-off's standard-cell area, and
 T10's to T14's slacks are sign-off's port-budget figures of the tool row;
 R4's, R5's and R7's are sign-off's cell and macro area.
 R2's to R5's, R7's, E2's and E3's slacks are sign-off's, with extracted parasitics and 5% OCV, in the

@@ -15,17 +15,17 @@ tern_pair,wire_length_um,9659.74
 tern_sa,bench_step_cycles,26
 tern_sa,bench_workload_cycles,57430
 tern_sa,bench_workload_flips,2150
-tern_sa,cell_area_um2,8696.14
+tern_sa,cell_area_um2,8716.33
 tern_sa,chain_flip_rate_mhz,33.6966
 tern_sa,core_area_um2,28619.6
 tern_sa,die_area_um2,29356
-tern_sa,excepted_endpoints,7610
-tern_sa,exceptions,12
-tern_sa,hold_slack_ns,0.005679
-tern_sa,max_delays_ns,17.7775
+tern_sa,excepted_endpoints,7538
+tern_sa,exceptions,14
+tern_sa,hold_slack_ns,-0.004651
+tern_sa,max_delays_ns,18.8885
 tern_sa,period_ns,1.111
-tern_sa,power_mw,35.5433
-tern_sa,setup_slack_ns,0.071115
-tern_sa,synth_cells,58672
-tern_sa,timed_endpoints,52603
-tern_sa,wire_length_um,370267
+tern_sa,power_mw,35.7929
+tern_sa,setup_slack_ns,0.085489
+tern_sa,synth_cells,58948
+tern_sa,timed_endpoints,52672
+tern_sa,wire_length_um,376945

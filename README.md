@@ -13,9 +13,9 @@ along the row. A host programs and reads each instance over AHB-Lite.
 `tern_pair` is the test top of two abutted instances. The 1.0 GHz grade's
 levels are `tern_sa_1ghz` and `tern_pair_1ghz`.
 
-![tern_sa placed, run R16](runs/images/tern_sa_placed.png)
+![tern_sa placed, run R18](runs/images/tern_sa_placed.png)
 
-The picture is the placement density of tern_sa in run R16: the two
+The picture is the placement density of tern_sa in run R18: the two
 coupling-store SRAMs in the north-west and north-east corners, the variable
 store and the tree store at the north centre, the two channels between them
 filled with logic, and the load and link pin bands at the side edges, where
@@ -38,65 +38,43 @@ constraints when its work resumes.
 | `STATUS` showed state 2 for a cycle after a sweep or boundary work with `RUN` 0 | the chain goes to its paused state once quiet | `startpaused` (tern_sa) |
 | `hresetn` had no hold check and no hold arc in the views | timed as an AHB-Lite input with setup and hold in the functional mode; its crossing into the core's synchronizer stays bounded to one core period inside | sign-off `slack` and `crossings`; the views' hold arc |
 
-The repair is laid out once in run R18, whose sign-off is recorded below.
+The repair is laid out once, in run R18 (the targets table below), and its
+views are committed in `views/`. **tern_sa is not signed off on R18:** E12
+passes every check but `slack`, where one functional hold endpoint, from
+`scan_in[7]` to the head of its scan chain, misses by 4.7 ps at SS (1.0 ps
+at TT, 2.5 ps at FF). Its budget counts from the registers' mean clock
+arrival, the head is clocked 38 ps after that mean behind a clone of the
+chain's clock gate, and the ECO added no delay cell there. A hold cell at
+that head, in a new ECO or layout, is the next step. tern_pair on R18's
+views (T18): every check so far passes except its two `tool:` rows, tried again and restated in `signoff/pending`; its drc and mutant check had not finished at this commit. Against R16, the layout before the repair,
+setup at SS rose from +71.1 to +85.5 ps, power from 35.54 to 35.79 mW,
+hold cells from 1,178 to 1,243 and the SLVT share from 21.6% to 23.9%; the
+netlist differs in the exchange unit, the chain control and the AHB-Lite
+slave, and the placement follows it.
 
-## Release 1.2, in development
+## Release 1.2, deferred
 
-Release 1.1 (commit 62db562) is the released design. Release 1.2 adds the
-1.0 GHz grade of the Tern-SA architecture plan, section 12, beside the
-signed-off 900 MHz grade, and changes the layout of both grades in two
-ways: every signal port of the load stream, the exchange link and AHB-Lite
-has a fixed buffer at its pin (`flow/scripts/port_drive.tcl`), and the SRAM
-clock pins are reached 40 ps ahead of the registers by a shorter branch of
-the tree (`flow/scripts/cts.tcl`). The RTL and the testbench are those of
-1.1 and of commit 794de17. Both grades share the floorplan, pin, power,
-clock and scan scripts and the SDC of each mode, with `core_clk`'s period
-(`TERN_CORE_PERIOD`) the one value that differs (`flow/grade.mk`).
+Release 1.2 adds the 1.0 GHz grade of the Tern-SA architecture plan, section
+12 (`tern_sa_1ghz`, `tern_pair_1ghz`), beside the 900 MHz grade. Its work is
+deferred behind the repair above and resumes with the repaired RTL and
+constraints. Both grades share the floorplan, pin, power, clock and scan
+scripts and the SDC of each mode, with `core_clk`'s period
+(`TERN_CORE_PERIOD`) the one value that differs (`flow/grade.mk`). Both
+grades' layouts carry the fixed port drive at every signal pin of the load
+stream, the exchange link and AHB-Lite (`flow/scripts/port_drive.tcl`) and
+the SRAM clock pins reached ahead of the registers by a shorter branch of
+the tree (`flow/scripts/cts.tcl`); R18 has both.
 
 The first run, K0, laid out 1.1's RTL and flow at 1.000 ns through global
 routing and sorted its endpoints by class, and V1 timed 1.1's pair at
-1.000 ns (`runs/2026-12-26-1ghz.rst`). The development runs R16 (900 MHz)
-and K1 (1.0 GHz) then laid out both grades side by side at seven threads
-each. The results so far are the following.
-
-- **tern_sa (900 MHz): SIGNOFF PASS** on R16 (E10, without `--release`),
-  with every figure at or better than 1.1's except power and skew (stated
-  below).
-- **tern_pair (900 MHz): SIGNOFF OPEN** on exactly its two `tool:` rows (T16).
-- **tern_sa_1ghz (1.0 GHz): not signed off.** K1 routed clean and meets
-  setup at 1.000 ns: +30.6 ps at SS in E11b, a timing-only sign-off of the
-  routed database before the ECO. The ECO, which must mend one hold endpoint
-  0.1 ps short and 32 pins 6.2 ps over the slew limit at FF, stopped with 39
-  routing violations, so the grade's delivered database, views, release
-  package and pair are not built (`runs/2026-12-26-1ghz.rst`, section 7).
-- **The release run of 1.2 has not been made.** `make -k -j2 signoff
-  SIGNOFF_FLAGS=--release` from a fresh clone, which builds all four levels
-  and signs them off, is what remains, with the pair of the 1.0 GHz grade
-  and its flat timing. Until then 1.2 has no release commit. The views in
-  `views/` are R16's, and `views_1ghz/` is not built yet.
-
-The 900 MHz grade against release 1.1 is given in the following table. Both
-columns are sign-off runs of the full layout.
-
-| Figure | 1.1 (R15, E9) | 1.2 at 900 MHz (R16, E10) |
-|---|---|---|
-| Setup, func, SS / TT / FF | +70.7 / +169.8 / +221.0 ps | +71.1 / +165.3 / +218.5 ps |
-| Hold, func, SS / TT / FF | +12.0 / +12.1 / +5.0 ps | +14.6 / +12.1 / +5.7 ps |
-| Hold cells over the flow | 1,681 | 1,178 (1,172 after global routing, 6 in the ECO) |
-| Placed cells | 62,333 | 61,773 |
-| Power at TT on the workload | 35.46 mW | 35.54 mW |
-| Core clock insertion, skew at SS (`make clock_tree`) | 245.2 ps, 47.4 ps | 244.3 ps, 55.1 ps |
-| SRAM clock pins against the registers' mean at SS | 19.6 to 79.0 ps after | 33.5 to 61.7 ps ahead |
-| Static IR drop | 1.141% | 1.141% |
-| Wire length | 385,423 um | 370,267 um |
-| Exchange clock-to-output at SS, 11.52 fF | 354.5 to 501.8 ps | 342.9 to 412.3 ps |
-| tern_pair output setup at SS (the `tool:` row) | -249.6 ps | -174.9 ps |
-
-Power rose by 0.09 mW, because the 603 fixed port buffers, 293 of them
-BUFx12f, switch with the workload's port traffic (internal power +0.15 mW,
-switching -0.07 mW, clock -0.05 mW). The skew at the registers rose by
-7.7 ps to 55.1 ps, under the 80 ps limit; the SRAMs' lead is reported
-apart from it. Every other figure of the table is at or better than 1.1's.
+1.000 ns (`runs/2026-12-26-1ghz.rst`). K1, the 1.0 GHz layout on the RTL
+before the repair, routed clean and met setup at 1.000 ns (+30.6 ps at SS
+in E11b, a timing-only sign-off of the routed database before the ECO). Its
+ECO, which had to mend one hold endpoint 0.1 ps short and 32 pins 6.2 ps
+over the slew limit at FF, stopped with 39 routing violations, so the
+grade's delivered database, views, pair and release package are not built
+and `views_1ghz/` does not exist. That was the first of the three attempts
+at the grade's closure. The release run of 1.2 has not been made.
 
 ## Release 1.1
 
@@ -116,7 +94,7 @@ them beside the new layout. A chip team integrates release 1.1 from the
 views in `views/` at its commit (LEF, Liberty at SS, TT and FF, SDC by mode)
 and from the GDS, netlist and SPEF that `make release` builds there;
 `views/manifest.tsv` gives every file's size and SHA-256. In the working
-tree, `views/` holds the views of 1.2's development run R16. `doc/integration.rst` is the hand-off document and
+tree, `views/` holds the views of R18, the layout of the repair. `doc/integration.rst` is the hand-off document and
 `doc/release_notes.rst` says what changed. Release 1.0 is
 commit 0aef31c and release 1.1 commit 62db562; the repository holds no tag.
 A release is rebuilt from its own commit in a fresh clone:
@@ -143,38 +121,38 @@ to change no port of their level, without a proof.
 
 ## Targets and measured results
 
-The figures come from the development runs' sign-off of tern_sa (E10, the
-ECO stage of R16), of tern_sa_1ghz's routed database before its ECO (E11b,
-timing only, since K1's ECO did not finish) and of tern_pair (T16), with extracted parasitics and 5% OCV, unless the last
-column says otherwise. They are development figures: the release run of 1.2
-has not been made. Every figure that rests on the SRAMs' abstract,
-typical-only views is an estimate.
+The 900 MHz figures come from R18, the layout of the repaired RTL: its
+sign-off E12 and the sign-off of its pair T18, with extracted parasitics and
+5% OCV, unless the last column says otherwise. The 1.0 GHz figures come from
+K1 on the RTL before the repair, whose ECO did not finish (E11b, a
+timing-only sign-off of the routed database). Every figure that rests on
+the SRAMs' abstract, typical-only views is an estimate.
 
-| Target | Specification | 900 MHz grade (R16) | 1.0 GHz grade (K1, E11b) | Run |
+| Target | Specification | 900 MHz grade (R18) | 1.0 GHz grade (K1, E11b) | Run |
 |---|---|---|---|---|
-| Setup, func, core clock | >= 0 at 1.111 ns and at 1.000 ns | +71.1 ps SS, +165.3 ps TT, +218.5 ps FF | +30.6 ps SS, +127.3 ps TT, +185.6 ps FF (before the ECO) | E10, E11b sign-off |
-| Hold, func | >= 0 | +14.6 ps SS, +12.1 ps TT, +5.7 ps FF | +0.1 ps SS, +3.0 ps TT, -0.1 ps FF on 1 endpoint (before the ECO) | E10, E11b sign-off |
-| Setup and hold, shift and capture | >= 0 | setup +4.61 ns SS; hold +23.4 ps SS, +5.7 ps FF | setup +4.60 ns SS; hold +2.8 ps FF (before the ECO) | E10, E11b sign-off |
-| Core clock insertion delay | <= 350 ps | 226.6 ps (sign-off mean arrival at SS); 244.3 ps at SS on the routed database (own script) | 223.0 ps (sign-off); 240.6 ps (own script), before the ECO | E10, E11b, `make clock_tree` |
-| Core clock skew | <= 80 ps | 49.2 ps (sign-off figure); 55.1 ps at SS (own script) | 47.4 ps (sign-off); 54.0 ps (own script), before the ECO | E10, E11b, `make clock_tree` |
-| SRAM clock offset | ahead of the registers' mean, planned 40 ps | 33.5 to 61.7 ps ahead at SS (own script) | 28.9 to 64.4 ps ahead at SS (own script, before the ECO) | `make clock_tree` |
-| Clock slew at the registers | <= 60 ps at TT | 47.9 ps | 50.5 ps | E10, E11b sign-off |
-| Port register skew | 5% of the period | 23.9 ps at SS | 22.8 ps at SS | E10, E11b sign-off |
-| Outline | 1.0 to 1.2 wide, 52% at start | 179.712 x 163.35 um die, 1.10 wide, 52.0% by synthesis, 55.9% routed | the same outline; routed utilization not read | E10, E11b sign-off |
-| Die area (goal) | <= 29,400 um2 | 29,356 um2 | 29,356 um2 | E10, E11b sign-off |
-| SLVT share of cells | <= 25% | 21.6% of 61,773 cells | 21.6% of 61,826 cells (before the ECO) | `make vt_share` |
-| Static IR drop | <= 1.5% per rail (tern_sa), 0.5% (tern_pair) | tern_sa 1.141% at the 20 bump sites of the Tern-SA macro specification, section 6.2; tern_pair 0.304% | not run (no delivered database) | E10, T16 sign-off |
-| Power | none stated (about 39.4 mW expected at 1.0 GHz) | 35.5 mW at TT on the workload, 0.74 mW of it leakage (21.6 mW SRAM, estimate) | not run (no delivered database) | E10, E11b sign-off |
-| Hold cells | at most 3,000 over the flow | 1,178 | 1,165 after global routing; the ECO did not finish | `make hold_buffers` |
-| Standard cells | about 50,000 | 58,672 synthesized with the SRAMs, 54,676 logic cells, 61,773 placed cells finished | 61,826 placed cells before the ECO | E10, E11b sign-off |
+| Setup, func, core clock | >= 0 at 1.111 ns and at 1.000 ns | +85.5 ps SS, +194.8 ps TT, +239.8 ps FF | +30.6 ps SS, +127.3 ps TT, +185.6 ps FF (before the ECO) | E12, E11b sign-off |
+| Hold, func | >= 0 | **-4.7 ps SS, -1.0 ps TT, -2.5 ps FF on one endpoint** (`scan_in[7]` to its chain head), every other endpoint met | +0.1 ps SS, +3.0 ps TT, -0.1 ps FF on 1 endpoint (before the ECO) | E12, E11b sign-off |
+| Setup and hold, shift and capture | >= 0 | setup +4.58 ns SS; hold +18.5 ps SS, +5.1 ps FF | setup +4.60 ns SS; hold +2.8 ps FF (before the ECO) | E12, E11b sign-off |
+| Core clock insertion delay | <= 350 ps | 221.2 ps (sign-off mean arrival at SS); 239.0 ps at SS on the delivered database (own script) | 223.0 ps (sign-off); 240.6 ps (own script), before the ECO | E12, E11b, `make clock_tree` |
+| Core clock skew | <= 80 ps | 38.4 ps (sign-off figure); 43.4 ps at SS (own script) | 47.4 ps (sign-off); 54.0 ps (own script), before the ECO | E12, E11b, `make clock_tree` |
+| SRAM clock offset | ahead of the registers' mean, planned 40 ps | 30.3 to 56.9 ps ahead at SS (own script) | 28.9 to 64.4 ps ahead at SS (own script, before the ECO) | `make clock_tree` |
+| Clock slew at the registers | <= 60 ps at TT | 52.3 ps | 50.5 ps | E12, E11b sign-off |
+| Port register skew | 5% of the period | 15.6 ps at SS | 22.8 ps at SS | E12, E11b sign-off |
+| Outline | 1.0 to 1.2 wide, 52% at start | 179.712 x 163.35 um die, 1.10 wide, 56.0% routed | the same outline; routed utilization not read | E12, E11b sign-off |
+| Die area (goal) | <= 29,400 um2 | 29,356 um2 | 29,356 um2 | E12, E11b sign-off |
+| SLVT share of cells | <= 25% | 23.9% of 62,053 cells | 21.6% of 61,826 cells (before the ECO) | `make vt_share` |
+| Static IR drop | <= 1.5% per rail (tern_sa), 0.5% (tern_pair) | tern_sa 1.143% at the 20 bump sites of the Tern-SA macro specification, section 6.2; tern_pair T18 not finished at this commit | not run (no delivered database) | E12, T18 sign-off |
+| Power | none stated (about 39.4 mW expected at 1.0 GHz) | 35.8 mW at TT on the workload, 0.76 mW of it leakage (21.6 mW SRAM, estimate) | not run (no delivered database) | E12 sign-off |
+| Hold cells | at most 3,000 over the flow | 1,243 | 1,165 after global routing; the ECO did not finish | `make hold_buffers` |
+| Standard cells | about 50,000 | 58,948 synthesized with the SRAMs, 54,860 logic cells, 62,053 placed cells finished | 61,826 placed cells before the ECO | E12, E11b sign-off |
 | Step length | <= 32 cycles | 26 cycles read from outside; every step held to 32 cycles by an assertion in the chain | 25 cycles read from outside | bench `workload` |
 | Flips per chain | >= 28 million per second (900 MHz), >= 31.25 million (1.0 GHz) | 33.7 million per second | 37.4 million per second | bench `workload` at `+period_ns=1.111` and `1.0` |
-| RTL coverage | 90% of lines and branches | 97.7% of lines, 97.0% of branches | the same RTL and bench | E10 sign-off |
-| Mutants caught | 85% of 30, and 70% of 20 in control logic | 100% and 90% (tern_sa), 86.7% and 95% (tern_pair) in the default draw | the same RTL and bench | E10, T16 sign-off |
+| RTL coverage | 90% of lines and branches | 97.9% of lines, 97.0% of branches | the RTL before the repair | E12 sign-off |
+| Mutants caught | 85% of 30, and 70% of 20 in control logic | 100% and 95% (tern_sa), T18 not finished at this commit (tern_pair) in the default draw | the RTL before the repair | E12, T18 sign-off |
 | Scan | 16 chains, no clock mixed | 16 chains, all shift on the finished netlist (586 cycles) | not run | `make scan_shift` |
-| DRC and LVS | clean | drc 0 markers on sign-off's draw, LVS 7 of 7 at tern_sa and at tern_pair | not run | E10, T16 sign-off |
-| Port timing of the views | within 10 ps of flat timing at SS, TT and FF | all 1,280 instance pins, largest difference 3.1 ps at SS, 3.8 ps at TT and 3.5 ps at FF | the pair of the 1.0 GHz grade is not built yet | T16, `make flat_timing` |
-| Committed views | equal to the ones just built | LEF, 3 Liberty and 3 SDC equal (`rebuilt`) | not run (no views) | E10, E11b sign-off |
+| DRC and LVS | clean | drc 0 markers on sign-off's draw, LVS 7 of 7 at tern_sa and 7 of 7 at tern_pair | not run | E12, T18 sign-off |
+| Port timing of the views | within 10 ps of flat timing at SS, TT and FF | not run on R18 (T18 not finished at this commit); on R16 every one of the 1,280 instance pins within 3.8 ps | the pair of the 1.0 GHz grade is not built yet | T18, `make flat_timing` |
+| Committed views | equal to the ones just built | LEF, 3 Liberty and 3 SDC equal (`rebuilt`) | not run (no views) | E12 sign-off |
 | LEFs of the two grades | one footprint | not run: the 1.0 GHz LEF is not built; `make lef_compare_selftest` passes on twelve altered copies of the 900 MHz LEF | | `make lef_compare` |
 | Reset lengths | `hresetn` 4 `hclk` cycles, `rst_n` 7 | both pass at their minimum; `hresetn` fails at 3 cycles, `rst_n` fails with 6 low `hclk` edges with mixed acknowledge latencies | the same RTL | bench `fabricreset`, `make reset_mix` |
 
@@ -188,14 +166,15 @@ testbenches of both levels, the reset lengths shown to fail one step short,
 the outline and floorplan derived from synthesis, the flow of both levels to
 GDS and the release package from a clean checkout, the port timing of the
 views against flat timing at three corners, and the sign-off of tern_sa at
-`--release` in 1.1. For 1.2 so far: the two new levels with their locked
-limits, design files and sign-off configurations, the first run's class
-table (K0, V1), the fixed port drive and the SRAM clock offset in both
-grades, the 900 MHz grade signed off again on its new layout (E10 PASS, T16
-open only on its `tool:` rows, every own check passing), the 1.0 GHz grade laid out to a clean detailed route with setup met at 1.000 ns (K1), the
-statements of the Tern-SA interface specification, section 5.1, and of the
-macro specification, section 9, on which the strengthened bench checks rest,
-and DR-33 to DR-36 in the review table.
+`--release` in 1.1. The repair of four faults, with its tests, link model
+property and layout R18 (sign-off in the targets table). For 1.2 so far:
+the two new levels with their locked limits, design files and sign-off
+configurations, the first run's class table (K0, V1), the fixed port drive
+and the SRAM clock offset in both grades, the 1.0 GHz grade laid out to a
+clean detailed route with setup met at 1.000 ns on the RTL before the
+repair (K1), the statements of the Tern-SA interface specification, section
+5.1, and of the macro specification, section 9, on which the strengthened
+bench checks rest, and DR-33 to DR-36 in the review table.
 
 Open (each row of `signoff/pending`; they keep tern_pair from a release
 pass):
@@ -211,6 +190,32 @@ pass):
   them as unextracted. The tern_pair floorplan script stops unless every
   abutted pin pair meets, and flat timing links them in its SPEF.
 
+Open in the repair:
+- tern_sa fails sign-off on R18 by one hold endpoint (E12: `scan_in[7]` to
+  its chain head, -4.7 ps at SS), so the repair is laid out but not signed
+  off. The endpoint needs a hold cell.
+- Each level may list twelve bench runs and lists twelve, so the six new
+  tests run inside existing runs (`ahb`, `pause`, `linkreset`, `restart`)
+  and also alone with `+test=NAME`.
+- `startpaused` samples `STATUS` about every 30 cycles and searches for the
+  read delay that lands on the faulty cycle. It is exact at 1.111 ns, and at
+  1.0 ns it caught the fault with seeds 3 and 7 only.
+- The pair tests run without a schedule, so the step index is not seen
+  there, and the pair bench infers the raised request of its initiator case
+  from flips and state.
+- The link model drops `xw_out_live` for one edge after a `START`, where the
+  design holds it low from the write until the chain has initialized, and
+  no model run restarts both partners, the case that needs the disarm and
+  the drop. A request raised before a `START` still holds the new run's
+  boundary 0 until the partner answers it or lets `live` fall (interface
+  specification, section 6.2, X1).
+- Under a layout run's load, three model runs needed more threads to end
+  within the 300 s limit, and the `keep_offer` fault of `stop_reset2_after`
+  gave its error after 287 s.
+- The mutant check of the repaired RTL ran in the default draw only (tern_sa
+  100% and 95%, survivor 106 as before); the draws of `--seed 2` and the
+  mutant proofs were not run again.
+
 Open for release 1.2:
 - The release run: `make -k -j2 signoff SIGNOFF_FLAGS=--release` in a fresh
   clone, which builds and signs off all four levels side by side, has not
@@ -221,14 +226,14 @@ Open for release 1.2:
   rerouted it ends with 39 violations at the south edge. Setup is met
   before the ECO (+30.6 ps at SS); one hold endpoint is 0.1 ps short and 32
   pins are up to 6.2 ps over the slew limit at FF. This is the first
-  attempt at the grade's closure.
+  attempt at the grade's closure, on the RTL before the repair.
 - `tern_pair_1ghz` has not been laid out, so its sign-off, its flat timing
   through the 1.0 GHz views (the cover of DR-33) and its restated `tool:`
   rows are still to come.
 - The SRAM clock offset is planned at 40 ps with placement estimates. On
-  R16's routed layout the chain's SRAMs lead the registers' mean by 33.5 to
-  36.8 ps and the coupling stores by 58.0 and 61.7 ps, whose taps hang on
-  the root net with long wires.
+  R18's delivered layout the SRAM clock pins lead the registers' mean by
+  30.3 to 56.9 ps at SS; the coupling stores' taps hang on the root net with
+  long wires.
 - Two detailed routes side by side took 46 of the machine's 47 GB, and K1's
   ECO was stopped for 10 minutes while R16's finished. The release run runs
   the two instance flows side by side as the plan asks, with that margin.
@@ -254,7 +259,8 @@ Also open, outside the pending list:
 - drc ran on a draw of windows, not on the whole die. On 1.1's layout,
   sign-off's draw and five further seeds of `make drc_seeds_tern_sa` drew
   184 of tern_sa's 306 windows, and sign-off's draw 145 of tern_pair's 722,
-  with no marker. The 1.2 layouts were judged on sign-off's draw only.
+  with no marker. The later layouts (R16, R18) were judged on sign-off's
+  draw only.
 - The stage hash rules are not safe for two make processes in one build
   folder, so a build folder takes one make at a time (`-j2` is safe). A
   pair target also builds its grade's instance, so it must not run beside
