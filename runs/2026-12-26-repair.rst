@@ -255,3 +255,11 @@ the 259 abutted nets read as unextracted, and the port budgets counted from
 the clock port miss output setup by 160.9 ps at SS (``instance0/xw_out_ack``)
 and input hold by 208.4 ps at SS, 174.1 ps at TT and 157.8 ps at FF
 (``load_in_data[1]``).
+
+T18 ends ``SIGNOFF FAIL tern_pair (not signed off): 25 passed; failed:
+levels; open: parasitics, slack``. ``levels`` fails because it reads E12's
+FAIL. Every other check passes: drc 3 of 3, LVS 7 of 7, IR drop 0.304%,
+mutants 86.7% and 95% in the default draw. ``make flat_timing`` on R18 and
+T18 had not finished when this record was written, so the views' port
+timing is not compared on R18, and the stand-in figures of the ``tool:``
+row of slack are still T16's.

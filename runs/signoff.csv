@@ -3,12 +3,12 @@ tern_pair,cell_area_um2,108.781
 tern_pair,core_area_um2,66844.9
 tern_pair,die_area_um2,68044
 tern_pair,excepted_endpoints,2202
-tern_pair,exceptions,11
-tern_pair,hold_slack_ns,-0.198834
-tern_pair,max_delays_ns,24.5885
+tern_pair,exceptions,13
+tern_pair,hold_slack_ns,-0.208353
+tern_pair,max_delays_ns,25.6995
 tern_pair,period_ns,1.111
-tern_pair,power_mw,71.3576
-tern_pair,setup_slack_ns,-0.17487
+tern_pair,power_mw,71.8567
+tern_pair,setup_slack_ns,-0.160933
 tern_pair,synth_cells,0
 tern_pair,timed_endpoints,3001
 tern_pair,wire_length_um,9659.74

@@ -46,7 +46,9 @@ at TT, 2.5 ps at FF). Its budget counts from the registers' mean clock
 arrival, the head is clocked 38 ps after that mean behind a clone of the
 chain's clock gate, and the ECO added no delay cell there. A hold cell at
 that head, in a new ECO or layout, is the next step. tern_pair on R18's
-views (T18): every check so far passes except its two `tool:` rows, tried again and restated in `signoff/pending`; its drc and mutant check had not finished at this commit. Against R16, the layout before the repair,
+views (T18) fails only on `levels`, which reads E12's FAIL, and is open on
+its two `tool:` rows, tried again and restated in `signoff/pending`; every
+other check passes. Against R16, the layout before the repair,
 setup at SS rose from +71.1 to +85.5 ps, power from 35.54 to 35.79 mW,
 hold cells from 1,178 to 1,243 and the SLVT share from 21.6% to 23.9%; the
 netlist differs in the exchange unit, the chain control and the AHB-Lite
@@ -141,17 +143,17 @@ the SRAMs' abstract, typical-only views is an estimate.
 | Outline | 1.0 to 1.2 wide, 52% at start | 179.712 x 163.35 um die, 1.10 wide, 56.0% routed | the same outline; routed utilization not read | E12, E11b sign-off |
 | Die area (goal) | <= 29,400 um2 | 29,356 um2 | 29,356 um2 | E12, E11b sign-off |
 | SLVT share of cells | <= 25% | 23.9% of 62,053 cells | 21.6% of 61,826 cells (before the ECO) | `make vt_share` |
-| Static IR drop | <= 1.5% per rail (tern_sa), 0.5% (tern_pair) | tern_sa 1.143% at the 20 bump sites of the Tern-SA macro specification, section 6.2; tern_pair T18 not finished at this commit | not run (no delivered database) | E12, T18 sign-off |
+| Static IR drop | <= 1.5% per rail (tern_sa), 0.5% (tern_pair) | tern_sa 1.143% at the 20 bump sites of the Tern-SA macro specification, section 6.2; tern_pair 0.304% | not run (no delivered database) | E12, T18 sign-off |
 | Power | none stated (about 39.4 mW expected at 1.0 GHz) | 35.8 mW at TT on the workload, 0.76 mW of it leakage (21.6 mW SRAM, estimate) | not run (no delivered database) | E12 sign-off |
 | Hold cells | at most 3,000 over the flow | 1,243 | 1,165 after global routing; the ECO did not finish | `make hold_buffers` |
 | Standard cells | about 50,000 | 58,948 synthesized with the SRAMs, 54,860 logic cells, 62,053 placed cells finished | 61,826 placed cells before the ECO | E12, E11b sign-off |
 | Step length | <= 32 cycles | 26 cycles read from outside; every step held to 32 cycles by an assertion in the chain | 25 cycles read from outside | bench `workload` |
 | Flips per chain | >= 28 million per second (900 MHz), >= 31.25 million (1.0 GHz) | 33.7 million per second | 37.4 million per second | bench `workload` at `+period_ns=1.111` and `1.0` |
 | RTL coverage | 90% of lines and branches | 97.9% of lines, 97.0% of branches | the RTL before the repair | E12 sign-off |
-| Mutants caught | 85% of 30, and 70% of 20 in control logic | 100% and 95% (tern_sa), T18 not finished at this commit (tern_pair) in the default draw | the RTL before the repair | E12, T18 sign-off |
+| Mutants caught | 85% of 30, and 70% of 20 in control logic | 100% and 95% (tern_sa), 86.7% and 95% (tern_pair) in the default draw | the RTL before the repair | E12, T18 sign-off |
 | Scan | 16 chains, no clock mixed | 16 chains, all shift on the finished netlist (586 cycles) | not run | `make scan_shift` |
 | DRC and LVS | clean | drc 0 markers on sign-off's draw, LVS 7 of 7 at tern_sa and 7 of 7 at tern_pair | not run | E12, T18 sign-off |
-| Port timing of the views | within 10 ps of flat timing at SS, TT and FF | not run on R18 (T18 not finished at this commit); on R16 every one of the 1,280 instance pins within 3.8 ps | the pair of the 1.0 GHz grade is not built yet | T18, `make flat_timing` |
+| Port timing of the views | within 10 ps of flat timing at SS, TT and FF | not finished on R18 at this commit (`make flat_timing` was still running); on R16 every one of the 1,280 instance pins came within 3.8 ps | the pair of the 1.0 GHz grade is not built yet | T18, `make flat_timing` |
 | Committed views | equal to the ones just built | LEF, 3 Liberty and 3 SDC equal (`rebuilt`) | not run (no views) | E12 sign-off |
 | LEFs of the two grades | one footprint | not run: the 1.0 GHz LEF is not built; `make lef_compare_selftest` passes on twelve altered copies of the 900 MHz LEF | | `make lef_compare` |
 | Reset lengths | `hresetn` 4 `hclk` cycles, `rst_n` 7 | both pass at their minimum; `hresetn` fails at 3 cycles, `rst_n` fails with 6 low `hclk` edges with mixed acknowledge latencies | the same RTL | bench `fabricreset`, `make reset_mix` |
