@@ -260,6 +260,7 @@ T18 ends ``SIGNOFF FAIL tern_pair (not signed off): 25 passed; failed:
 levels; open: parasitics, slack``. ``levels`` fails because it reads E12's
 FAIL. Every other check passes: drc 3 of 3, LVS 7 of 7, IR drop 0.304%,
 mutants 86.7% and 95% in the default draw. ``make flat_timing`` on R18 and
-T18 had not finished when this record was written, so the views' port
-timing is not compared on R18, and the stand-in figures of the ``tool:``
-row of slack are still T16's.
+T18 passes at SS, TT and FF: every one of the 1,280 instance pins agrees
+with the views within 3.2, 3.3 and 3.2 ps. Its port-budget figures were
+not read in time, so the stand-in figures of the ``tool:`` row of slack
+are still T16's.

@@ -153,7 +153,7 @@ the SRAMs' abstract, typical-only views is an estimate.
 | Mutants caught | 85% of 30, and 70% of 20 in control logic | 100% and 95% (tern_sa), 86.7% and 95% (tern_pair) in the default draw | the RTL before the repair | E12, T18 sign-off |
 | Scan | 16 chains, no clock mixed | 16 chains, all shift on the finished netlist (586 cycles) | not run | `make scan_shift` |
 | DRC and LVS | clean | drc 0 markers on sign-off's draw, LVS 7 of 7 at tern_sa and 7 of 7 at tern_pair | not run | E12, T18 sign-off |
-| Port timing of the views | within 10 ps of flat timing at SS, TT and FF | not finished on R18 at this commit (`make flat_timing` was still running); on R16 every one of the 1,280 instance pins came within 3.8 ps | the pair of the 1.0 GHz grade is not built yet | T18, `make flat_timing` |
+| Port timing of the views | within 10 ps of flat timing at SS, TT and FF | all 1,280 instance pins, largest difference 3.2 ps at SS, 3.3 ps at TT and 3.2 ps at FF (`FLAT_TIMING PASS` at each) | the pair of the 1.0 GHz grade is not built yet | T18, `make flat_timing` |
 | Committed views | equal to the ones just built | LEF, 3 Liberty and 3 SDC equal (`rebuilt`) | not run (no views) | E12 sign-off |
 | LEFs of the two grades | one footprint | not run: the 1.0 GHz LEF is not built; `make lef_compare_selftest` passes on twelve altered copies of the 900 MHz LEF | | `make lef_compare` |
 | Reset lengths | `hresetn` 4 `hclk` cycles, `rst_n` 7 | both pass at their minimum; `hresetn` fails at 3 cycles, `rst_n` fails with 6 low `hclk` edges with mixed acknowledge latencies | the same RTL | bench `fabricreset`, `make reset_mix` |
