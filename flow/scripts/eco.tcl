@@ -14,14 +14,24 @@ foreach library $::env(FAST_LIB_FILES) {
 }
 read_db $::env(ECO_ODB)
 
+# The SPEF is read before the constraints, so that the reference pins of
+# the port budgets are chosen from extracted clock arrivals, as in sign-off.
+# Read after them alone, the budgets of R18's ECO counted from a register
+# clocked 13.4 ps later at SS than sign-off's reference, and the ECO read
+# scan_in[7] to its chain head at +8.8 ps where sign-off read -4.7 ps (run
+# E12). With this order the ECO read -4.0 ps at SS on the same database.
+proc read_parasitics {} {
+  read_spef -corner slow $::env(ECO_SLOW_SPEF)
+  read_spef -corner fast $::env(ECO_FAST_SPEF)
+}
+read_parasitics
+
 # The flow's constraints, with the test pins left free so that hold repair
 # also sees the shift paths.
 set ::clock_tree_built 1
 read_sdc $::env(TERN_SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
-
-read_spef -corner slow $::env(ECO_SLOW_SPEF)
-read_spef -corner fast $::env(ECO_FAST_SPEF)
+read_parasitics
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -65,8 +75,7 @@ estimate_parasitics -global_routing
 
 # Only nets that the repair creates or changes are estimated, and every
 # other net keeps its extracted parasitics.
-read_spef -corner slow $::env(ECO_SLOW_SPEF)
-read_spef -corner fast $::env(ECO_FAST_SPEF)
+read_parasitics
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
