@@ -1,6 +1,6 @@
-==========================================================
-Repair of four faults, runs B1, L1, R17, R18, E12 and T18
-==========================================================
+==========================================================================
+Repair of four faults, runs B1, L1, R17, R18, E12, T18, R19, E13 and T19
+==========================================================================
 
 1 Runs
 ======
@@ -12,7 +12,10 @@ repaired ``START`` rule. R17 laid out an earlier version of the repair and
 was read for the sign-off configuration only, since B1 then found a fault
 in that version. R18 is the layout of the repair as committed in 47c1b7f
 (``make views`` in a fresh worktree of that commit, seven threads), E12 its
-sign-off and T18 the sign-off of its pair.
+sign-off and T18 the sign-off of its pair. R19 repeats R18's ECO stage on
+R18's routed database with the ECO script of 6358910, which reads the
+parasitics before the constraints; E13 is its sign-off and T19 the sign-off
+of its pair.
 
 2 Faults and repairs
 ====================
@@ -189,8 +192,8 @@ chain's clock gate at 240.5 ps. The input reaches the head through its
 BUFx2 port buffer and 13 fF of wire in 52.9 ps after the mean arrival, and
 the hold requirement, with the uncertainty, is 57.6 ps. The ECO's hold
 repair, which reads the flow's own parasitics with a margin of 5 ps, left
-the endpoint without a delay cell; its timing of this path was not read. The next layout or ECO needs a hold
-cell at this head. tern_sa is therefore not signed off on R18.
+the endpoint without a delay cell. tern_sa is therefore not signed off on
+R18; section 6 gives the cause and R19, which mends it.
 
 Every other check of E12 passes: setup +85.5 ps at SS, +194.8 ps at TT and
 +239.8 ps at FF, hold in the scan modes +18.5 ps at SS and +5.1 ps at FF,
@@ -264,3 +267,84 @@ T18 passes at SS, TT and FF: every one of the 1,280 instance pins agrees
 with the views within 3.2, 3.3 and 3.2 ps. Its port-budget figures were
 not read in time, so the stand-in figures of the ``tool:`` row of slack
 are still T16's.
+
+6 Cause of E12's hold miss, ECO R19 and sign-off E13 and T19
+============================================================
+
+The ECO's session was read again on R18's delivered database, with the
+ECO's two corners, the flow's constraints and the views' SPEF. Read as the
+ECO read them, the constraints came before the parasitics, so the port
+budgets' reference register was chosen from clock arrivals without wire
+parasitics: ``chains[0].chain/exchange_rand[0]``, clocked at 216.0 ps at
+SS, 13.4 ps after sign-off's reference ``chains[0].chain/update/list[97]``
+(202.6 ps). The ECO therefore read ``scan_in[7]`` to its chain head at
++8.8 ps (slow) and +6.5 ps (fast), above its 5 ps margin. With the SPEF
+read first, the reference was ``chains[0].chain/tree/level3_gate[4].value[13]``
+(203.3 ps at SS) and the same path read -4.0 ps and -2.3 ps, against
+sign-off's -4.7 ps and -2.5 ps. ``flow/scripts/eco.tcl`` now reads the
+SPEF before and after the constraints (6358910), as the views script
+already did.
+
+R19 is ``make eco`` at 6358910 in R18's worktree: only the ECO stage's
+hash changed, so synthesis to the routed database are R18's. The ECO read
+hold -5.7 ps before its repair and +5.1 ps after it, and inserted 14 hold
+buffers, one of them an HB4xp67 after the port buffer of ``scan_in[7]``:
+
+.. code-block:: text
+
+   [INFO RSZ-0032] Inserted 14 hold buffers.
+   eco: 14 cells added, moved or resized, 28 nets to reroute
+   eco: 0 routing violations
+
+Its detailed route took four passes (63, 19, 19 and 0 violations, about 45
+minutes at seven threads). The views, ``make release_grade
+RELEASE_RUN=R19`` and E13 followed in the same worktree.
+
+E13 ends ``SIGNOFF PASS tern_sa: 29 passed; not applicable: frozen,
+antenna, levels, faults, record``. Functional hold is +14.0 ps at SS
+(``scan_in[12]`` to its chain head), +10.2 ps at TT and +5.1 ps at FF, and
+``scan_in[7]`` to its head reads +165.1 ps at SS. Every other figure equals
+E12's: setup +85.5, +194.8 and +239.8 ps, hold in the scan modes +18.5 ps
+at SS and +5.1 ps at FF, power 35.79 mW, IR drop 1.143%, clock slew
+52.3 ps, skew 38.4 ps, port register skew 15.6 ps, drc 0 markers on its
+draw (62 of 306 windows), LVS 7 of 7, mutants 100% and 95%, coverage 97.9%
+of lines and 97.0% of branches; placed cells are 62,054. The own checks on
+R19's database:
+
+.. code-block:: text
+
+   SCAN_SHIFT PASS: 16 chains shifted over 586 cycles
+   VT_SHARE PASS: SLVT 23.91% of 62054 cells, limit 25.0%
+   CLOCK_TREE PASS: insertion 239.0 ps, skew 43.4 ps over 7823 registers,
+     SRAM clock pins 30.3 to 56.9 ps ahead
+   HOLD_BUFFERS PASS: 1244 hold buffers, limit 3000
+   check_floorplan: all checks passed on build/tern_sa/placed.odb
+   check_supply: all checks passed on build/tern_sa/placed.odb
+
+T19 is the tern_pair flow on R19's release views (``make pair_final``) and
+its sign-off, in the same worktree. It ends ``SIGNOFF OPEN tern_pair (not
+signed off): 26 passed; open: parasitics, slack``: ``levels`` now passes on
+E13, and the two ``tool:`` rows stand, tried again with signoff 1.6d. The
+port budgets counted from the clock port miss output setup by 160.9 ps at
+SS (``instance0/xw_out_ack``) and input hold by 208.4 ps at SS, 174.1 ps at
+TT and 157.8 ps at FF (``load_in_data[1]``), as in T18, and the 259 abutted
+nets read as unextracted. drc passes on 145 of 722 windows, LVS 7 of 7, IR
+drop 0.304%, mutants 86.7% and 95% in the default draw.
+
+``make flat_timing`` on R19 and T19 passes at SS, TT and FF: every one of
+the 1,280 instance pins agrees with the views within 3.2, 3.3 and 3.2 ps,
+and the register-to-register paths of the flat design read setup +85.5 ps
+at SS and hold +5.1 ps at FF. Its port-budget stage, the stand-in of the
+``tool:`` row of slack, counts from the instances' registers:
+
+.. code-block:: text
+
+   corner  setup, inputs  setup, outputs  hold, inputs  hold, outputs
+   SS      +68.1 ps       +155.9 ps       +64.7 ps      +106.4 ps
+   TT      +174.7 ps      +219.9 ps       +36.1 ps      +72.9 ps
+   FF      +224.3 ps      +255.9 ps       +18.9 ps      +52.1 ps
+
+The worst of them are ``load_out_ready`` (setup of an input at SS),
+``xw_out_ack`` (setup of an output) and ``load_in_data[1]`` (hold of an
+input). T18's flat timing left no report of this stage, so the row gave T16's
+figures until T19.

@@ -703,10 +703,41 @@ not produce.
      - 0
      - 8,716
      - 2026-12-26-repair
+   * - T18
+     - tern_pair on R18's views, to GDS and sign-off (SIGNOFF FAIL only on levels, which reads E12's FAIL; open on its two tool rows); flat timing of the views passes
+     - 7a2f063
+     - -160.9
+     - ``-``
+     - -208.4
+     - 0
+     - 0
+     - ``-``
+     - 2026-12-26-repair
+   * - R19, E13
+     - R18's routed database with the ECO stage run again at 6358910 (14 hold buffers), views and release package; E13 SIGNOFF PASS
+     - 6358910
+     - +85.5
+     - ``-``
+     - +5.1
+     - 0
+     - 0
+     - 8,716
+     - 2026-12-26-repair
+   * - T19
+     - tern_pair on R19's views, to GDS and sign-off (SIGNOFF OPEN on exactly its two tool rows); flat timing and its port-budget stand-in pass
+     - 6358910
+     - -160.9
+     - ``-``
+     - -208.4
+     - 0
+     - 0
+     - ``-``
+     - 2026-12-26-repair
 
 Area is the design area that the flow reports (standard cells and SRAMs);
-R10's, E5's to E9's, E12's and T10's to T14's are sign-off's standard-cell area, and
-T10's to T14's slacks are sign-off's port-budget figures of the tool row;
+R10's, E5's to E9's, E12's, E13's and T10's to T14's are sign-off's standard-cell area, and
+T10's to T14's, T16's, T18's and T19's slacks are sign-off's port-budget figures of the tool row
+(T16's to T19's at SS);
 R4's, R5's and R7's are sign-off's cell and macro area.
 R2's to R5's, R7's, E2's and E3's slacks are sign-off's, with extracted parasitics and 5% OCV, in the
 functional mode (setup at SS, hold at FF). C4 to C7 were read for clock

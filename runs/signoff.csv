@@ -4,28 +4,28 @@ tern_pair,core_area_um2,66844.9
 tern_pair,die_area_um2,68044
 tern_pair,excepted_endpoints,2202
 tern_pair,exceptions,13
-tern_pair,hold_slack_ns,-0.208353
+tern_pair,hold_slack_ns,-0.20835
 tern_pair,max_delays_ns,25.6995
 tern_pair,period_ns,1.111
-tern_pair,power_mw,71.8567
-tern_pair,setup_slack_ns,-0.160933
+tern_pair,power_mw,71.8568
+tern_pair,setup_slack_ns,-0.160929
 tern_pair,synth_cells,0
 tern_pair,timed_endpoints,3001
 tern_pair,wire_length_um,9659.74
 tern_sa,bench_step_cycles,26
 tern_sa,bench_workload_cycles,57430
 tern_sa,bench_workload_flips,2150
-tern_sa,cell_area_um2,8716.33
+tern_sa,cell_area_um2,8716.43
 tern_sa,chain_flip_rate_mhz,33.6966
 tern_sa,core_area_um2,28619.6
 tern_sa,die_area_um2,29356
 tern_sa,excepted_endpoints,7538
 tern_sa,exceptions,14
-tern_sa,hold_slack_ns,-0.004651
+tern_sa,hold_slack_ns,0.005064
 tern_sa,max_delays_ns,18.8885
 tern_sa,period_ns,1.111
 tern_sa,power_mw,35.7929
 tern_sa,setup_slack_ns,0.085489
 tern_sa,synth_cells,58948
 tern_sa,timed_endpoints,52672
-tern_sa,wire_length_um,376945
+tern_sa,wire_length_um,376946

@@ -20,7 +20,7 @@ coupling-store SRAMs in the north-west and north-east corners, the variable
 store and the tree store at the north centre, the two channels between them
 filled with logic, and the load and link pin bands at the side edges, where
 the fixed port buffers sit. `runs/images/tern_sa_final.png` shows the routed
-layout of the ECO stage, `runs/images/tern_pair_placed.png` and
+layout of R19's ECO stage, `runs/images/tern_pair_placed.png` and
 `tern_pair_final.png` the test top, and `runs/images/tern_sa_1ghz_placed.png`
 the placement of the 1.0 GHz grade (K1).
 
@@ -38,21 +38,23 @@ constraints when its work resumes.
 | `STATUS` showed state 2 for a cycle after a sweep or boundary work with `RUN` 0 | the chain goes to its paused state once quiet | `startpaused` (tern_sa) |
 | `hresetn` had no hold check and no hold arc in the views | timed as an AHB-Lite input with setup and hold in the functional mode; its crossing into the core's synchronizer stays bounded to one core period inside | sign-off `slack` and `crossings`; the views' hold arc |
 
-The repair is laid out once, in run R18 (the targets table below), and its
-views are committed in `views/`. **tern_sa is not signed off on R18:** E12
-passes every check but `slack`, where one functional hold endpoint, from
-`scan_in[7]` to the head of its scan chain, misses by 4.7 ps at SS (1.0 ps
-at TT, 2.5 ps at FF). Its budget counts from the registers' mean clock
-arrival, the head is clocked 38 ps after that mean behind a clone of the
-chain's clock gate, and the ECO added no delay cell there. A hold cell at
-that head, in a new ECO or layout, is the next step. tern_pair on R18's
-views (T18) fails only on `levels`, which reads E12's FAIL, and is open on
-its two `tool:` rows, tried again and restated in `signoff/pending`; every
-other check passes. Against R16, the layout before the repair,
-setup at SS rose from +71.1 to +85.5 ps, power from 35.54 to 35.79 mW,
-hold cells from 1,178 to 1,243 and the SLVT share from 21.6% to 23.9%; the
-netlist differs in the exchange unit, the chain control and the AHB-Lite
-slave, and the placement follows it.
+The repair is laid out once: R18 is its layout to the routed database, and
+R19 the ECO stage on it, run again once the ECO script read the parasitics
+before the constraints (6358910). R19's views are committed in `views/`.
+**tern_sa is signed off on R19:** E13 ends `SIGNOFF PASS tern_sa`, with
+functional hold +14.0 ps at SS and +5.1 ps at FF. R18's ECO (E12) had left
+one hold endpoint, `scan_in[7]` to the head of its scan chain, 4.7 ps
+short at SS, because the ECO chose the port budgets' reference register
+before it had read the parasitics, 13.4 ps later than sign-off's
+(`runs/2026-12-26-repair.rst`, section 6). tern_pair on R19's views (T19)
+ends SIGNOFF OPEN on exactly its two `tool:` rows, tried again with signoff
+1.6d and restated in `signoff/pending`, and `make flat_timing` passes at SS,
+TT and FF. Against R16, the layout before the repair, setup at SS
+rose from +71.1 to +85.5 ps, power from 35.54 to 35.79 mW, hold cells from
+1,178 to 1,244 and the SLVT share from 21.6% to 23.9%; the netlist differs
+in the exchange unit, the chain control and the AHB-Lite slave, and the
+placement follows it. The ECO is a stage of the flow (`make eco`), so no
+ECO script or metal patch lies outside it.
 
 ## Release 1.2, deferred
 
@@ -65,7 +67,7 @@ scripts and the SDC of each mode, with `core_clk`'s period
 grades' layouts carry the fixed port drive at every signal pin of the load
 stream, the exchange link and AHB-Lite (`flow/scripts/port_drive.tcl`) and
 the SRAM clock pins reached ahead of the registers by a shorter branch of
-the tree (`flow/scripts/cts.tcl`); R18 has both.
+the tree (`flow/scripts/cts.tcl`); R18 and R19 have both.
 
 The first run, K0, laid out 1.1's RTL and flow at 1.000 ns through global
 routing and sorted its endpoints by class, and V1 timed 1.1's pair at
@@ -96,7 +98,7 @@ them beside the new layout. A chip team integrates release 1.1 from the
 views in `views/` at its commit (LEF, Liberty at SS, TT and FF, SDC by mode)
 and from the GDS, netlist and SPEF that `make release` builds there;
 `views/manifest.tsv` gives every file's size and SHA-256. In the working
-tree, `views/` holds the views of R18, the layout of the repair. `doc/integration.rst` is the hand-off document and
+tree, `views/` holds the views of R19, the layout of the repair. `doc/integration.rst` is the hand-off document and
 `doc/release_notes.rst` says what changed. Release 1.0 is
 commit 0aef31c and release 1.1 commit 62db562; the repository holds no tag.
 A release is rebuilt from its own commit in a fresh clone:
@@ -123,38 +125,39 @@ to change no port of their level, without a proof.
 
 ## Targets and measured results
 
-The 900 MHz figures come from R18, the layout of the repaired RTL: its
-sign-off E12 and the sign-off of its pair T18, with extracted parasitics and
+The 900 MHz figures come from R19, the layout of the repaired RTL (R18's
+route with the ECO of 6358910): its sign-off E13 and the sign-off of its
+pair T19, with extracted parasitics and
 5% OCV, unless the last column says otherwise. The 1.0 GHz figures come from
 K1 on the RTL before the repair, whose ECO did not finish (E11b, a
 timing-only sign-off of the routed database). Every figure that rests on
 the SRAMs' abstract, typical-only views is an estimate.
 
-| Target | Specification | 900 MHz grade (R18) | 1.0 GHz grade (K1, E11b) | Run |
+| Target | Specification | 900 MHz grade (R19) | 1.0 GHz grade (K1, E11b) | Run |
 |---|---|---|---|---|
-| Setup, func, core clock | >= 0 at 1.111 ns and at 1.000 ns | +85.5 ps SS, +194.8 ps TT, +239.8 ps FF | +30.6 ps SS, +127.3 ps TT, +185.6 ps FF (before the ECO) | E12, E11b sign-off |
-| Hold, func | >= 0 | **-4.7 ps SS, -1.0 ps TT, -2.5 ps FF on one endpoint** (`scan_in[7]` to its chain head), every other endpoint met | +0.1 ps SS, +3.0 ps TT, -0.1 ps FF on 1 endpoint (before the ECO) | E12, E11b sign-off |
-| Setup and hold, shift and capture | >= 0 | setup +4.58 ns SS; hold +18.5 ps SS, +5.1 ps FF | setup +4.60 ns SS; hold +2.8 ps FF (before the ECO) | E12, E11b sign-off |
-| Core clock insertion delay | <= 350 ps | 221.2 ps (sign-off mean arrival at SS); 239.0 ps at SS on the delivered database (own script) | 223.0 ps (sign-off); 240.6 ps (own script), before the ECO | E12, E11b, `make clock_tree` |
-| Core clock skew | <= 80 ps | 38.4 ps (sign-off figure); 43.4 ps at SS (own script) | 47.4 ps (sign-off); 54.0 ps (own script), before the ECO | E12, E11b, `make clock_tree` |
+| Setup, func, core clock | >= 0 at 1.111 ns and at 1.000 ns | +85.5 ps SS, +194.8 ps TT, +239.8 ps FF | +30.6 ps SS, +127.3 ps TT, +185.6 ps FF (before the ECO) | E13, E11b sign-off |
+| Hold, func | >= 0 | +14.0 ps SS, +10.2 ps TT, +5.1 ps FF | +0.1 ps SS, +3.0 ps TT, -0.1 ps FF on 1 endpoint (before the ECO) | E13, E11b sign-off |
+| Setup and hold, shift and capture | >= 0 | setup +4.58 ns SS; hold +18.5 ps SS, +5.1 ps FF | setup +4.60 ns SS; hold +2.8 ps FF (before the ECO) | E13, E11b sign-off |
+| Core clock insertion delay | <= 350 ps | 221.2 ps (sign-off mean arrival at SS); 239.0 ps at SS on the delivered database (own script) | 223.0 ps (sign-off); 240.6 ps (own script), before the ECO | E13, E11b, `make clock_tree` |
+| Core clock skew | <= 80 ps | 38.4 ps (sign-off figure); 43.4 ps at SS (own script) | 47.4 ps (sign-off); 54.0 ps (own script), before the ECO | E13, E11b, `make clock_tree` |
 | SRAM clock offset | ahead of the registers' mean, planned 40 ps | 30.3 to 56.9 ps ahead at SS (own script) | 28.9 to 64.4 ps ahead at SS (own script, before the ECO) | `make clock_tree` |
-| Clock slew at the registers | <= 60 ps at TT | 52.3 ps | 50.5 ps | E12, E11b sign-off |
-| Port register skew | 5% of the period | 15.6 ps at SS | 22.8 ps at SS | E12, E11b sign-off |
-| Outline | 1.0 to 1.2 wide, 52% at start | 179.712 x 163.35 um die, 1.10 wide, 56.0% routed | the same outline; routed utilization not read | E12, E11b sign-off |
-| Die area (goal) | <= 29,400 um2 | 29,356 um2 | 29,356 um2 | E12, E11b sign-off |
-| SLVT share of cells | <= 25% | 23.9% of 62,053 cells | 21.6% of 61,826 cells (before the ECO) | `make vt_share` |
-| Static IR drop | <= 1.5% per rail (tern_sa), 0.5% (tern_pair) | tern_sa 1.143% at the 20 bump sites of the Tern-SA macro specification, section 6.2; tern_pair 0.304% | not run (no delivered database) | E12, T18 sign-off |
-| Power | none stated (about 39.4 mW expected at 1.0 GHz) | 35.8 mW at TT on the workload, 0.76 mW of it leakage (21.6 mW SRAM, estimate) | not run (no delivered database) | E12 sign-off |
-| Hold cells | at most 3,000 over the flow | 1,243 | 1,165 after global routing; the ECO did not finish | `make hold_buffers` |
-| Standard cells | about 50,000 | 58,948 synthesized with the SRAMs, 54,860 logic cells, 62,053 placed cells finished | 61,826 placed cells before the ECO | E12, E11b sign-off |
+| Clock slew at the registers | <= 60 ps at TT | 52.3 ps | 50.5 ps | E13, E11b sign-off |
+| Port register skew | 5% of the period | 15.6 ps at SS | 22.8 ps at SS | E13, E11b sign-off |
+| Outline | 1.0 to 1.2 wide, 52% at start | 179.712 x 163.35 um die, 1.10 wide, 56.0% routed | the same outline; routed utilization not read | E13, E11b sign-off |
+| Die area (goal) | <= 29,400 um2 | 29,356 um2 | 29,356 um2 | E13, E11b sign-off |
+| SLVT share of cells | <= 25% | 23.9% of 62,054 cells | 21.6% of 61,826 cells (before the ECO) | `make vt_share` |
+| Static IR drop | <= 1.5% per rail (tern_sa), 0.5% (tern_pair) | tern_sa 1.143% at the 20 bump sites of the Tern-SA macro specification, section 6.2; tern_pair 0.304% | not run (no delivered database) | E13, T19 sign-off |
+| Power | none stated (about 39.4 mW expected at 1.0 GHz) | 35.8 mW at TT on the workload, 0.76 mW of it leakage (21.6 mW SRAM, estimate) | not run (no delivered database) | E13 sign-off |
+| Hold cells | at most 3,000 over the flow | 1,244 | 1,165 after global routing; the ECO did not finish | `make hold_buffers` |
+| Standard cells | about 50,000 | 58,948 synthesized with the SRAMs, 54,860 logic cells, 62,054 placed cells finished | 61,826 placed cells before the ECO | E13, E11b sign-off |
 | Step length | <= 32 cycles | 26 cycles read from outside; every step held to 32 cycles by an assertion in the chain | 25 cycles read from outside | bench `workload` |
 | Flips per chain | >= 28 million per second (900 MHz), >= 31.25 million (1.0 GHz) | 33.7 million per second | 37.4 million per second | bench `workload` at `+period_ns=1.111` and `1.0` |
-| RTL coverage | 90% of lines and branches | 97.9% of lines, 97.0% of branches | the RTL before the repair | E12 sign-off |
-| Mutants caught | 85% of 30, and 70% of 20 in control logic | 100% and 95% (tern_sa), 86.7% and 95% (tern_pair) in the default draw | the RTL before the repair | E12, T18 sign-off |
+| RTL coverage | 90% of lines and branches | 97.9% of lines, 97.0% of branches | the RTL before the repair | E13 sign-off |
+| Mutants caught | 85% of 30, and 70% of 20 in control logic | 100% and 95% (tern_sa), 86.7% and 95% (tern_pair) in the default draw | the RTL before the repair | E13, T19 sign-off |
 | Scan | 16 chains, no clock mixed | 16 chains, all shift on the finished netlist (586 cycles) | not run | `make scan_shift` |
-| DRC and LVS | clean | drc 0 markers on sign-off's draw, LVS 7 of 7 at tern_sa and 7 of 7 at tern_pair | not run | E12, T18 sign-off |
-| Port timing of the views | within 10 ps of flat timing at SS, TT and FF | all 1,280 instance pins, largest difference 3.2 ps at SS, 3.3 ps at TT and 3.2 ps at FF (`FLAT_TIMING PASS` at each) | the pair of the 1.0 GHz grade is not built yet | T18, `make flat_timing` |
-| Committed views | equal to the ones just built | LEF, 3 Liberty and 3 SDC equal (`rebuilt`) | not run (no views) | E12 sign-off |
+| DRC and LVS | clean | drc 0 markers on sign-off's draw, LVS 7 of 7 at tern_sa and 7 of 7 at tern_pair | not run | E13, T19 sign-off |
+| Port timing of the views | within 10 ps of flat timing at SS, TT and FF | all 1,280 instance pins, largest difference 3.2 ps at SS, 3.3 ps at TT and 3.2 ps at FF (`FLAT_TIMING PASS` at each) | the pair of the 1.0 GHz grade is not built yet | T19, `make flat_timing` |
+| Committed views | equal to the ones just built | LEF, 3 Liberty and 3 SDC equal (`rebuilt`) | not run (no views) | E13 sign-off |
 | LEFs of the two grades | one footprint | not run: the 1.0 GHz LEF is not built; `make lef_compare_selftest` passes on twelve altered copies of the 900 MHz LEF | | `make lef_compare` |
 | Reset lengths | `hresetn` 4 `hclk` cycles, `rst_n` 7 | both pass at their minimum; `hresetn` fails at 3 cycles, `rst_n` fails with 6 low `hclk` edges with mixed acknowledge latencies | the same RTL | bench `fabricreset`, `make reset_mix` |
 
@@ -169,7 +172,8 @@ the outline and floorplan derived from synthesis, the flow of both levels to
 GDS and the release package from a clean checkout, the port timing of the
 views against flat timing at three corners, and the sign-off of tern_sa at
 `--release` in 1.1. The repair of four faults, with its tests, link model
-property and layout R18 (sign-off in the targets table). For 1.2 so far:
+property and layout R18 with its ECO R19, signed off in E13 (tern_sa,
+SIGNOFF PASS) and T19 (tern_pair, open only on its two `tool:` rows). For 1.2 so far:
 the two new levels with their locked limits, design files and sign-off
 configurations, the first run's class table (K0, V1), the fixed port drive
 and the SRAM clock offset in both grades, the 1.0 GHz grade laid out to a
@@ -183,19 +187,16 @@ pass):
 - `tern_pair:slack` (`tool:`): sign-off counts tern_pair's port budgets
   from the clock port, because every register lies in a hardened instance,
   about 270 ps ahead of the registers from which the specification counts
-  them. In T16 output setup misses by 174.9 ps and input hold by 198.8 ps
+  them. In T19 output setup misses by 160.9 ps and input hold by 208.4 ps
   at SS. The stand-in, the port-budget stage of `make flat_timing`, counts
-  from the instances' registers and passes at SS, TT and FF (worst
-  +28.2 ps, input hold at FF).
+  from the instances' registers and passes on T19 at SS, TT and FF (worst
+  +18.9 ps, input hold at FF).
 - `tern_pair:parasitics` (`tool:`): the 259 nets between the abutted
   instances have no wire, because their pins touch, and the check reads
   them as unextracted. The tern_pair floorplan script stops unless every
   abutted pin pair meets, and flat timing links them in its SPEF.
 
 Open in the repair:
-- tern_sa fails sign-off on R18 by one hold endpoint (E12: `scan_in[7]` to
-  its chain head, -4.7 ps at SS), so the repair is laid out but not signed
-  off. The endpoint needs a hold cell.
 - Each level may list twelve bench runs and lists twelve, so the six new
   tests run inside existing runs (`ahb`, `pause`, `linkreset`, `restart`)
   and also alone with `+test=NAME`.
@@ -233,7 +234,7 @@ Open for release 1.2:
   through the 1.0 GHz views (the cover of DR-33) and its restated `tool:`
   rows are still to come.
 - The SRAM clock offset is planned at 40 ps with placement estimates. On
-  R18's delivered layout the SRAM clock pins lead the registers' mean by
+  R19's delivered layout the SRAM clock pins lead the registers' mean by
   30.3 to 56.9 ps at SS; the coupling stores' taps hang on the root net with
   long wires.
 - Two detailed routes side by side took 46 of the machine's 47 GB, and K1's
@@ -261,7 +262,7 @@ Also open, outside the pending list:
 - drc ran on a draw of windows, not on the whole die. On 1.1's layout,
   sign-off's draw and five further seeds of `make drc_seeds_tern_sa` drew
   184 of tern_sa's 306 windows, and sign-off's draw 145 of tern_pair's 722,
-  with no marker. The later layouts (R16, R18) were judged on sign-off's
+  with no marker. The later layouts (R16, R18 and R19) were judged on sign-off's
   draw only.
 - The stage hash rules are not safe for two make processes in one build
   folder, so a build folder takes one make at a time (`-j2` is safe). A
