@@ -1,6 +1,6 @@
-==========================================================================
-Repair of four faults, runs B1, L1, R17, R18, E12, T18, R19, E13 and T19
-==========================================================================
+==============================================================================
+Repair of four faults, runs B1, L1, R17, R18, E12, T18, R19, E13, T19 and M2
+==============================================================================
 
 1 Runs
 ======
@@ -348,3 +348,37 @@ The worst of them are ``load_out_ready`` (setup of an input at SS),
 ``xw_out_ack`` (setup of an output) and ``load_in_data[1]`` (hold of an
 input). T18's flat timing left no report of this stage, so the row gave T16's
 figures until T19.
+
+7 Mutants of the repaired RTL, run M2
+=====================================
+
+M2 ran sign-off's mutant check in the draw of ``--seed 2`` at both levels
+(``signoff run ... --only mutants --seed 2 -j 4``) and ``make
+mutant_proofs`` on the repaired RTL, whose files are those of 47c1b7f, in
+R19's worktree. The default draw is E13's and T19's.
+
+==========  =======  ============  ======================================
+Level       Draw     Caught        Survivors
+==========  =======  ============  ======================================
+tern_sa     default  100%, 95%     106
+tern_sa     seed 2   90%, 100%     21, 25, 30
+tern_pair   default  86.7%, 95%    9, 23, 24, 27, 94
+tern_pair   seed 2   93.3%, 70%    5, 33, 91, 97, 98, 101, 102, 103
+==========  =======  ============  ======================================
+
+The figures equal those of the testbench before the repair (the mutant
+record, section 2). Two survivors changed number because the repair moved
+their lines: tern_pair 27 of the default draw is the former 28 (the
+constant 10 in ``10*candidate``, tern_coupling_store.sv:125), and 33 of
+``--seed 2`` is the former 32 (instance0's ``east_closing`` stuck at 0, now
+tern_exchange.sv:437). tern_sa's default draw no longer leaves 107.
+
+``make mutant_proofs`` (four proofs side by side) ended ``MUTANT PROOFS
+FAIL: 1 unexpected verdicts``. Twenty of the 21 verdicts were as expected,
+with the three open proofs timed out. ``exchange_internal``, the proof of
+the former tern_sa survivor 107 (``grant_internal`` inverted in
+``decide_start``), timed out at 1,202 s where it passed in 464 s before
+the repair. Run alone, it passed (``exchange_internal: PASS in 1138 s``),
+within its 1,200 s limit. The proof is left as it is and listed. With scorr in
+place of pdr, scorr kept 1,730 latches, as on ``exchange_west_tag``, and the
+attempt was stopped.

@@ -733,6 +733,16 @@ not produce.
      - 0
      - ``-``
      - 2026-12-26-repair
+   * - M2
+     - mutant draws of --seed 2 at both levels and make mutant_proofs on the repaired RTL (figures as before the repair; exchange_internal timed out beside three other proofs and passed alone)
+     - cead621
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 2026-12-26-repair
 
 Area is the design area that the flow reports (standard cells and SRAMs);
 R10's, E5's to E9's, E12's, E13's and T10's to T14's are sign-off's standard-cell area, and

@@ -215,9 +215,17 @@ Open in the repair:
 - Under a layout run's load, three model runs needed more threads to end
   within the 300 s limit, and the `keep_offer` fault of `stop_reset2_after`
   gave its error after 287 s.
-- The mutant check of the repaired RTL ran in the default draw only (tern_sa
-  100% and 95%, survivor 106 as before); the draws of `--seed 2` and the
-  mutant proofs were not run again.
+- Mutants of the repaired RTL (run M2, `runs/2026-12-26-repair.rst`,
+  section 7): the default draw leaves 106 at tern_sa and 9, 23, 24, 27 and
+  94 at tern_pair (27 is the former 28 at its new place in the draw), and
+  the draws of `--seed 2` give the figures and survivors of 1.1's testbench
+  runs again (tern_sa 90% and 100%; tern_pair 93.3% and 70%, with the
+  former 32 now numbered 33). `make mutant_proofs` ends `MUTANT PROOFS
+  FAIL: 1 unexpected verdicts`: `exchange_internal`, the proof of the
+  former tern_sa survivor 107 (`grant_internal` inverted), timed out at
+  1,202 s with four proofs side by side, where it took 464 s before the
+  repair. Alone it passed in 1,138 s, within its 1,200 s limit, so the
+  target passes only with that proof run alone.
 
 Open for release 1.2:
 - The release run: `make -k -j2 signoff SIGNOFF_FLAGS=--release` in a fresh
@@ -269,8 +277,8 @@ Also open, outside the pending list:
   pair target also builds its grade's instance, so it must not run beside
   that grade's own flow.
 - Mutant survivors: besides the default draw's seven, the draw of
-  `--seed 2` leaves 21, 25 and 30 at tern_sa and 5, 32, 91, 97, 98, 101,
-  102 and 103 at tern_pair. 25 needs 2^45 flips. 98 and 101 are proved
+  `--seed 2` leaves 21, 25 and 30 at tern_sa and 5, 32 (33 on the repaired
+  RTL), 91, 97, 98, 101, 102 and 103 at tern_pair. 25 needs 2^45 flips. 98 and 101 are proved
   equivalent. The others are argued from the RTL; the proofs of 23, 30, 5
   and 97 are undecided, and those of 24, 32, 102 and 103 find a difference
   only at a scope smaller than their level. The table is in
