@@ -218,14 +218,14 @@ Open in the repair:
 - Mutants of the repaired RTL (run M2, `runs/2026-12-26-repair.rst`,
   section 7): the default draw leaves 106 at tern_sa and 9, 23, 24, 27 and
   94 at tern_pair (27 is the former 28 at its new place in the draw), and
-  the draws of `--seed 2` give the figures and survivors of 1.1's testbench
-  runs again (tern_sa 90% and 100%; tern_pair 93.3% and 70%, with the
+  the draws of `--seed 2` give the figures and survivors of the testbench
+  before the repair (tern_sa 90% and 100%; tern_pair 93.3% and 70%, with the
   former 32 now numbered 33). `make mutant_proofs` ends `MUTANT PROOFS
   FAIL: 1 unexpected verdicts`: `exchange_internal`, the proof of the
   former tern_sa survivor 107 (`grant_internal` inverted), timed out at
   1,202 s with four proofs side by side, where it took 464 s before the
-  repair. Alone it passed in 1,138 s, within its 1,200 s limit, so the
-  target passes only with that proof run alone.
+  repair. Run alone once, it passed in 1,138 s, within its 1,200 s limit;
+  the target, which runs four proofs side by side, fails.
 
 Open for release 1.2:
 - The release run: `make -k -j2 signoff SIGNOFF_FLAGS=--release` in a fresh
