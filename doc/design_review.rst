@@ -505,9 +505,12 @@ findings are listed in the following table.
        ``tern_pair_1ghz`` meets setup and hold through the 1.0 GHz views on
        every matched path, not only in flat timing.
      - V1 (``runs/2026-12-26-1ghz.rst``, section 3): exchange inputs
-       +4.1 ps and ``load_out_ready`` +11.2 ps at SS. ``make flat_timing``
-       of ``tern_pair_1ghz`` with its views session is not run yet, since
-       K1's ECO did not finish (section 7 of the same record)
+       +4.1 ps and ``load_out_ready`` +11.2 ps at SS. ``make GRADE=1ghz
+       flat_timing`` on T21, the pair on K2's views
+       (``runs/2026-12-28-1ghz-pair.rst``, section 5): all 1,280 instance
+       pins within 3.2 ps at SS, 3.4 ps at TT and 3.3 ps at FF of the flat design, and the port budgets met at
+       SS, TT and FF, the exchange input ``xw_in_energy[3]`` by +1.4 ps and
+       ``load_out_ready`` by +77.0 ps at SS
    * - DR-34
      - The budgets of the plan were stated before the setup uncertainty,
        so a path that used the stated 350 ps of an exchange port failed by
@@ -533,7 +536,8 @@ findings are listed in the following table.
        and 80 ps.
      - ``make clock_tree`` at SS with extracted parasitics: R16 insertion
        244.3 ps, skew 55.1 ps, SRAM pins 33.5 to 61.7 ps ahead; K1 before
-       its ECO 240.6 ps, 54.0 ps, 28.9 to 64.4 ps ahead; on 1.1's R15 the
+       its ECO 240.6 ps, 54.0 ps, 28.9 to 64.4 ps ahead; K2 241.3 ps,
+       52.0 ps, 35.5 to 58.2 ps ahead; on 1.1's R15 the
        check fails (SRAM pins 19.6 to 79.0 ps after the mean)
    * - DR-36
      - The IR analysis of the new grade took the SRAMs' 900 MHz power
@@ -545,4 +549,4 @@ findings are listed in the following table.
      - the flip-rate goal of ``tern_sa_1ghz``: the bench at
        ``+period_ns=1.0`` gives 2,150 flips in 57,438 cycles, 37.4 million
        a second (``signoff run --only lock,design,bench``); sign-off's ir
-       check at 1.0 GHz waits for K1's delivered database
+       check on K2 (E15): 1.270% on VDD and 1.139% on VSS

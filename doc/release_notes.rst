@@ -7,19 +7,20 @@ Tern-SA release notes
 
 Release 1.2 adds the 1.0 GHz speed grade of the ``tern_sa`` macro beside
 the 900 MHz grade, and changes the layout of both. These notes describe the
-development runs R16 (900 MHz) and K1 (1.0 GHz) and their sign-off runs;
-the release run of 1.2 has not been made, so 1.2 has no release commit yet
-and its checksums are not given.
+development runs R16 and R19 (900 MHz) and K2 (1.0 GHz) and their sign-off
+runs; the release run of 1.2 has not been made, so 1.2 has no release
+commit yet and its checksums are not given.
 
 1.1 What changed for the chip team
 ----------------------------------
 
-* A second grade. ``views_1ghz/`` will hold the 1.0 GHz views, whose Liberty
-  libraries are ``tern_sa_1ghz_ss``, ``_tt`` and ``_ff``. The cell, the LEF
-  macro, the outline, the pins and their layers, the supply pins and the
-  modes are those of the 900 MHz grade, and ``make lef_compare`` holds the
-  two LEFs to one footprint. A chip uses one grade (integration notes,
-  section 1).
+* A second grade. ``views_1ghz/`` holds the 1.0 GHz views of K2, whose
+  Liberty libraries are ``tern_sa_1ghz_ss``, ``_tt`` and ``_ff``. The cell,
+  the LEF macro, the outline, the pins and their layers, the supply pins
+  and the modes are those of the 900 MHz grade. ``make lef_compare`` holds
+  the two LEFs to one footprint and fails on R19's and K2's, whose
+  obstructions end 0.751 and 0.571 um under the top edge. A chip uses one
+  grade (integration notes, section 1).
 * Fixed port drive. Every signal port of the load stream, the exchange link
   and AHB-Lite has one buffer at its pin, ``BUFx4f_ASAP7_75t_L`` at an
   input and ``BUFx12f_ASAP7_75t_L`` at an output (Tern-SA macro
@@ -64,8 +65,9 @@ each with its run.
 1.3 Known limits
 ----------------
 
-* The release run has not been made, and ``tern_pair_1ghz`` has not been
-  laid out.
+* The release run has not been made. ``tern_sa_1ghz`` is signed off on K2
+  (E15); ``tern_pair_1ghz`` stands open on its two ``tool:`` rows, as
+  ``tern_pair`` does.
 * The SRAMs are the platform's abstract models, with a typical corner only,
   so every figure that rests on an SRAM path is an estimate.
 * The open items of the README stand.

@@ -743,11 +743,41 @@ not produce.
      - ``-``
      - ``-``
      - 2026-12-26-repair
+   * - K2, E14, E15
+     - the 1.0 GHz grade on the repaired RTL, from synthesis through the ECO (7 hold buffers, routed clean), views, release package and views_1ghz/; E14 SIGNOFF FAIL on record alone (no recorded figures), E15 with --record SIGNOFF PASS
+     - 6a59530
+     - +27.6
+     - ``-``
+     - +4.8
+     - 0
+     - 0
+     - 8,715
+     - 2026-12-28-1ghz-pair
+   * - T20
+     - tern_pair_1ghz on K2's views, --only timing: fails on the slack and parasitics items of the tool rows
+     - 6a59530
+     - -176.6
+     - ``-``
+     - -204.9
+     - ``-``
+     - ``-``
+     - ``-``
+     - 2026-12-28-1ghz-pair
+   * - T21
+     - tern_pair_1ghz on K2's views, full sign-off with --record after E15 (SIGNOFF OPEN on exactly the two new tool rows); flat timing and its port-budget stand-in pass
+     - 6a59530
+     - -176.6
+     - ``-``
+     - -204.9
+     - 0
+     - 0
+     - ``-``
+     - 2026-12-28-1ghz-pair
 
 Area is the design area that the flow reports (standard cells and SRAMs);
-R10's, E5's to E9's, E12's, E13's and T10's to T14's are sign-off's standard-cell area, and
-T10's to T14's, T16's, T18's and T19's slacks are sign-off's port-budget figures of the tool row
-(T16's to T19's at SS);
+R10's, E5's to E9's, E12's, E13's, E15's and T10's to T14's are sign-off's standard-cell area, and
+T10's to T14's, T16's, T18's to T21's slacks are sign-off's port-budget figures of the tool row
+(T16's to T21's at SS);
 R4's, R5's and R7's are sign-off's cell and macro area.
 R2's to R5's, R7's, E2's and E3's slacks are sign-off's, with extracted parasitics and 5% OCV, in the
 functional mode (setup at SS, hold at FF). C4 to C7 were read for clock

@@ -21,15 +21,15 @@ store and the tree store at the north centre, the two channels between them
 filled with logic, and the load and link pin bands at the side edges, where
 the fixed port buffers sit. `runs/images/tern_sa_final.png` shows the routed
 layout of R19's ECO stage, `runs/images/tern_pair_placed.png` and
-`tern_pair_final.png` the test top, and `runs/images/tern_sa_1ghz_placed.png`
-the placement of the 1.0 GHz grade (K1).
+`tern_pair_final.png` the test top, and the files of the same names with
+`_1ghz` those of the 1.0 GHz grade (K2).
 
 ## Repair of four faults
 
 Four faults of the laid-out design are repaired in the RTL and constraints
 of commit 47c1b7f, each with a test that fails on the RTL before it
-(`runs/2026-12-26-repair.rst`). The 1.0 GHz grade takes the same RTL and
-constraints when its work resumes.
+(`runs/2026-12-26-repair.rst`). The 1.0 GHz grade's layout K2 takes the
+same RTL and constraints.
 
 | Fault | Repair | Test |
 |---|---|---|
@@ -71,14 +71,17 @@ the tree (`flow/scripts/cts.tcl`); R18 and R19 have both.
 
 The first run, K0, laid out 1.1's RTL and flow at 1.000 ns through global
 routing and sorted its endpoints by class, and V1 timed 1.1's pair at
-1.000 ns (`runs/2026-12-26-1ghz.rst`). K1, the 1.0 GHz layout on the RTL
-before the repair, routed clean and met setup at 1.000 ns (+30.6 ps at SS
-in E11b, a timing-only sign-off of the routed database before the ECO). Its
-ECO, which had to mend one hold endpoint 0.1 ps short and 32 pins 6.2 ps
-over the slew limit at FF, stopped with 39 routing violations, so the
-grade's delivered database, views, pair and release package are not built
-and `views_1ghz/` does not exist. That was the first of the three attempts
-at the grade's closure. The release run of 1.2 has not been made.
+1.000 ns (`runs/2026-12-26-1ghz.rst`). K1, the layout of the RTL before the
+repair, met setup, but its ECO did not route clean, so it has no delivered
+database. K2 is the 1.0 GHz layout of the repaired RTL at 6a59530, built as
+`make signoff` builds it (`runs/2026-12-28-1ghz-pair.rst`). Its ECO added 7
+hold buffers and routed with no violation. **tern_sa_1ghz is signed off on
+K2:** E15 ends `SIGNOFF PASS tern_sa_1ghz`, with setup +27.6 ps at SS and
+hold +4.8 ps at FF, and `views_1ghz/` holds K2's views. tern_pair_1ghz on
+those views (T21) ends SIGNOFF OPEN on exactly its two `tool:` rows, the
+faults of tern_pair's two rows at this grade, now listed in
+`signoff/pending` with T21's figures, and `make flat_timing` passes at SS,
+TT and FF. The release run of 1.2 has not been made.
 
 ## Release 1.1
 
@@ -129,36 +132,36 @@ The 900 MHz figures come from R19, the layout of the repaired RTL (R18's
 route with the ECO of 6358910): its sign-off E13 and the sign-off of its
 pair T19, with extracted parasitics and
 5% OCV, unless the last column says otherwise. The 1.0 GHz figures come from
-K1 on the RTL before the repair, whose ECO did not finish (E11b, a
-timing-only sign-off of the routed database). Every figure that rests on
+K2, the layout of the same RTL at 1.000 ns: its sign-off E15 and the
+sign-off of its pair T21. Every figure that rests on
 the SRAMs' abstract, typical-only views is an estimate.
 
-| Target | Specification | 900 MHz grade (R19) | 1.0 GHz grade (K1, E11b) | Run |
+| Target | Specification | 900 MHz grade (R19) | 1.0 GHz grade (K2) | Run |
 |---|---|---|---|---|
-| Setup, func, core clock | >= 0 at 1.111 ns and at 1.000 ns | +85.5 ps SS, +194.8 ps TT, +239.8 ps FF | +30.6 ps SS, +127.3 ps TT, +185.6 ps FF (before the ECO) | E13, E11b sign-off |
-| Hold, func | >= 0 | +14.0 ps SS, +10.2 ps TT, +5.1 ps FF | +0.1 ps SS, +3.0 ps TT, -0.1 ps FF on 1 endpoint (before the ECO) | E13, E11b sign-off |
-| Setup and hold, shift and capture | >= 0 | setup +4.58 ns SS; hold +18.5 ps SS, +5.1 ps FF | setup +4.60 ns SS; hold +2.8 ps FF (before the ECO) | E13, E11b sign-off |
-| Core clock insertion delay | <= 350 ps | 221.2 ps (sign-off mean arrival at SS); 239.0 ps at SS on the delivered database (own script) | 223.0 ps (sign-off); 240.6 ps (own script), before the ECO | E13, E11b, `make clock_tree` |
-| Core clock skew | <= 80 ps | 38.4 ps (sign-off figure); 43.4 ps at SS (own script) | 47.4 ps (sign-off); 54.0 ps (own script), before the ECO | E13, E11b, `make clock_tree` |
-| SRAM clock offset | ahead of the registers' mean, planned 40 ps | 30.3 to 56.9 ps ahead at SS (own script) | 28.9 to 64.4 ps ahead at SS (own script, before the ECO) | `make clock_tree` |
-| Clock slew at the registers | <= 60 ps at TT | 52.3 ps | 50.5 ps | E13, E11b sign-off |
-| Port register skew | 5% of the period | 15.6 ps at SS | 22.8 ps at SS | E13, E11b sign-off |
-| Outline | 1.0 to 1.2 wide, 52% at start | 179.712 x 163.35 um die, 1.10 wide, 56.0% routed | the same outline; routed utilization not read | E13, E11b sign-off |
-| Die area (goal) | <= 29,400 um2 | 29,356 um2 | 29,356 um2 | E13, E11b sign-off |
-| SLVT share of cells | <= 25% | 23.9% of 62,054 cells | 21.6% of 61,826 cells (before the ECO) | `make vt_share` |
-| Static IR drop | <= 1.5% per rail (tern_sa), 0.5% (tern_pair) | tern_sa 1.143% at the 20 bump sites of the Tern-SA macro specification, section 6.2; tern_pair 0.304% | not run (no delivered database) | E13, T19 sign-off |
-| Power | none stated (about 39.4 mW expected at 1.0 GHz) | 35.8 mW at TT on the workload, 0.76 mW of it leakage (21.6 mW SRAM, estimate) | not run (no delivered database) | E13 sign-off |
-| Hold cells | at most 3,000 over the flow | 1,244 | 1,165 after global routing; the ECO did not finish | `make hold_buffers` |
-| Standard cells | about 50,000 | 58,948 synthesized with the SRAMs, 54,860 logic cells, 62,054 placed cells finished | 61,826 placed cells before the ECO | E13, E11b sign-off |
+| Setup, func, core clock | >= 0 at 1.111 ns and at 1.000 ns | +85.5 ps SS, +194.8 ps TT, +239.8 ps FF | +27.6 ps SS, +124.1 ps TT, +176.3 ps FF | E13, E15 sign-off |
+| Hold, func | >= 0 | +14.0 ps SS, +10.2 ps TT, +5.1 ps FF | +12.6 ps SS, +11.8 ps TT, +4.8 ps FF | E13, E15 sign-off |
+| Setup and hold, shift and capture | >= 0 | setup +4.58 ns SS; hold +18.5 ps SS, +5.1 ps FF | setup +4.56 ns SS; hold +23.9 ps SS, +4.8 ps FF | E13, E15 sign-off |
+| Core clock insertion delay | <= 350 ps | 221.2 ps (sign-off mean arrival at SS); 239.0 ps at SS on the delivered database (own script) | 223.6 ps (sign-off mean arrival at SS); 241.3 ps at SS on the delivered database (own script) | E13, E15, `make clock_tree` |
+| Core clock skew | <= 80 ps | 38.4 ps (sign-off figure); 43.4 ps at SS (own script) | 45.8 ps (sign-off figure); 52.0 ps at SS (own script) | E13, E15, `make clock_tree` |
+| SRAM clock offset | ahead of the registers' mean, planned 40 ps | 30.3 to 56.9 ps ahead at SS (own script) | 35.5 to 58.2 ps ahead at SS (own script) | `make clock_tree` |
+| Clock slew at the registers | <= 60 ps at TT | 52.3 ps | 45.6 ps | E13, E15 sign-off |
+| Port register skew | 5% of the period | 15.6 ps at SS | 22.4 ps at SS | E13, E15 sign-off |
+| Outline | 1.0 to 1.2 wide, 52% at start | 179.712 x 163.35 um die, 1.10 wide, 56.0% routed | the same outline, 56.0% routed | E13, E15 sign-off |
+| Die area (goal) | <= 29,400 um2 | 29,356 um2 | 29,356 um2 | E13, E15 sign-off |
+| SLVT share of cells | <= 25% | 23.9% of 62,054 cells | 23.9% of 62,062 cells | `make vt_share` |
+| Static IR drop | <= 1.5% per rail (tern_sa), 0.5% (tern_pair) | tern_sa 1.143% at the 20 bump sites of the Tern-SA macro specification, section 6.2; tern_pair 0.304% | tern_sa_1ghz 1.270%; tern_pair_1ghz 0.337% | E13, T19, E15, T21 sign-off |
+| Power | none stated (about 39.4 mW expected at 1.0 GHz) | 35.8 mW at TT on the workload, 0.76 mW of it leakage (21.6 mW SRAM, estimate) | 39.8 mW at TT on the workload, 0.76 mW of it leakage (24.0 mW SRAM, estimate) | E13, E15 sign-off |
+| Hold cells | at most 3,000 over the flow | 1,244 | 1,189 | `make hold_buffers` |
+| Standard cells | about 50,000 | 58,948 synthesized with the SRAMs, 54,860 logic cells, 62,054 placed cells finished | 58,948 synthesized, 54,860 logic cells, 62,062 placed cells finished | E13, E15 sign-off |
 | Step length | <= 32 cycles | 26 cycles read from outside; every step held to 32 cycles by an assertion in the chain | 25 cycles read from outside | bench `workload` |
 | Flips per chain | >= 28 million per second (900 MHz), >= 31.25 million (1.0 GHz) | 33.7 million per second | 37.4 million per second | bench `workload` at `+period_ns=1.111` and `1.0` |
-| RTL coverage | 90% of lines and branches | 97.9% of lines, 97.0% of branches | the RTL before the repair | E13 sign-off |
-| Mutants caught | 85% of 30, and 70% of 20 in control logic | 100% and 95% (tern_sa), 86.7% and 95% (tern_pair) in the default draw | the RTL before the repair | E13, T19 sign-off |
-| Scan | 16 chains, no clock mixed | 16 chains, all shift on the finished netlist (586 cycles) | not run | `make scan_shift` |
-| DRC and LVS | clean | drc 0 markers on sign-off's draw, LVS 7 of 7 at tern_sa and 7 of 7 at tern_pair | not run | E13, T19 sign-off |
-| Port timing of the views | within 10 ps of flat timing at SS, TT and FF | all 1,280 instance pins, largest difference 3.2 ps at SS, 3.3 ps at TT and 3.2 ps at FF (`FLAT_TIMING PASS` at each) | the pair of the 1.0 GHz grade is not built yet | T19, `make flat_timing` |
-| Committed views | equal to the ones just built | LEF, 3 Liberty and 3 SDC equal (`rebuilt`) | not run (no views) | E13 sign-off |
-| LEFs of the two grades | one footprint | not run: the 1.0 GHz LEF is not built; `make lef_compare_selftest` passes on twelve altered copies of the 900 MHz LEF | | `make lef_compare` |
+| RTL coverage | 90% of lines and branches | 97.9% of lines, 97.0% of branches | 97.9% of lines, 97.0% of branches | E13, E15 sign-off |
+| Mutants caught | 85% of 30, and 70% of 20 in control logic | 100% and 95% (tern_sa), 86.7% and 95% (tern_pair) in the default draw | 100% and 95% (tern_sa_1ghz), 86.7% and 95% (tern_pair_1ghz) in the default draw | E13, T19, E15, T21 sign-off |
+| Scan | 16 chains, no clock mixed | 16 chains, all shift on the finished netlist (586 cycles) | 16 chains, all shift on the finished netlist (586 cycles) | `make scan_shift` |
+| DRC and LVS | clean | drc 0 markers on sign-off's draw, LVS 7 of 7 at tern_sa and 7 of 7 at tern_pair | drc 0 markers on sign-off's draw, LVS 7 of 7 at tern_sa_1ghz and 7 of 7 at tern_pair_1ghz | E13, T19, E15, T21 sign-off |
+| Port timing of the views | within 10 ps of flat timing at SS, TT and FF | all 1,280 instance pins, largest difference 3.2 ps at SS, 3.3 ps at TT and 3.2 ps at FF (`FLAT_TIMING PASS` at each) | all 1,280 instance pins, largest difference 3.2 ps at SS, 3.4 ps at TT and 3.3 ps at FF (`FLAT_TIMING PASS` at each) | T19, T21, `make flat_timing` |
+| Committed views | equal to the ones just built | LEF, 3 Liberty and 3 SDC equal (`rebuilt`) | LEF, 3 Liberty and 3 SDC equal (`rebuilt`) | E13, E15 sign-off |
+| LEFs of the two grades | one footprint | equal size, pins and layers; the obstructions differ, so `make lef_compare` fails (`LEF_COMPARE FAIL: 30 differences`): each layer's obstruction reaches 162.599 um in R19's LEF and 162.779 um in K2's, of the 163.35 um outline height | the same comparison | `make lef_compare` on `views/` and `views_1ghz/` (`runs/2026-12-28-1ghz-pair.rst`, section 7) |
 | Reset lengths | `hresetn` 4 `hclk` cycles, `rst_n` 7 | both pass at their minimum; `hresetn` fails at 3 cycles, `rst_n` fails with 6 low `hclk` edges with mixed acknowledge latencies | the same RTL | bench `fabricreset`, `make reset_mix` |
 
 ## What is closed and what is open
@@ -176,14 +179,14 @@ property and layout R18 with its ECO R19, signed off in E13 (tern_sa,
 SIGNOFF PASS) and T19 (tern_pair, open only on its two `tool:` rows). For 1.2 so far:
 the two new levels with their locked limits, design files and sign-off
 configurations, the first run's class table (K0, V1), the fixed port drive
-and the SRAM clock offset in both grades, the 1.0 GHz grade laid out to a
-clean detailed route with setup met at 1.000 ns on the RTL before the
-repair (K1), the statements of the Tern-SA interface specification, section
+and the SRAM clock offset in both grades, the 1.0 GHz grade laid out on
+the repaired RTL (K2) and signed off in E15 (tern_sa_1ghz, SIGNOFF PASS)
+and T21 (tern_pair_1ghz, open only on its two `tool:` rows), the statements of the Tern-SA interface specification, section
 5.1, and of the macro specification, section 9, on which the strengthened
 bench checks rest, and DR-33 to DR-36 in the review table.
 
-Open (each row of `signoff/pending`; they keep tern_pair from a release
-pass):
+Open (each row of `signoff/pending`; they keep tern_pair and
+tern_pair_1ghz from a release pass):
 - `tern_pair:slack` (`tool:`): sign-off counts tern_pair's port budgets
   from the clock port, because every register lies in a hardened instance,
   about 270 ps ahead of the registers from which the specification counts
@@ -195,6 +198,16 @@ pass):
   instances have no wire, because their pins touch, and the check reads
   them as unextracted. The tern_pair floorplan script stops unless every
   abutted pin pair meets, and flat timing links them in its SPEF.
+- `tern_pair_1ghz:slack` (`tool:`): the same fault at the 1.0 GHz grade.
+  In T21 output setup misses by 176.6 ps at SS and 49.4 ps at TT
+  (`xw_out_step[1]`), and input hold by 204.9 ps at SS, 171.2 ps at TT and
+  154.9 ps at FF (`load_in_data[2]`), counted from the clock port, 223.6 ps
+  ahead of the registers' mean arrival at SS (E15). The stand-in passes on
+  T21 at SS, TT and FF; its worst figure is +1.4 ps, input setup at
+  `xw_in_energy[3]` at SS.
+- `tern_pair_1ghz:parasitics` (`tool:`): the same 259 abutted nets at the
+  1.0 GHz grade, read as unextracted in T21; the floorplan script found
+  all 259 pin pairs abutted.
 
 Open in the repair:
 - Each level may list twelve bench runs and lists twelve, so the six new
@@ -231,20 +244,27 @@ Open for release 1.2:
 - The release run: `make -k -j2 signoff SIGNOFF_FLAGS=--release` in a fresh
   clone, which builds and signs off all four levels side by side, has not
   been made, so 1.2 has no release commit and no release figures.
-- `tern_sa_1ghz` is not signed off. K1's ECO stops: its route after the
-  ECO's slew buffer first stops on a scan-enable pin without an access
-  point (DRT-1231), and once the nets around the changed nets' pins are
-  rerouted it ends with 39 violations at the south edge. Setup is met
-  before the ECO (+30.6 ps at SS); one hold endpoint is 0.1 ps short and 32
-  pins are up to 6.2 ps over the slew limit at FF. This is the first
-  attempt at the grade's closure, on the RTL before the repair.
-- `tern_pair_1ghz` has not been laid out, so its sign-off, its flat timing
-  through the 1.0 GHz views (the cover of DR-33) and its restated `tool:`
-  rows are still to come.
+- `make lef_compare` fails on the two grades' committed LEFs, and `make
+  signoff` runs it on the two release LEFs, so `make signoff` fails on it.
+  SIZE, pins and layers are equal. Each layer's obstruction ends at
+  162.599 um in R19's LEF and at 162.779 um in K2's, 0.751 and 0.571 um
+  under the 163.35 um outline height, since `write_abstract_lef
+  -bloat_occupied_layers` obstructs the extent of each layer's shapes. So
+  neither LEF obstructs the whole outline, as the header that
+  `scripts/release.py` writes into each LEF states; that header is part of
+  both grades' committed views and is unchanged. The integration notes,
+  section 1, give the obstructions' extent
+  (`runs/2026-12-28-1ghz-pair.rst`, section 7).
+- The 1.0 GHz grade's margin is thin: E15's functional hold is +4.8 ps at
+  FF, and the stand-in's input setup at `xw_in_energy[3]` is +1.4 ps at SS.
+- K1 (the RTL before the repair) has no delivered database: its ECO's
+  route stopped on DRT-1231 after a slew buffer and then left 39
+  violations. K2's ECO had no slew to repair and routed clean, so the
+  retries in `flow/scripts/eco.tcl` did not run in K2.
 - The SRAM clock offset is planned at 40 ps with placement estimates. On
-  R19's delivered layout the SRAM clock pins lead the registers' mean by
-  30.3 to 56.9 ps at SS; the coupling stores' taps hang on the root net with
-  long wires.
+  the delivered layouts the SRAM clock pins lead the registers' mean by
+  30.3 to 56.9 ps (R19) and 35.5 to 58.2 ps (K2) at SS; the coupling
+  stores' taps hang on the root net with long wires.
 - Two detailed routes side by side took 46 of the machine's 47 GB, and K1's
   ECO was stopped for 10 minutes while R16's finished. The release run runs
   the two instance flows side by side as the plan asks, with that margin.
